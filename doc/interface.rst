@@ -303,12 +303,26 @@ at the next phase.
      - RO
      - --
      - 21:0 imaginary part of coefficient k, sign-extended to 32 bits
+   * - 0x2000 + 2s, s = 0..4095
+     - SNAP_X\ *s*
+     - RO
+     - --
+     - 15:0 transmit sample s, real part; 31:16 imaginary part
+   * - 0x2001 + 2s, s = 0..4095
+     - SNAP_Y\ *s*
+     - RO
+     - --
+     - 15:0 observation sample s, real part; 31:16 imaginary part
 
 ACCUM_CYCLES and SOLVE_CYCLES count the core cycles in which STATUS.PHASE
 shows that phase, and are cleared when the phase starts. A coefficient read
 returns the content of the coefficient RAM. It is defined only while
 COEF_VALID is 1 or a solve is running. During a solve it returns the old or
-the new value of that coefficient; the order is free.
+the new value of that coefficient; the order is free. A snapshot read
+returns the content of the snapshot RAM, which is defined for samples below
+CAPTURED_LENGTH while SNAPSHOT_VALID is 1. It is served in a cycle in which
+neither the capture nor the feature generator uses the RAM, and during a
+capture it returns the old or the new sample.
 
 Commands
 --------

@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each row is a failing case they
+worked through, the fix taken into the specification, and the test or run
+that covers it. Test names are bench runs (``test=NAME``) of the top-level
+testbench unless another bench or script is named.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The solver needs ``conj(u_mk) u_mj`` with both entries in one RAM
+       with one read port, so one multiply-accumulate per cycle cannot be
+       met and a cycle-exact model written that way could never match.
+     - serious
+     - A 48-entry column register holds ``u_mk`` for ``m < k``, loaded
+       while ``d_k`` is summed. The solver issues at most one read per
+       cycle, and the schedule is fixed in the specification.
+     - ``test=workload`` (SOLVE_CYCLES against the model), the lane's
+       assertion of one read per cycle
+   * - 2
+     - Flat synthesis merges the lanes' equal broadcast copies, so the lane
+       count and the floorplan shift and one copy drives every lane's
+       reads across the die.
+     - serious
+     - Register keep policy in synthesis; the flop count of every lane is
+       checked after each synthesis.
+     - ``scripts/check_size.py`` after every synthesis
+   * - 3
+     - At 30% less cell area than estimated, the 66% outline is too short
+       for two snapshot tiers (168.48 um of RAM plus halos).
+     - serious
+     - The floorplan script checks the outline height against two tiers at
+       every synthesis and stops if it fails. The outline is never enlarged
+       to suit the floorplan.
+     - floorplan script check, first synthesis run record
+   * - 4
+     - A core reset 0.3 ns after the acknowledge rises gives a pulse shorter
+       than a configuration cycle, so a read returns cleared data, a write
+       runs twice or the port hangs.
+     - serious
+     - Held request fields and read data have no reset, the core gives no
+       acknowledge in reset, an unacknowledged request is performed once
+       after the reset, and the configuration side takes the core's reset
+       state from its port.
+     - ``test=reg_reset``
+   * - 5
+     - A sample reset alone leaves the FIFO pointers out of step, so every
+       later snapshot opens with stale samples.
+     - serious
+     - Each capture starts from the synchronized write pointer, and a reset
+       of either domain clears both pointers, ends the capture and sets a
+       status bit.
+     - ``test=capture_reset``
+   * - 6
+     - SOLVE after a pivot error factors a mix of old and new entries, PUSH
+       after a core reset sends unwritten coefficients, and ACCUMULATE after
+       LENGTH changed reads samples never captured.
+     - serious
+     - Valid flags for snapshot, matrix and coefficients; a command without
+       a valid input is refused with a sticky bit; accumulate uses the
+       captured length.
+     - ``test=pivot``, ``test=refuse``
+   * - 7
+     - A pivot that is a power of four gives a divisor of 2^23 and a
+       reciprocal of 2^24, which does not fit 24 bits; rounding would wrap
+       it to zero.
+     - serious
+     - The quotient format is fixed in the specification, the load cycle
+       detects 2^23 and saturates, and the rounded revision rounds in
+       divide mode only with a saturating increment.
+     - root unit testbench, corner operands 2^23 and 2^24 - 1
+   * - 8
+     - The slack reserved for the rounding change was put on the final
+       cycle's short output path, while rounding adds a new path through a
+       guard compare and an increment.
+     - moderate
+     - The rounding patch is synthesized and timed on the placed base
+       database at the first placement, and its registers are kept
+       together.
+     - ECO trial run record
+   * - 9
+     - Port delays and uncertainty were rounded to the unsafe side (0.9 ns
+       against 45% of 2.0345 ns, 285 ps against 40% of 714.29 ps).
+     - moderate
+     - The stricter figure binds: 0.916 ns, 0.286 ns and 21.43 ps.
+     - sign-off's ``sdc`` check
+   * - 10
+     - 32 chains of at most 1,000 flops cannot hold six lanes.
+     - moderate
+     - The chain count follows each domain's flop count.
+     - scan target script
+   * - 11
+     - IR drop proved for one position on the bump grid does not hold for
+       copies at other offsets.
+     - moderate
+     - M9 strap pitch that divides 50 um, one stated offset for every copy,
+       and that offset's bumps as sign-off's sources.
+     - sign-off's ``ir`` check
+   * - 12
+     - Applying the 300 ps shift uncertainty to hold would need about
+       200,000 hold buffers.
+     - moderate
+     - 300 ps for setup and 8 ps for hold in shift mode.
+     - sign-off's ``sdc`` check
+   * - 13
+     - ``coef_ready`` held low stalls a push for good, so every later
+       command is refused until a core reset.
+     - moderate
+     - ABORT ends any phase, a stalled push included.
+     - ``test=abort``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - With ``coef_ready`` registered before use and registered outputs,
+       the output registers can only act on the previous cycle's ready, so
+       a coefficient is lost when ready falls or accepted twice when it
+       rises.
+     - serious
+     - ``coef_ready`` selects the output registers' next state directly
+       (one multiplexer level, timed within the port budget), with the
+       two-entry buffer behind them.
+     - ``test=coef_port``
+   * - 15
+     - A sample reset during a second capture leaves the flag of the first
+       snapshot set, so ACCUMULATE runs over a mix of old and new samples.
+     - serious
+     - A phase clears the valid flag of the item that it overwrites when it
+       starts, and only its successful end sets it.
+     - ``test=capture_reset``
+   * - 16
+     - ABORT of a push stalled by ``coef_ready`` withdraws ``coef_valid``
+       before the transfer, against the valid/ready rule, so an actuator
+       that reserved a slot writes a stale entry.
+     - moderate
+     - ABORT stops further entries, the presented entry stays until it is
+       accepted (STATUS.PUSH_HELD), other phases may run, and PUSH is
+       refused meanwhile.
+     - ``test=abort``
