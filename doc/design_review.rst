@@ -142,8 +142,8 @@ A second reading of the plan against the requirements gave three more cases.
        rises.
      - serious
      - ``coef_ready`` selects the output registers' next state directly
-       (one multiplexer level, timed within the port budget), with the
-       two-entry buffer behind them.
+       (one multiplexer level, timed within the port budget), with a
+       three-entry buffer behind them.
      - ``test=coef_port``
    * - 15
      - A sample reset during a second capture leaves the flag of the first

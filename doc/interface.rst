@@ -205,11 +205,12 @@ The register port is a four-phase level handshake on ``clk_cfg``:
 4. The requester lowers ``reg_req``. The engine then lowers ``reg_ack``. A new
    request may start once ``reg_ack`` is low.
 
-An access takes about 16 configuration cycles from ``reg_req`` to
-``reg_ack``, since the request and the acknowledge each cross two
-synchronizers. A write has taken effect in the core domain when ``reg_ack``
-rises. The engine never raises ``reg_ack`` while ``rst_cfg_n`` or
-``rst_core_n`` is low, or while either domain's internal reset is still held.
+An access takes about six configuration cycles from ``reg_req`` to
+``reg_ack``, since the request and the acknowledge each cross a two-flop
+synchronizer. A write has taken effect in the core domain when ``reg_ack``
+rises. The engine does not raise ``reg_ack`` while either domain's internal
+reset is held, which begins two to three configuration cycles after
+``rst_cfg_n`` or ``rst_core_n`` falls.
 
 Registers
 ---------
@@ -276,7 +277,7 @@ at the next phase.
    * - 0x0008 + k, k = 0..7
      - THRESHOLD\ *k*
      - RW
-     - 8192 * k
+     - 8192 * (k + 1)
      - 16:0 segment threshold beta_k, unsigned, in magnitude units
    * - 0x0010
      - DIAG_LOAD
@@ -410,7 +411,7 @@ directly: the registers load the next coefficient, or fall to not valid, at
 the end of a cycle in which ``coef_valid`` and ``coef_ready`` are both high,
 and hold otherwise. This is the one input that is not registered before it
 is used. Its path is one multiplexer to the output and skid registers, timed
-within the port budget. A two-entry buffer behind the outputs keeps the RAM
+within the port budget. A three-entry buffer behind the outputs keeps the RAM
 read out of this path. With ``coef_ready`` held high the push takes 48
 consecutive transfers.
 

@@ -395,7 +395,8 @@ reset it does not take an acknowledge.
 Coefficient port
 ----------------
 
-A push reads the coefficient RAM in index order into a two-entry buffer. The
+A push reads the coefficient RAM in index order into a three-entry buffer,
+which covers the RAM and read register latency at full rate. The
 output registers take their next value from the buffer when ``coef_valid``
 and ``coef_ready`` are both high, and hold otherwise, so ``coef_ready`` has
 one level of logic before the flip-flops. The RAM reader refills the buffer
