@@ -85,6 +85,7 @@ module capture (
   logic        take;
   logic        last_word;
   logic        overflow_before;
+  logic [4:0]  tail;
 
   assign arm = armed;
   assign take = armed && read_pointer != write_pointer;
@@ -100,11 +101,12 @@ module capture (
       upper_half        <= 1'b0;
       wr_valid          <= 1'b0;
       done              <= 1'b0;
+      tail              <= '0;
       overflow_before   <= 1'b0;
       overflow_event    <= 1'b0;
     end else begin
       wr_valid        <= take;
-      done            <= take && last_word;
+      done            <= tail == 5'd1;
       overflow_before <= overflow_sync;
       overflow_event  <= overflow_sync && !overflow_before;
 
@@ -118,6 +120,17 @@ module capture (
         armed <= 1'b0;
       end else if (arm_delay[1]) begin
         armed <= 1'b1;
+      end
+
+      // The capture ends 24 cycles after the last word, once the writer has
+      // seen the arm fall and its pointer has settled here, so that the next
+      // capture starts from an idle writer.
+      if (abort) begin
+        tail <= '0;
+      end else if (take && last_word) begin
+        tail <= 5'd24;
+      end else if (tail != '0) begin
+        tail <= tail - 5'd1;
       end
 
       if (start) begin

@@ -288,6 +288,14 @@ module correlation_lane #(
       else $error("lane %0d: solver read during an accumulate read", LANE);
   end
 
+  // A job's first sample writes without reading, so it must not start while
+  // an aborted job's walk or pipeline is still in flight.
+  always_ff @(posedge clk) begin
+    if (!reset)
+      assert (!(in_start && in_first && busy))
+      else $error("lane %0d: first sample while the lane is busy", LANE);
+  end
+
   // ACCUMULATE AND WRITE
   logic [BANK_BITS-1:0] accumulate_bank;
   logic [47:0]          sum_re;

@@ -400,11 +400,10 @@ module dpd_adapt #(
   );
 
   // CHECKS
-  // A unit that reads the lanes must not start while a lane still walks its
-  // entries, and the feature generator and solver never run together.
+  // The solver must not start while a lane still walks its entries, and the
+  // feature generator and solver never run together.
   always_ff @(posedge clk_core) begin
     if (!core_reset) begin
-      assert (!(features_start && lane_busy != '0));
       assert (!(solver_start && lane_busy != '0));
       assert (!(features_busy && solver_busy));
     end
