@@ -1,0 +1,12 @@
+# the constraints source sign-off's helper, which synthesis reads only from a named folder
+export SDC_READ_DIR = /opt/signoff
+
+SYNTHESIZE   = gatesyn tools/synth.tcl
+LAYOUT       = laypnr -exit -no_splash -threads $(THREADS)
+TOOL_VERSION := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1)
+
+# $(call synthesize,log)
+synthesize = $(SYNTHESIZE) > $(1) 2>&1
+
+# $(call layout,script,log)
+layout = $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1

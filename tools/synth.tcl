@@ -1,0 +1,31 @@
+set out $::env(SYNTH_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# macros' Liberty comes last, since the first file sets the time unit
+read_liberty {*}$::env(SLOW_LIB_FILES)
+set_dont_use $::env(DONT_USE_CELLS)
+read_lef $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)
+
+# REGISTERS
+# The lanes' broadcast copies are equal in every lane and would otherwise be
+# joined into one; keep every register of the source, stored uninverted.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# DESIGN
+read_rtl -top $::env(DESIGN) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+# REPORTS
+report_results > $out/results.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
+report_checks -group_path_count 20 > $out/paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+
+write_netlist $out/$::env(DESIGN).v
+write_register_record -flat $out/registers.tsv
