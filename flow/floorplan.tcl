@@ -1,0 +1,231 @@
+source flow/setup.tcl
+load_design ""
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[$db findMaster $::env(TAP_CELL)] getSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set halo $::env(MACRO_HALO)
+
+# AREA
+# Every flop is counted as the scan cell that will replace it.
+set scan_area [expr {double([[$db findMaster $::env(SCAN_CELL)] getArea]) / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getArea]) / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $scan_area}]
+    incr flops
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# OUTLINE
+set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# The snapshot RAMs stand in tiers flush with the south and north core edges,
+# so the core must hold each tier on the row grid and the halos between them.
+set tiers $::env(SNAPSHOT_TIERS)
+set snapshot_master [$db findMaster fakeram_256x128]
+set snapshot_height [expr {double([$snapshot_master getHeight]) / $dbu}]
+set tier_rows [expr {ceil($snapshot_height / $row_height) * $row_height}]
+set least_height [expr {$tiers * $tier_rows + ($tiers - 1) * 2 * $halo}]
+
+file mkdir $build/floorplan
+set report [open $build/floorplan/floorplan.rpt w]
+puts $report [format "flops             %d" $flops]
+puts $report [format "cell area         %.1f um2 (flops as %s)" $cell_area $::env(SCAN_CELL)]
+puts $report [format "macro area        %.1f um2" $macro_area]
+puts $report [format "core              %.3f x %.3f um" $core_width $core_height]
+puts $report [format "utilization       %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "least height      %.3f um for %d snapshot tiers" $least_height $tiers]
+close $report
+
+if {$core_height < $least_height} {
+  error [format "core height %.3f um holds no %d snapshot tiers (%.3f um): the macro arrangement must change" \
+           $core_height $tiers $least_height]
+}
+
+set margin $::env(CORE_MARGIN)
+set core_llx $margin
+set core_lly $margin
+set core_urx [expr {$margin + $core_width}]
+set core_ury [expr {$margin + $core_height}]
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 [expr {$core_urx + $margin}] [expr {$core_ury + $margin}]] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# MACROS
+proc by_name {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command by_name $found]
+}
+
+proc place {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)} ] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Every RAM has its pins on its west edge. A facing pair puts the first RAM
+# mirrored (pins east) and the second unmirrored (pins west) across a channel;
+# RAMs on the south half are also flipped north to south.
+proc place_pairs {pairs x y channel south} {
+  set west_orient [expr {$south ? "R180" : "MY"}]
+  set east_orient [expr {$south ? "MX" : "R0"}]
+  foreach pair $pairs {
+    lassign $pair first second
+    set width [expr {double([[$first getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    place $first $x $y $west_orient
+    set x [expr {$x + $width + $channel}]
+    place $second $x $y $east_orient
+    set x [expr {$x + $width}]
+  }
+  return $x
+}
+
+# snapshot RAMs: two tiers of facing pairs east of the FIFO strip
+set snapshot [instances_of fakeram_256x128]
+set per_tier [expr {[llength $snapshot] / $tiers}]
+set snapshot_x [expr {$core_llx + $::env(FIFO_STRIP)}]
+for {set tier 0} {$tier < $tiers} {incr tier} {
+  set pairs {}
+  foreach {first second} [lrange $snapshot [expr {$tier * $per_tier}] [expr {($tier + 1) * $per_tier - 1}]] {
+    lappend pairs [list $first $second]
+  }
+  set y [expr {$tier == 0 ? $core_lly : $core_ury - $snapshot_height}]
+  set snapshot_end [place_pairs $pairs $snapshot_x $y $::env(SNAPSHOT_CHANNEL) [expr {$tier == 0}]]
+}
+
+# accumulator RAMs: each lane's banks as facing pairs (real and imaginary),
+# the first half of the lanes, rounded up, on the north edge and the rest on
+# the south edge
+set lanes $::env(LANES)
+set lane_pattern $::env(LANE_PATTERN)
+set accumulator_master [$db findMaster fakeregfile_128x64]
+set accumulator_width [expr {double([$accumulator_master getWidth]) / $dbu}]
+set accumulator_height [expr {double([$accumulator_master getHeight]) / $dbu}]
+set lane_pairs [dict create]
+foreach inst [instances_of fakeregfile_128x64] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp -indices $lane_pattern $name match index]} {
+    error "accumulator RAM $name names no lane"
+  }
+  set lane [string range $name {*}$index]
+  # the bank is told by the indexes that remain once the lane's is cut out
+  set rest [string replace $name {*}$match]
+  set bank [join [regexp -all -inline {\d+} $rest] .]
+  dict lappend lane_pairs $lane $bank $inst
+}
+
+set north_lanes [expr {($lanes + 1) / 2}]
+set lane_width 0.0
+set lane_rams [dict create]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  if {![dict exists $lane_pairs $lane]} {
+    error "lane $lane has no accumulator RAMs"
+  }
+  set banks [dict create]
+  foreach {bank inst} [dict get $lane_pairs $lane] {
+    dict lappend banks $bank $inst
+  }
+  set pairs {}
+  foreach bank [lsort -dictionary [dict keys $banks]] {
+    set pair [dict get $banks $bank]
+    if {[llength $pair] != 2} {
+      error "lane $lane bank $bank has [llength $pair] accumulator RAMs, not a real and imaginary pair"
+    }
+    lappend pairs $pair
+  }
+  dict set lane_rams $lane $pairs
+  set lane_width [expr {[llength $pairs] * (2 * $accumulator_width + $::env(LANE_CHANNEL))}]
+}
+
+# The lanes of one edge spread from the snapshot RAMs to the east core edge;
+# the gap between the first two holds that edge's pins.
+set pin_window [dict create]
+foreach {side first count} [list north 0 $north_lanes south $north_lanes [expr {$lanes - $north_lanes}]] {
+  set span [expr {$core_urx - $snapshot_end}]
+  set free [expr {$span - $count * $lane_width}]
+  set gap [expr {$count > 1 ? $free / ($count - 1) : $free}]
+  set gap [expr {floor($gap / $site_width) * $site_width}]
+  if {$gap < $::env(PIN_WINDOW)} {
+    error [format "%s lanes leave a pin window of %.2f um, under %.2f um" $side $gap $::env(PIN_WINDOW)]
+  }
+  set y [expr {$side eq "north" ? $core_ury - $accumulator_height : $core_lly}]
+  set x $snapshot_end
+  for {set lane $first} {$lane < $first + $count} {incr lane} {
+    if {$lane == $first + $count - 1 && $count > 1} {
+      set x [expr {$core_urx - $lane_width}]
+    }
+    set lane_end [place_pairs [dict get $lane_rams $lane] $x $y $::env(LANE_CHANNEL) [expr {$side eq "south"}]]
+    if {$lane == $first} {
+      dict set pin_window $side [list [expr {$lane_end + $halo}] [expr {$lane_end + $gap - $halo}]]
+    }
+    set x [expr {$lane_end + $gap}]
+  }
+}
+
+# coefficient RAMs: stacked at the east edge, pins toward the core
+set coefficient [instances_of fakeram_32x46]
+set coefficient_master [$db findMaster fakeram_32x46]
+set coefficient_width [expr {double([$coefficient_master getWidth]) / $dbu}]
+set coefficient_height [expr {double([$coefficient_master getHeight]) / $dbu}]
+set middle [expr {($core_lly + $core_ury) / 2}]
+set coefficient_x [expr {$core_urx - $coefficient_width}]
+set y [expr {$middle - [llength $coefficient] * ($coefficient_height + 2 * $halo) / 2 + $halo}]
+set coefficient_low $y
+foreach inst $coefficient {
+  place $inst $coefficient_x $y R0
+  set y [expr {$y + $coefficient_height + 2 * $halo}]
+}
+
+# ROWS AND TAPS
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+set_io_pin_constraint -pin_names [lmap port [get_ports $::env(PINS_WEST)] {get_name $port}] -region left:*
+set east_low [expr {$core_lly + $accumulator_height + $halo}]
+set east_high [expr {$coefficient_low - 2 * $halo}]
+set_io_pin_constraint -pin_names [lmap port [get_ports $::env(PINS_EAST)] {get_name $port}] \
+  -region [format "right:%.3f-%.3f" $east_low $east_high]
+lassign [dict get $pin_window north] low high
+set_io_pin_constraint -pin_names [lmap port [get_ports $::env(PINS_NORTH)] {get_name $port}] \
+  -region [format "top:%.3f-%.3f" $low $high]
+lassign [dict get $pin_window south] low high
+set_io_pin_constraint -pin_names [lmap port [get_ports $::env(PINS_SOUTH)] {get_name $port}] \
+  -region [format "bottom:%.3f-%.3f" $low $high]
+place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
+
+set report [open $build/floorplan/floorplan.rpt a]
+foreach side {north south} {
+  lassign [dict get $pin_window $side] low high
+  puts $report [format "%-17s %.3f to %.3f um" "$side pins" $low $high]
+}
+puts $report [format "%-17s %.3f to %.3f um" "east pins" $east_low $east_high]
+close $report
+
+save_stage floorplan

@@ -1,0 +1,422 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import glob
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+SNAPSHOT = "fakeram_256x128"
+ACCUMULATOR = "fakeregfile_128x64"
+COEFFICIENT = "fakeram_32x46"
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# Every RAM of the kit has its signal pins on its west edge (x = 0).
+PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+TOLERANCE = 1e-6
+
+
+class Report:
+    def __init__(self):
+        self.rows = []
+
+    def check(self, name, passed, detail):
+        self.rows.append((name, bool(passed), detail))
+
+    def note(self, name, detail):
+        self.rows.append((name, None, detail))
+
+    def failed(self):
+        return any(passed is False for _, passed, _ in self.rows)
+
+    def print(self):
+        width = max(len(name) for name, _, _ in self.rows)
+        for name, passed, detail in self.rows:
+            verdict = "note" if passed is None else "pass" if passed else "FAIL"
+            print(f"{name:{width}s}  {verdict}  {detail}")
+        print()
+        print("FAIL" if self.failed() else "PASS")
+
+
+def read_lef_sizes(paths):
+    """Return {macro or site: (width, height, class)} from LEF files."""
+    sizes = {}
+    for path in paths:
+        name = None
+        kind = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and name is None and len(words) == 2:
+                    name, kind = words[1], "SITE" if words[0] == "SITE" else None
+                elif name and words[0] == "CLASS" and kind != "SITE":
+                    kind = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]), kind)
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    if name in sizes:
+                        sizes[name] = (sizes[name][0], sizes[name][1], kind)
+                    name = None
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "wire_layers": set(), "die": None, "dbu": None}
+    section = None
+    statement = ""
+    with open(path) as def_file:
+        for line in def_file:
+            stripped = line.strip()
+            if not stripped or stripped.startswith("#"):
+                continue
+            words = stripped.split()
+            if section is None:
+                if words[0] == "UNITS":
+                    design["dbu"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
+                    design["die"] = numbers[:4]
+                elif words[0] == "ROW":
+                    design["rows"].append((int(words[3]), int(words[4]), words[5],
+                                           int(words[7]), int(words[9]), int(words[11]), int(words[12]),
+                                           words[2]))
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                    section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            statement += " " + stripped
+            if not stripped.endswith(";"):
+                continue
+            parse_statement(design, section, statement)
+            statement = ""
+    if design["dbu"] is None or design["die"] is None:
+        raise ValueError(f"{path} has no UNITS or DIEAREA")
+    return design
+
+
+def parse_statement(design, section, statement):
+    words = statement.split()
+    if words[0] != "-":
+        raise ValueError(f"unparsed {section} statement: {statement[:80]}")
+    name = words[1].replace("\\", "")
+    if section == "COMPONENTS":
+        found = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        placed = (found.group(1), int(found.group(2)), int(found.group(3)), found.group(4)) if found else None
+        design["components"][name] = (words[2], placed)
+    elif section == "PINS":
+        layer = re.search(r"\+ LAYER (\w+)", statement)
+        found = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        use = re.search(r"\+ USE (\w+)", statement)
+        design["pins"][name] = (layer.group(1) if layer else None,
+                                (int(found.group(2)), int(found.group(3))) if found else None,
+                                use.group(1) if use else "SIGNAL")
+    elif section == "NETS":
+        design["nets"][name] = [(a.replace("\\", ""), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+        design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+
+
+def box(x, y, width, height):
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
+
+
+def oriented_size(width, height, orient):
+    return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+
+
+def bit_name(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan, placement and scan targets of a DEF.")
+    parser.add_argument("def_file")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--utilization", type=float, help="target of a floorplan; left out after placement")
+    parser.add_argument("--utilization-tolerance", type=float, default=0.01)
+    parser.add_argument("--aspect", type=float, required=True)
+    parser.add_argument("--core-margin", type=float, required=True)
+    parser.add_argument("--halo", type=float, required=True)
+    parser.add_argument("--channel", type=float, required=True)
+    parser.add_argument("--tiers", type=int, default=2)
+    parser.add_argument("--max-layer", required=True)
+    parser.add_argument("--lane-pattern", default=r"lane\w*\[(\d+)\]")
+    parser.add_argument("--west", default="")
+    parser.add_argument("--east", default="")
+    parser.add_argument("--south", default="")
+    parser.add_argument("--north", default="")
+    parser.add_argument("--scan", action="store_true")
+    parser.add_argument("--root")
+    parser.add_argument("--root-density", type=float, default=0.55)
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef")))
+        sizes = read_lef_sizes(lefs)
+        design = read_def(args.def_file)
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL: {error}")
+        return 1
+
+    dbu = design["dbu"]
+    microns = lambda value: value / dbu
+    die = [microns(v) for v in design["die"]]
+    core = (die[0] + args.core_margin, die[1] + args.core_margin,
+            die[2] - args.core_margin, die[3] - args.core_margin)
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+
+    unknown = sorted({master for master, _ in design["components"].values() if master not in sizes})
+    if unknown:
+        print(f"FAIL: no LEF size for {', '.join(unknown[:5])}")
+        return 1
+
+    # OUTLINE
+    row_boxes = []
+    row_height = None
+    site_of_rows = design["rows"][0][7] if design["rows"] else None
+    if site_of_rows not in sizes:
+        print(f"FAIL: no LEF size for the rows' site {site_of_rows}")
+        return 1
+    for x, y, orient, count, _, step, _, _ in design["rows"]:
+        row_height = sizes[site_of_rows][1]
+        row_boxes.append((microns(x), microns(y), microns(x + count * step), microns(y) + row_height))
+    if not row_boxes:
+        print("FAIL: no rows")
+        return 1
+    rows_bound = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
+                  max(b[2] for b in row_boxes), max(b[3] for b in row_boxes))
+    report.check("core", all(abs(a - b) < 1e-3 for a, b in zip(rows_bound, core)),
+                 f"{core_width:.3f} x {core_height:.3f} um, rows span {rows_bound[2] - rows_bound[0]:.3f} x "
+                 f"{rows_bound[3] - rows_bound[1]:.3f} um")
+    aspect = core_width / core_height
+    report.check("aspect", abs(aspect - args.aspect) <= 0.02 * args.aspect, f"{aspect:.3f}, target {args.aspect}")
+
+    snapshot_height = sizes[SNAPSHOT][1]
+    least_height = args.tiers * math.ceil(snapshot_height / row_height - TOLERANCE) * row_height \
+        + (args.tiers - 1) * 2 * args.halo
+    report.check("snapshot tiers", core_height >= least_height - TOLERANCE,
+                 f"core height {core_height:.3f} um, {args.tiers} tiers need {least_height:.3f} um")
+
+    # AREA
+    cell_area = 0.0
+    macro_area = 0.0
+    macros = {}
+    cells = {}
+    unplaced = []
+    for name, (master, placed) in design["components"].items():
+        width, height, kind = sizes[master]
+        block = bool(kind and kind.startswith("BLOCK"))
+        if kind and kind.startswith("CORE WELLTAP"):
+            continue
+        if block:
+            macro_area += width * height
+        else:
+            cell_area += width * height
+        if placed is None:
+            if block:
+                unplaced.append(name)
+            continue
+        status, x, y, orient = placed
+        if block:
+            macros[name] = (master, status, microns(x), microns(y), orient)
+        else:
+            cells[name] = (master, microns(x), microns(y), width, height)
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    figures = f"{utilization:.4f} = ({cell_area:.1f} cells + {macro_area:.1f} macros) / {core_width * core_height:.1f} um2"
+    if args.utilization is None:
+        report.note("utilization", figures)
+    else:
+        report.check("utilization", abs(utilization - args.utilization) <= args.utilization_tolerance,
+                     f"{figures}, target {args.utilization}")
+
+    # MACROS
+    macro_boxes = {}
+    off_grid = []
+    outside = []
+    for name, (master, status, x, y, orient) in macros.items():
+        width, height = oriented_size(*sizes[master][:2], orient)
+        macro_boxes[name] = box(x, y, width, height)
+        if any(abs(v * 1000 - round(v * 1000)) > 1e-6 for v in (x, y)):
+            off_grid.append(name)
+        b = macro_boxes[name]
+        if b[0] < core[0] - TOLERANCE or b[1] < core[1] - TOLERANCE or b[2] > core[2] + TOLERANCE or b[3] > core[3] + TOLERANCE:
+            outside.append(name)
+    report.check("macros placed", not unplaced, f"{len(macros)} placed, {len(unplaced)} unplaced")
+    report.check("macro grid", not off_grid, f"{len(off_grid)} off the 1 nm grid" + (f", such as {off_grid[0]}" if off_grid else ""))
+    report.check("macros in core", not outside, f"{len(outside)} outside" + (f", such as {outside[0]}" if outside else ""))
+    names = sorted(macro_boxes)
+    overlapping = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlap(macro_boxes[a], macro_boxes[b])]
+    report.check("macro overlap", not overlapping, f"{len(overlapping)} pairs" + (f", such as {overlapping[0]}" if overlapping else ""))
+
+    by_master = defaultdict(list)
+    for name, (master, *_rest) in macros.items():
+        by_master[master].append(name)
+    expected = {SNAPSHOT: 8, COEFFICIENT: 2, ACCUMULATOR: 2 * args.lanes * math.ceil(1224 / args.lanes / 128)}
+    for master, count in expected.items():
+        report.check(f"count {master}", len(by_master[master]) == count, f"{len(by_master[master])}, expected {count}")
+
+    # facing pairs: a RAM with pins east faces a RAM with pins west on the same rows
+    def pin_side(name):
+        return PIN_SIDE.get(macros[name][4])
+
+    unpaired = []
+    narrow = []
+    for master in (SNAPSHOT, ACCUMULATOR):
+        for name in by_master[master]:
+            side = pin_side(name)
+            if side is None:
+                unpaired.append(f"{name} ({macros[name][4]})")
+                continue
+            mine = macro_boxes[name]
+            partners = []
+            for other in by_master[master]:
+                theirs = macro_boxes[other]
+                if other == name or abs(theirs[1] - mine[1]) > TOLERANCE or pin_side(other) == side:
+                    continue
+                if side == "east" and theirs[0] >= mine[2] - TOLERANCE:
+                    partners.append((theirs[0] - mine[2], other))
+                if side == "west" and theirs[2] <= mine[0] + TOLERANCE:
+                    partners.append((mine[0] - theirs[2], other))
+            if not partners:
+                unpaired.append(name)
+                continue
+            channel, other = min(partners)
+            between = [m for m in macro_boxes if m not in (name, other) and overlap(
+                macro_boxes[m], (min(mine[2], macro_boxes[other][2]) - TOLERANCE, mine[1],
+                                 max(mine[0], macro_boxes[other][0]) + TOLERANCE, mine[3]))]
+            if between:
+                unpaired.append(name)
+            elif channel < args.channel - TOLERANCE:
+                narrow.append(f"{name} {channel:.2f} um")
+    report.check("facing pairs", not unpaired, f"{len(unpaired)} RAMs face no partner" + (f", such as {unpaired[0]}" if unpaired else ""))
+    report.check("pin channels", not narrow, f"{len(narrow)} under {args.channel} um" + (f", such as {narrow[0]}" if narrow else ""))
+    wrong_way = [n for n in by_master[COEFFICIENT] if pin_side(n) != "west"]
+    report.check("coefficient pins", not wrong_way, f"{len(wrong_way)} with pins not toward the core")
+
+    # flush edges
+    def touches(name, edge):
+        b = macro_boxes[name]
+        return {"south": abs(b[1] - core[1]), "north": abs(b[3] - core[3]),
+                "west": abs(b[0] - core[0]), "east": abs(b[2] - core[2])}[edge] < TOLERANCE
+
+    tiers = defaultdict(int)
+    for name in by_master[SNAPSHOT]:
+        tiers["south" if touches(name, "south") else "north" if touches(name, "north") else "none"] += 1
+    report.check("snapshot flush", tiers["none"] == 0 and tiers["south"] == tiers["north"],
+                 f"{tiers['south']} on the south edge, {tiers['north']} on the north, {tiers['none']} on neither")
+
+    lane_of = re.compile(args.lane_pattern)
+    north_lanes = (args.lanes + 1) // 2
+    misplaced = []
+    for name in by_master[ACCUMULATOR]:
+        found = lane_of.search(name)
+        if not found:
+            misplaced.append(f"{name} (no lane)")
+            continue
+        edge = "north" if int(found.group(1)) < north_lanes else "south"
+        if not touches(name, edge):
+            misplaced.append(f"{name} (not on the {edge} edge)")
+    report.check("lane RAMs flush", not misplaced, f"{len(misplaced)} misplaced" + (f", such as {misplaced[0]}" if misplaced else ""))
+    off_east = [n for n in by_master[COEFFICIENT] if not touches(n, "east")]
+    report.check("coefficient flush", not off_east, f"{len(off_east)} off the east edge")
+
+    # KEEP-OUTS AND TAPS
+    into_halo = 0
+    for row in row_boxes:
+        for b in macro_boxes.values():
+            if overlap(row, (b[0] - args.halo, b[1] - args.halo, b[2] + args.halo, b[3] + args.halo)):
+                into_halo += 1
+    report.check("halos", into_halo == 0, f"{into_halo} rows reach into a macro halo")
+    taps = [(microns(p[1]), microns(p[2])) for master, p in design["components"].values()
+            if p and sizes[master][2] and sizes[master][2].startswith("CORE WELLTAP")]
+    tapped = set()
+    for x, y in taps:
+        for index, row in enumerate(row_boxes):
+            if abs(row[1] - y) < TOLERANCE and row[0] - TOLERANCE <= x <= row[2] + TOLERANCE:
+                tapped.add(index)
+    report.check("tapped rows", len(tapped) == len(row_boxes), f"{len(row_boxes) - len(tapped)} of {len(row_boxes)} rows without a tap")
+
+    # PINS
+    sides = {}
+    for side in ("west", "east", "south", "north"):
+        for pattern in getattr(args, side).split():
+            sides[pattern] = side
+    wrong_side = []
+    layers = set()
+    max_layer = LAYER_ORDER.index(args.max_layer)
+    high = []
+    for name, (layer, position, use) in design["pins"].items():
+        if use in ("POWER", "GROUND"):
+            continue
+        layers.add(layer)
+        if layer not in LAYER_ORDER or LAYER_ORDER.index(layer) > max_layer:
+            high.append(name)
+        if position is None:
+            wrong_side.append(f"{name} unplaced")
+            continue
+        x, y = microns(position[0]), microns(position[1])
+        actual = min((abs(x - die[0]), "west"), (abs(x - die[2]), "east"), (abs(y - die[1]), "south"), (abs(y - die[3]), "north"))[1]
+        wanted = [side for pattern, side in sides.items() if fnmatch.fnmatchcase(bit_name(name), pattern) or fnmatch.fnmatchcase(name, pattern)]
+        if not wanted:
+            wrong_side.append(f"{name} has no side")
+        elif actual != wanted[0]:
+            wrong_side.append(f"{name} on {actual}, not {wanted[0]}")
+    signal_pins = sum(1 for _, _, use in design["pins"].values() if use not in ("POWER", "GROUND"))
+    report.check("pin sides", not wrong_side and signal_pins > 0,
+                 f"{signal_pins} signal pins, {len(wrong_side)} wrong" + (f", such as {wrong_side[0]}" if wrong_side else ""))
+    report.check("pin layers", not high, f"layers {', '.join(sorted(l for l in layers if l))}, top {args.max_layer}")
+    wires = design["wire_layers"]
+    if wires:
+        above = sorted(l for l in wires if l not in LAYER_ORDER or LAYER_ORDER.index(l) > max_layer)
+        report.check("signal wires", not above, f"layers {', '.join(sorted(wires))}, top {args.max_layer}")
+    else:
+        report.note("signal wires", "none routed yet")
+
+    # SCAN
+    if args.scan:
+        plain = [n for n, (master, _) in design["components"].items() if master.startswith("DFF")]
+        scan_cells = {n for n, (master, _) in design["components"].items() if master.startswith("SDF")}
+        report.check("scan cells", not plain and len(scan_cells) > 0, f"{len(scan_cells)} scan flops, {len(plain)} plain flops")
+        enabled = {inst for inst, pin in design["nets"].get("scan_en", []) if pin == "SE"}
+        missing = scan_cells - enabled
+        report.check("scan enable", not missing, f"{len(enabled)} SE pins on scan_en, {len(missing)} elsewhere")
+
+    # ROOT UNIT
+    if args.root:
+        prefix = args.root + "."
+        root = [c for n, c in cells.items() if n.startswith(prefix)]
+        if not root:
+            report.check("root density", False, f"no placed cells under {args.root}")
+        else:
+            bound = (min(c[1] for c in root), min(c[2] for c in root),
+                     max(c[1] + c[3] for c in root), max(c[2] + c[4] for c in root))
+            used = 0.0
+            for _, x, y, width, height in cells.values():
+                left, right = max(x, bound[0]), min(x + width, bound[2])
+                low, top = max(y, bound[1]), min(y + height, bound[3])
+                if left < right and low < top:
+                    used += (right - left) * (top - low)
+            area = (bound[2] - bound[0]) * (bound[3] - bound[1])
+            density = used / area
+            report.check("root density", density <= args.root_density,
+                         f"{density:.3f} over {bound[2] - bound[0]:.1f} x {bound[3] - bound[1]:.1f} um "
+                         f"({len(root)} cells), limit {args.root_density}")
+
+    report.print()
+    return 1 if report.failed() else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
