@@ -4,8 +4,8 @@ Interface of the DPD adaptation engine
 The engine ``dpd_adapt`` is one flat block with three clocks. Software
 configures it and issues commands over the register port on the south edge.
 Samples arrive on the west edge, and coefficients leave on the east edge.
-All figures below are for the default of four correlation lanes
-(``LANES = 4``).
+All figures below are for the default of two correlation lanes
+(``LANES = 2``).
 
 Ports
 -----
@@ -232,7 +232,7 @@ at the next phase.
    * - 0x0000
      - ID
      - RO
-     - 0xD9DA0004
+     - 0xD9DA0002
      - 31:16 block code 0xD9DA; 15:8 REVISION (0: truncated reciprocal,
        1: rounded reciprocal); 7:0 LANES
    * - 0x0001

@@ -16,25 +16,36 @@ solver.
 Sizes
 -----
 
-The parameter ``LANES`` sets the number of correlation lanes. It is 4, and
-2, 3 and 6 are also legal (they divide 24). Each lane owns ``E = 1224 / LANES``
-entries of the matrix (306 at four lanes).
+The parameter ``LANES`` sets the number of correlation lanes. It may be 2, 3,
+4 or 6 (the divisors of 24 in the accepted range), and each lane owns
+``E = 1224 / LANES`` entries of the matrix. The plan was four lanes. The
+count was set after the first synthesis to the value whose placed instance
+count comes nearest 80,000. That is two lanes (78,201 placed instances,
+against 104,722 at four), so ``LANES = 2`` is the default. The first
+synthesis run record gives the counts at every lane count.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value at four lanes
+     - Value at two lanes
    * - snapshot
      - 64 to 4,096 samples, 8 RAMs of 256 x 128
    * - accumulators
-     - 1,224 complex entries, 6 RAMs of 128 x 64 per lane, 24 in all
+     - 1,224 complex entries, E = 612 per lane in 5 banks, 10 RAMs of
+       128 x 64 per lane, 20 in all
    * - coefficients
      - 48, in 2 RAMs of 32 x 46
+   * - RAM macros
+     - 30
    * - accumulate throughput
-     - one sample every E = 306 core cycles (0.9 ms at 4,096 samples)
+     - one sample every E = 612 core cycles (1.79 ms at 4,096 samples)
    * - solve
      - 28,844 core cycles when no pivot error stops it
+
+The RAM count follows the lane count: 24 accumulator RAMs at three, four or
+six lanes (34 macros in all), and 20 at two lanes, where 612 entries need five
+banks.
 
 Phases
 ------
@@ -497,7 +508,8 @@ ICG cell whose test enable is ``scan_en``: each entry of every lane's double
 buffer, each FIFO entry, and each entry of the solver's column and scratch
 registers. Every flip-flop is a scan flop. Chains stay inside one clock
 domain, hold at most 1,000 flops, are balanced within their domain and never
-end on a synchronizer's first stage. At four lanes there are 32 chains. They
+end on a synchronizer's first stage. The chain count follows each domain's
+flop count. They
 are stitched by location after global placement. The scan flops of ASAP7
 have only an inverted output, so chains invert.
 

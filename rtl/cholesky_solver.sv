@@ -1,6 +1,6 @@
 // Cholesky solver of the adaptation engine.
 module cholesky_solver #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   localparam int ENTRIES = 1224 / LANES,
   localparam int BANKS = (ENTRIES + 127) / 128,
   localparam int BANK_BITS = BANKS > 1 ? $clog2(BANKS) : 1

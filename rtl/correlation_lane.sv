@@ -1,6 +1,6 @@
 // Correlation lane: accumulates its own share of the augmented correlation matrix.
 module correlation_lane #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   parameter int LANE = 0,
   localparam int ENTRIES = 1224 / LANES,
   localparam int BANKS = (ENTRIES + 127) / 128,

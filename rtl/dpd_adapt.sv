@@ -1,6 +1,6 @@
 // Top level of the DPD adaptation engine.
 module dpd_adapt #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -1,6 +1,6 @@
 // Core register file, command decoder and phase sequencer of the adaptation engine.
 module engine_control #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         reset,

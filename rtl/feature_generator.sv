@@ -1,6 +1,6 @@
 // Feature generator: forms and broadcasts the 48 features and the target of each sample.
 module feature_generator #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         reset,

@@ -1,6 +1,6 @@
 // Two-stage map from a matrix position to the lane, bank and word that hold it.
 module solver_address #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   localparam int ENTRIES = 1224 / LANES,
   localparam int BANKS = (ENTRIES + 127) / 128,
   localparam int BANK_BITS = BANKS > 1 ? $clog2(BANKS) : 1

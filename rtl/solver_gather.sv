@@ -1,6 +1,6 @@
 // Gather of lane read data: one register per lane, then a one-hot select.
 module solver_gather #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic                  clk,
   input  logic                  reset,
