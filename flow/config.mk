@@ -79,6 +79,6 @@ PLACE_SEED           = 1
 ROOT_INSTANCE        = u_solver.u_root
 ROOT_DENSITY         = 0.55
 ROOT_PADDING_DENSITY = 0.5
-ROOT_FENCE_DENSITY   = 0.4
+ROOT_FENCE_DENSITY   = 0.33
 ROOT_REMAINDER       = remainder*
 SETUP_MARGIN         = 0
