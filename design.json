@@ -65,7 +65,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "tb_dpd_adapt",
+    "files": [
+      "tb/tb_dpd_adapt.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=chain",
+      "+test=pivot",
+      "+test=refuse",
+      "+test=abort",
+      "+test=reg_reset",
+      "+test=capture_reset",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=coef_port",
+      "+test=registers",
+      "+test=snapshot"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/plan.rst",
   "model": "model/dpd_model.py",
   "macros": [
