@@ -169,10 +169,20 @@ module capture (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (clear)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !clear) begin
       assert (!(start && armed));
     end
   end
+`endif
 
 endmodule

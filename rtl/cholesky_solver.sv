@@ -453,13 +453,23 @@ module cholesky_solver #(
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(root_normalize || root_finished) || root_done)
       else $error("root result not there on schedule");
       assert (!(scale_valid && read_arriving.valid))
       else $error("scale slot and read slot meet");
     end
   end
+`endif
 
 endmodule

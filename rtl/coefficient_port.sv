@@ -164,11 +164,21 @@ module coefficient_port (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(start && coef_valid));
       assert (!(incoming_valid && !load && count == 2'd3));
     end
   end
+`endif
 
 endmodule

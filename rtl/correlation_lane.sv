@@ -282,19 +282,31 @@ module correlation_lane #(
   assign sol_rd_data_re = read_data_re;
   assign sol_rd_data_im = read_data_im;
 
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset)
       assert (!(sol_rd_valid && accumulate_read))
       else $error("lane %0d: solver read during an accumulate read", LANE);
   end
+`endif
 
   // A job's first sample writes without reading, so it must not start while
   // an aborted job's walk or pipeline is still in flight.
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert (!(in_start && in_first && busy))
       else $error("lane %0d: first sample while the lane is busy", LANE);
   end
+`endif
 
   // ACCUMULATE AND WRITE
   logic [BANK_BITS-1:0] accumulate_bank;
@@ -326,11 +338,13 @@ module correlation_lane #(
     write_data_im <= sol_wr_valid ? sol_wr_data_im : sum_im;
   end
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset_seen && !reset)
       assert (!(sol_wr_valid && accumulate_valid))
       else $error("lane %0d: solver write during an accumulate write", LANE);
   end
+`endif
 
   // ACCUMULATOR RAMS
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

@@ -402,11 +402,21 @@ module dpd_adapt #(
   // CHECKS
   // The solver must not start while a lane still walks its entries, and the
   // feature generator and solver never run together.
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!core_reset) begin
+    if (core_reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset_seen && !core_reset) begin
       assert (!(solver_start && lane_busy != '0));
       assert (!(features_busy && solver_busy));
     end
   end
+`endif
 
 endmodule

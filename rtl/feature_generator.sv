@@ -143,11 +143,21 @@ module feature_generator #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && running && step == STEP_BITS'(STEP_PAIR))
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && running && step == STEP_BITS'(STEP_PAIR))
       assert (rd_data_valid)
       else $error("snapshot pair missing at step %0d", STEP_PAIR);
   end
+`endif
 
   // MULTIPLIER
   logic signed [20:0] operand_a;
@@ -276,11 +286,13 @@ module feature_generator #(
     .phasor_im
   );
 
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!reset && running)
+    if (reset_seen && !reset && running)
       assert (cordic_done == (step == STEP_BITS'(STEP_MAGNITUDE)))
       else $error("CORDIC result out of step");
   end
+`endif
 
   // MAGNITUDE AND SEGMENTS
   logic [16:0] product_magnitude;

@@ -120,15 +120,25 @@ module root_reciprocal (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && start && mode) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && start && mode) begin
       assert (operand[23] && operand[47:24] == 24'h0)
       else $error("reciprocal operand %h is not normalized", operand);
     end
-    if (!reset && iterate && !start) begin
+    if (reset_seen && !reset && iterate && !start) begin
       assert (!(fits ? difference[25] : trial[25]))
       else $error("remainder does not fit 25 bits");
     end
   end
+`endif
 
 endmodule

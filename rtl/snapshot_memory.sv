@@ -119,10 +119,20 @@ module snapshot_memory (
   assign reg_rd_data = rd_data;
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(wr_valid && rd_valid));
     end
   end
+`endif
 
 endmodule

@@ -407,11 +407,21 @@ module solver_mac (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, so the checks start after it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(feedback && slot_valid))
       else $error("operand slot and back substitution feedback meet");
     end
   end
+`endif
 
 endmodule
