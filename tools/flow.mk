@@ -10,3 +10,9 @@ synthesize = $(SYNTHESIZE) > $(1) 2>&1
 
 # $(call layout,script,log)
 layout = $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1
+
+# Options of the layout tool's own, which the flow's scripts append to the
+# tree builder and the detailed router. The tree builder trades skew for
+# slack unless -max_skew bounds it.
+export CTS_TOOL_ARGS   = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+export ROUTE_TOOL_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)

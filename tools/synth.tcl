@@ -18,7 +18,9 @@ set_design_rules -same_polarity
 read_rtl -top $::env(DESIGN) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist unchanged.
+file delete -force $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # REPORTS
 report_results > $out/results.rpt
