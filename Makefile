@@ -1,42 +1,60 @@
 include flow/config.mk
 include tools/flow.mk
+include tools/equiv.mk
+include tools/eco.mk
+include tools/sim.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
+# digests and arrival tables made by pattern rules are kept, or every call would redo them
+.SECONDARY:
 
 SYNTH_NETLIST = $(BUILD)/synth/$(DESIGN).v
 
 export DESIGN LANES THREADS BUILD PLATFORM_DIR SDC_FILE RTL_FILES SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS \
        DONT_USE_CELLS SYNTH_EFFORT SYNTH_NETLIST LANE_PATTERN
-export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE SCAN_CELL MACRO_HALO SNAPSHOT_TIERS FIFO_STRIP \
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE SCAN_CELL MACRO_HALO MACRO_PIN_LAYER SNAPSHOT_TIERS FIFO_STRIP \
        SNAPSHOT_CHANNEL LANE_CHANNEL PIN_WINDOW TAP_CELL TAP_DISTANCE PIN_LAYER_HOR PIN_LAYER_VER \
        PINS_WEST PINS_EAST PINS_SOUTH PINS_NORTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export FAST_LIB_FILES CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS HOLD_MARGIN \
+       ROUTE_TIME_LIMIT FILL_CELLS
 export PDN_M5_WIDTH PDN_M5_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH \
-       PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9
-export PLACE_DENSITY PLACE_SEED ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY ROOT_REMAINDER SETUP_MARGIN
+       PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9 PDN_ROWS_M5_M8
+export PLACE_DENSITY PLACE_SEED ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY ROOT_REMAINDER SETUP_MARGIN \
+       SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST
 
 COMMON_SETTINGS    = DESIGN LANES THREADS TOOL_VERSION
 SYNTH_SETTINGS     = $(COMMON_SETTINGS) SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS SYNTH_EFFORT
 LAYOUT_SETTINGS    = $(COMMON_SETTINGS) SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS PLATFORM_DIR
 FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) LANE_PATTERN CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE SCAN_CELL \
-                     MACRO_HALO SNAPSHOT_TIERS FIFO_STRIP SNAPSHOT_CHANNEL LANE_CHANNEL PIN_WINDOW TAP_CELL \
+                     MACRO_HALO MACRO_PIN_LAYER SNAPSHOT_TIERS FIFO_STRIP SNAPSHOT_CHANNEL LANE_CHANNEL PIN_WINDOW TAP_CELL \
                      TAP_DISTANCE PIN_LAYER_HOR PIN_LAYER_VER PINS_WEST PINS_EAST PINS_SOUTH PINS_NORTH
 SCAN_SETTINGS      = $(LAYOUT_SETTINGS)
 PDN_SETTINGS       = $(LAYOUT_SETTINGS) MACRO_HALO PDN_M5_WIDTH PDN_M5_PITCH PDN_M8_WIDTH PDN_M8_PITCH \
-                     PDN_M9_WIDTH PDN_M9_PITCH PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9
+                     PDN_M9_WIDTH PDN_M9_PITCH PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9 PDN_ROWS_M5_M8
 PLACE_SETTINGS     = $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
-                     ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY SETUP_MARGIN
-REPORT_SETTINGS    = $(LAYOUT_SETTINGS) ROOT_INSTANCE ROOT_REMAINDER
+                     ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY SETUP_MARGIN \
+                     SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST
+CTS_SETTINGS       = $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
+                     CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS     = $(CTS_SETTINGS) ROUTE_TIME_LIMIT ROUTE_TOOL_ARGS
+FINAL_SETTINGS     = $(ROUTE_SETTINGS) FILL_CELLS
+REPORT_SETTINGS    = $(LAYOUT_SETTINGS) ROOT_INSTANCE ROOT_REMAINDER FAST_LIB_FILES CLOCK_WIRE_LAYER
 
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl
 SCAN_INPUTS      = $(BUILD)/floorplan/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/scan_swap.tcl
 PDN_INPUTS       = $(BUILD)/scan/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/place.tcl
-REPORT_INPUTS    = $(SDC_FILE) flow/setup.tcl flow/report.tcl
+PLACE_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS       = $(BUILD)/place/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl
+GRT_INPUTS       = $(BUILD)/cts/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/grt.tcl
+ROUTE_INPUTS     = $(BUILD)/grt/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/route.tcl
+REPAIR_INPUTS    = $(BUILD)/route/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/repair.tcl
+FINAL_INPUTS     = $(BUILD)/repair/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/final.tcl
+REPORT_INPUTS    = $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/report.tcl flow/clocks.tcl
 
-.PHONY: all synth floorplan scan pdn place reports checks clean FORCE
+.PHONY: all synth floorplan scan pdn place cts grt route repair final reports checks layout_checks clean FORCE
 all: reports checks
 
 synth:     $(SYNTH_NETLIST) $(BUILD)/synth/size.rpt
@@ -44,6 +62,11 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 scan:      $(BUILD)/scan/$(DESIGN).odb
 pdn:       $(BUILD)/pdn/$(DESIGN).odb
 place:     $(BUILD)/place/$(DESIGN).odb
+cts:       $(BUILD)/cts/$(DESIGN).odb
+grt:       $(BUILD)/grt/$(DESIGN).odb
+route:     $(BUILD)/route/$(DESIGN).odb
+repair:    $(BUILD)/repair/$(DESIGN).odb
+final:     $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/layout.png
 reports:   $(BUILD)/place/reports.done
 checks:    $(BUILD)/synth/size.rpt $(BUILD)/scan/floorplan_check.rpt $(BUILD)/place/floorplan_check.rpt
 
@@ -68,7 +91,19 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(DESIGN).odb FORCE
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
 	$(call digest,$(PLACE_INPUTS),$(PLACE_SETTINGS))
 
-$(BUILD)/place/report.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call digest,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call digest,$(GRT_INPUTS),$(CTS_SETTINGS))
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).odb FORCE
+	$(call digest,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
+$(BUILD)/repair/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call digest,$(REPAIR_INPUTS),$(ROUTE_SETTINGS))
+$(BUILD)/final/inputs.sha: $(BUILD)/repair/$(DESIGN).odb FORCE
+	$(call digest,$(FINAL_INPUTS),$(FINAL_SETTINGS))
+
+$(BUILD)/%/report.sha: $(BUILD)/%/$(DESIGN).odb FORCE
 	$(call digest,$< $(REPORT_INPUTS),$(REPORT_SETTINGS))
 
 # STAGES
@@ -90,6 +125,11 @@ STAGE_SCRIPT_floorplan = floorplan.tcl
 STAGE_SCRIPT_scan      = scan_swap.tcl
 STAGE_SCRIPT_pdn       = pdn.tcl
 STAGE_SCRIPT_place     = place.tcl
+STAGE_SCRIPT_cts       = cts.tcl
+STAGE_SCRIPT_grt       = grt.tcl
+STAGE_SCRIPT_route     = route.tcl
+STAGE_SCRIPT_repair    = repair.tcl
+STAGE_SCRIPT_final     = final.tcl
 
 # OWN CHECKS
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --lanes $(LANES) \
@@ -101,12 +141,257 @@ $(BUILD)/scan/floorplan_check.rpt: $(BUILD)/scan/$(DESIGN).odb scripts/check_flo
 	$(FLOORPLAN_CHECK) --utilization $(CORE_UTILIZATION) --scan $(BUILD)/scan/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+CHAIN_CHECK = --scan --chains $(BUILD)/place/scan_chains.tsv --chain-counts '$(SCAN_CHAINS)' \
+              --chain-max $(SCAN_MAX_LENGTH) --sync-first '$(SCAN_SYNC_FIRST)'
+
 $(BUILD)/place/floorplan_check.rpt: $(BUILD)/place/$(DESIGN).odb scripts/check_floorplan.py
-	$(FLOORPLAN_CHECK) --root $(ROOT_INSTANCE) --root-density $(ROOT_DENSITY) \
+	$(FLOORPLAN_CHECK) --root $(ROOT_INSTANCE) --root-density $(ROOT_DENSITY) $(CHAIN_CHECK) \
 	  $(BUILD)/place/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# CLOCK TREES
+# Arrivals at every register and RAM clock pin, for each mode and corner.
+$(BUILD)/%/clocks_func.tsv: $(BUILD)/%/report.sha
+	REPORT_STAGE=$* REPORT_MODE=func SDC_FILE=$(SDC_FILE) \
+	  $(call layout,flow/clocks.tcl,$(@D)/clocks_func.log) || { tail -20 $(@D)/clocks_func.log; exit 1; }
+
+$(BUILD)/%/clocks_shift.tsv: $(BUILD)/%/report.sha
+	REPORT_STAGE=$* REPORT_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE) \
+	  $(call layout,flow/clocks.tcl,$(@D)/clocks_shift.log) || { tail -20 $(@D)/clocks_shift.log; exit 1; }
+
+$(BUILD)/%/clock_check.rpt: $(BUILD)/%/clocks_func.tsv $(BUILD)/%/clocks_shift.tsv scripts/check_clocks.py
+	python3 scripts/check_clocks.py $(filter %.tsv,$^) --modes 'func shift' --corners 'slow fast' \
+	  --clocks '$(CLOCK_NAMES)' $(if $(filter $(CLOCK_TARGET_STAGES),$*),$(foreach target,$(CLOCK_TARGETS),--target $(target))) \
+	  --ram-pins '$(RAM_CLOCK_PINS)' > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# CELLS
+$(BUILD)/%/cells_check.rpt: $(BUILD)/%/$(DESIGN).odb scripts/check_cells.py scripts/check_floorplan.py
+	python3 scripts/check_cells.py $(BUILD)/$*/$(DESIGN).def --platform $(PLATFORM_DIR) --core-margin $(CORE_MARGIN) \
+	  --stage $* --max-utilization $(UTILIZATION_CEILING) --max-slvt $(SLVT_SHARE) > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# FINAL LAYOUT
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final/$(DESIGN).def $@.tmp --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --top $(DESIGN) > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+	mv $@.tmp $@
+
+$(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
+	IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
+
+$(BUILD)/final/floorplan_check.rpt: $(BUILD)/final/$(DESIGN).odb scripts/check_floorplan.py
+	$(FLOORPLAN_CHECK) $(CHAIN_CHECK) $(BUILD)/final/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+TREE_STAGES = cts grt route repair final
+layout_checks: $(foreach stage,place $(TREE_STAGES),$(BUILD)/$(stage)/cells_check.rpt) \
+               $(foreach stage,$(TREE_STAGES),$(BUILD)/$(stage)/clock_check.rpt $(BUILD)/$(stage)/reports.done) \
+               $(BUILD)/final/floorplan_check.rpt
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
+	  $(addprefix $(BUILD)/,$(TREE_STAGES))
 
 FORCE:
+
+# EQUIVALENCE
+# The synthesized netlist against the RTL. A layout netlist given as
+# EQUIV_LAYOUT is then compared with the synthesized netlist register by
+# register, with scan_en held low, scan_out left out of both, and the tap and
+# fill cells passed over.
+EQUIV_LAYOUT ?=
+EQUIV_DIR     = $(BUILD)/equiv
+SCAN_ENABLE   = scan_en
+SCAN_OUTPUTS  = scan_out
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST) $(EQUIV_LAYOUT)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/rtl/inputs
+	$(call equiv_reference,$(EQUIV_DIR)/rtl/inputs) || { tail -20 $(EQUIV_DIR)/rtl/inputs/reference.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/rtl/inputs/netlist.v
+	cp -rl $(BUILD)/synth/stages $(EQUIV_DIR)/rtl/inputs/stages
+	$(call equiv_job,rtl,$(EQUIV_DIR)/rtl)
+	$(call equiv_check,$(EQUIV_DIR)/rtl)
+ifneq ($(EQUIV_LAYOUT),)
+	mkdir -p $(EQUIV_DIR)/layout/inputs
+	python3 tools/equiv.py strip $(SYNTH_NETLIST) $(EQUIV_DIR)/layout/inputs/golden.v --top $(DESIGN) --port $(SCAN_OUTPUTS)
+	python3 tools/equiv.py strip $(EQUIV_LAYOUT) $(EQUIV_DIR)/layout/inputs/netlist.v --top $(DESIGN) --port $(SCAN_OUTPUTS)
+	$(call equiv_job,layout,$(EQUIV_DIR)/layout,$(SCAN_ENABLE)=0,$(TAP_CELL) $(FILL_CELLS))
+	$(call equiv_check,$(EQUIV_DIR)/layout)
+endif
+
+# ROUNDING ECO TRIAL
+# The rounding patch is applied to a copy of the RTL and checked with the root
+# unit testbench. Its logic is synthesized alone and inserted into a copy of
+# the placed database, where the new path and the root loop are timed.
+ECO_BASE ?= $(BUILD)/place/$(DESIGN).odb
+ECO_DIR   = $(BUILD)/eco_trial
+
+.PHONY: eco_trial
+eco_trial: $(ECO_DIR)/trial.done
+
+$(ECO_DIR)/rtl/root_reciprocal.sv: eco/rounding.patch $(RTL_FILES)
+	rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)/rtl
+	cp $(RTL_FILES) $(ECO_DIR)/rtl/
+	patch -d $(ECO_DIR) -p1 --quiet < eco/rounding.patch
+
+$(ECO_DIR)/bench.done: $(ECO_DIR)/rtl/root_reciprocal.sv tb/tb_root_reciprocal.sv scripts/bench_root.sh
+	ROOT_RTL=$< scripts/bench_root.sh $(ECO_DIR)/bench +rounded=1
+	touch $@
+
+$(ECO_DIR)/root_rounding.v: eco/root_rounding.sv eco/root_rounding.sdc tools/synth_eco.tcl
+	mkdir -p $(@D)
+	ECO_DIR=$(@D) $(call synthesize_eco,$(@D)/root_rounding.log) || { tail -20 $(@D)/root_rounding.log; exit 1; }
+
+$(ECO_DIR)/trial.done: $(ECO_BASE) $(ECO_DIR)/root_rounding.v $(ECO_DIR)/bench.done eco/rounding_trial.tcl $(SDC_FILE)
+	ECO_BASE=$(ECO_BASE) ECO_NETLIST=$(ECO_DIR)/root_rounding.v ECO_DIR=$(ECO_DIR) \
+	  $(call layout,eco/rounding_trial.tcl,$(ECO_DIR)/trial.log) || { tail -20 $(ECO_DIR)/trial.log; exit 1; }
+	cat $(ECO_DIR)/eco.rpt $(ECO_DIR)/after.rpt
+	touch $@
+
+# RESET AND SCAN SIMULATION
+# check-reset runs the reset testbench on the RTL and on the synthesized
+# netlist. check-scan traces the chains of the stitched layout from its DEF
+# and shifts every chain in the simulator. Netlists take the kit's RVT cell
+# models, which generated wrappers give the names of the flavors in use.
+CELL_MODELS       = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+RAM_MODELS        = $(sort $(wildcard sim/fake*.sv))
+SIM_SEED         ?= 1
+RESET_DIR         = $(BUILD)/check_reset
+SCAN_DIR          = $(BUILD)/check_scan
+SCAN_DEF         ?= $(BUILD)/final/$(DESIGN).def
+SCAN_DESCRIPTION ?= $(BUILD)/place/scan_chains.tsv
+
+# $(call bench_passed,log,pass line)
+bench_passed = grep '^$(2)' $(1) || { tail -30 $(1); echo "$(1): no $(2) line"; exit 1; }
+
+.PHONY: check-reset check-scan
+check-reset: $(SYNTH_NETLIST) tb/reset/tb_reset_check.sv scripts/cell_models.py
+	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES) $(wildcard sim/*.sv) tb/reset/tb_reset_check.sv) > $(RESET_DIR)/rtl.f
+	$(call simulate,$(RESET_DIR)/rtl.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/rtl.log) || { tail -30 $(RESET_DIR)/rtl.log; exit 1; }
+	$(call bench_passed,$(RESET_DIR)/rtl.log,RESET PASS)
+	python3 scripts/cell_models.py $(CELL_MODELS) --flavors '$(VT_LIST)' --out $(RESET_DIR)/cells.v
+	printf '%s\n' $(abspath $(CELL_MODELS) $(RESET_DIR)/cells.v $(RAM_MODELS) $(SYNTH_NETLIST) tb/reset/tb_reset_check.sv) \
+	  > $(RESET_DIR)/netlist.f
+	$(call simulate_netlist,$(RESET_DIR)/netlist.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/netlist.log) || \
+	  { tail -30 $(RESET_DIR)/netlist.log; exit 1; }
+	$(call bench_passed,$(RESET_DIR)/netlist.log,RESET PASS)
+
+check-scan: $(SCAN_DEF) scripts/scan_chains.py scripts/cell_models.py tb/scan/tb_scan_shift.sv
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(SCAN_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --chain-counts '$(SCAN_CHAINS)' \
+	  --max-length $(SCAN_MAX_LENGTH) --sync-first '$(SCAN_SYNC_FIRST)' $(if $(SCAN_DESCRIPTION),--description $(SCAN_DESCRIPTION)) \
+	  --verilog $(SCAN_DIR)/netlist.v --table $(SCAN_DIR)/chains.txt > $(SCAN_DIR)/chains.rpt || { cat $(SCAN_DIR)/chains.rpt; exit 1; }
+	python3 scripts/cell_models.py $(CELL_MODELS) --flavors '$(VT_LIST)' --out $(SCAN_DIR)/cells.v
+	printf '%s\n' $(abspath $(CELL_MODELS) $(SCAN_DIR)/cells.v $(RAM_MODELS) $(SCAN_DIR)/netlist.v tb/scan/tb_scan_shift.sv) \
+	  > $(SCAN_DIR)/files.f
+	$(call simulate_netlist,$(SCAN_DIR)/files.f,tb_scan_shift,$(SIM_SEED),$(SCAN_DIR)/sim.log,+chains=$(abspath $(SCAN_DIR)/chains.txt)) || \
+	  { tail -30 $(SCAN_DIR)/sim.log; exit 1; }
+	$(call bench_passed,$(SCAN_DIR)/sim.log,SCAN PASS)
+
+# CONTINUOUS INTEGRATION
+# The landing check: the model and the benches, the sign-off groups that need
+# only the sources, the flow at full size to the final layout with its own
+# checks, sign-off's early check on the placed design, equivalence of the
+# netlist with the RTL, and the reset and scan simulations.
+SIGNOFF_CONFIG = signoff/dpd_adapt.toml
+SIGNOFF_CORES  = 4
+
+.PHONY: ci model-check bench-root signoff-function signoff-early
+model-check:
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+bench-root:
+	scripts/bench_root.sh $(BUILD)/bench_root
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/function
+
+signoff-early: $(BUILD)/place/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(BUILD)/place/$(DESIGN).def -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/early
+
+ci: model-check bench-root signoff-function all final layout_checks signoff-early equiv check-reset check-scan
+
+# HAND-OFF VIEWS
+# Views of the final layout for the chip level. Each corner's timing model is
+# written in a session of its own, because with several corners loaded every
+# model takes the slow corner's clock-to-output. The models are written from a
+# copy of the functional constraints without set_driving_cell, whose driver
+# would otherwise add its delay to every arc.
+HANDOFF_DIR          = $(BUILD)/handoff
+HANDOFF_WORK         = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS      = slow typical fast
+# the corners that the flow extracts and times
+HANDOFF_SPEF_CORNERS = slow fast
+# the RAMs keep their one view here too
+TYPICAL_LIB_FILES    = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+export TYPICAL_LIB_FILES
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(DESIGN).def $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
+                  $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(DESIGN)_$(corner).spef) \
+                  func.sdc shift.sdc pin_order.csv)
+PHYSICAL_CELLS = (FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+
+
+# Every view must be there and hold data, and the netlist no fill, decap or tap cell.
+define check_handoff
+	missing=; for view in $(HANDOFF_VIEWS); do [ -s $$view ] || missing="$$missing $$view"; done; \
+	  if [ -n "$$missing" ]; then echo "missing or empty views:$$missing"; exit 1; fi
+	if grep -m 3 -E '^\s*$(PHYSICAL_CELLS)\s' $(HANDOFF_DIR)/$(DESIGN).v; then \
+	  echo "$(HANDOFF_DIR)/$(DESIGN).v: physical cells in the netlist"; exit 1; fi
+	ls -l $(HANDOFF_VIEWS)
+endef
+
+.PHONY: handoff check-handoff
+handoff: final $(HANDOFF_VIEWS)
+	$(check_handoff)
+
+check-handoff:
+	$(check_handoff)
+
+$(HANDOFF_DIR)/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(@D)
+	cp $(BUILD)/final/$(DESIGN).def $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/func.sdc: $(SDC_FILE)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC_FILE)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/pin_order.csv: $(BUILD)/final/$(DESIGN).odb scripts/pin_order.py
+	mkdir -p $(@D)
+	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def > $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF_WORK)/func_views.sdc: $(SDC_FILE)
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.tmp
+	if grep -n set_driving_cell $@.tmp; then echo "$@: set_driving_cell left in"; exit 1; fi
+	mv $@.tmp $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/handoff.tcl
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_VIEW=abstract $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/abstract.log) || \
+	  { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+# The typical corner is not extracted for the chip level, so its session keeps its SPEF in the work folder.
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_WORK)/func_views.sdc \
+                                                                flow/setup.tcl flow/handoff.tcl
+	HANDOFF_VIEW=$* SDC_FILE=$(HANDOFF_WORK)/func_views.sdc \
+	  HANDOFF_SPEF=$(if $(filter $*,$(HANDOFF_SPEF_CORNERS)),$(HANDOFF_DIR),$(HANDOFF_WORK))/$(DESIGN)_$*.spef \
+	  $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/$*.log) || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }

@@ -6,7 +6,8 @@ FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD        = build
 
-SDC_FILE  ?= constraints/func.sdc
+SDC_FILE       ?= constraints/func.sdc
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 # LIBRARIES
@@ -20,6 +21,8 @@ MACROS      = fakeram_256x128 fakeregfile_128x64 fakeram_32x46
 
 SLOW_LIB_FILES = $(foreach vt,$(VT_NAMES),$(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
                  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+# the RAMs have one view, which serves both corners
+FAST_LIB_FILES = $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS      = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS     = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -39,6 +42,7 @@ CORE_MARGIN      = 2.16
 SITE             = asap7sc7p5t
 SCAN_CELL        = SDFHx1_ASAP7_75t_L
 MACRO_HALO       = 2.0
+MACRO_PIN_LAYER  = M4
 SNAPSHOT_TIERS   = 2
 FIFO_STRIP       = 12.96
 SNAPSHOT_CHANNEL = 8.64
@@ -72,6 +76,18 @@ PDN_M9_WIDTH  = 1.6
 PDN_M9_PITCH  = 10.0
 PDN_CUT_PITCH_M6_M7 = 0.078
 PDN_CUT_PITCH_M8_M9 = 0.114
+# M6 pads of the M5 to M8 stack stay under the deck's 0.64 um: six rows of
+# cuts at 0.078 um make them 0.444 um tall
+PDN_ROWS_M5_M8      = 6
+
+# SCAN CHAINS
+# chains per clock port: one for each scan_in and scan_out bit, in port order
+SCAN_CHAINS     = clk_core:28 clk_sample:3 clk_cfg:1
+SCAN_MAX_LENGTH = 1000
+# height of the bands that a chain walks back and forth, four rows
+SCAN_BAND       = 1.08
+# a synchronizer's first stage, on which no chain may end
+SCAN_SYNC_FIRST = *first_stage*
 
 # PLACEMENT
 PLACE_DENSITY        = 0.70
@@ -82,3 +98,43 @@ ROOT_PADDING_DENSITY = 0.5
 ROOT_FENCE_DENSITY   = 0.33
 ROOT_REMAINDER       = remainder*
 SETUP_MARGIN         = 0
+
+# CLOCK TREES
+# Trunks route on M5 and M6, and their wires are estimated as M5. The skew
+# bound leaves the rest of the 30 ps target to routing.
+CLOCK_ROUTING_LAYERS = M5-M6
+CLOCK_WIRE_LAYER     = M5
+CTS_MAX_SKEW         = 20
+CTS_MAX_SLEW         = 40
+# Wide leaf clusters let the registers behind one clock gate share a single
+# level of buffers, which sets the insertion delay of the whole tree.
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUFFERS          = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+HOLD_MARGIN          = 5
+
+# DETAILED ROUTE
+# wall time after which detailed routing stops with violations left
+ROUTE_TIME_LIMIT = 5400
+
+# FINISHING
+# fillers of each threshold flavor, since a gap takes the flavor of its neighbours
+FILL_CELLS      = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# the kit ships no layout of its RAMs
+GDS_ALLOW_EMPTY = fake.*
+IMAGE_WIDTH     = 600
+
+# OWN CHECKS
+# Skew and insertion targets, CLOCK:CORNER:SKEW:INSERTION in ps, over the
+# registers and the RAM clock pins
+CLOCK_NAMES    = clk_core clk_sample clk_cfg
+CLOCK_TARGETS  = clk_core:slow:30:300
+# The targets are held on extracted wires. Placement estimates read the tree
+# about 10 ps slower and global routes about 11 ps slower, and are reported only.
+CLOCK_TARGET_STAGES = route repair final
+RAM_CLOCK_PINS = clk_core:50
+SLVT_SHARE     = 0.32
+# Above this share of the core the rows lack room for hold buffers and legalization.
+UTILIZATION_CEILING = 0.80

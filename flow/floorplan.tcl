@@ -34,6 +34,21 @@ set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
+# Every RAM pin lies on an M4 track only while its RAM stands unflipped on
+# the grid that rows and M4 tracks share (2.16 um on this kit). Both core
+# edges, and so every RAM flush with one, are kept on that grid.
+set row_dbu [$site getHeight]
+set pitch_dbu [[[$db getTech] findLayer $::env(MACRO_PIN_LAYER)] getPitch]
+set common $row_dbu
+while {$common % $pitch_dbu} {
+  incr common $row_dbu
+}
+set macro_grid [expr {double($common) / $dbu}]
+set core_height [expr {round($core_height / $macro_grid) * $macro_grid}]
+if {abs($::env(CORE_MARGIN) / $macro_grid - round($::env(CORE_MARGIN) / $macro_grid)) > 1e-6} {
+  error "core margin $::env(CORE_MARGIN) um is off the $macro_grid um grid of rows and M4 tracks"
+}
+
 # The snapshot RAMs stand in tiers flush with the south and north core edges,
 # so the core must hold each tier on the row grid and the halos between them.
 set tiers $::env(SNAPSHOT_TIERS)
@@ -90,17 +105,16 @@ proc place {inst x y orientation} {
 }
 
 # Every RAM has its pins on its west edge. A facing pair puts the first RAM
-# mirrored (pins east) and the second unmirrored (pins west) across a channel;
-# RAMs on the south half are also flipped north to south.
-proc place_pairs {pairs x y channel south} {
-  set west_orient [expr {$south ? "R180" : "MY"}]
-  set east_orient [expr {$south ? "MX" : "R0"}]
+# mirrored (pins east) and the second unmirrored (pins west) across a
+# channel. No RAM is flipped north to south, which would take its pins off
+# the M4 tracks.
+proc place_pairs {pairs x y channel} {
   foreach pair $pairs {
     lassign $pair first second
     set width [expr {double([[$first getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-    place $first $x $y $west_orient
+    place $first $x $y MY
     set x [expr {$x + $width + $channel}]
-    place $second $x $y $east_orient
+    place $second $x $y R0
     set x [expr {$x + $width}]
   }
   return $x
@@ -116,7 +130,7 @@ for {set tier 0} {$tier < $tiers} {incr tier} {
     lappend pairs [list $first $second]
   }
   set y [expr {$tier == 0 ? $core_lly : $core_ury - $snapshot_height}]
-  set snapshot_end [place_pairs $pairs $snapshot_x $y $::env(SNAPSHOT_CHANNEL) [expr {$tier == 0}]]
+  set snapshot_end [place_pairs $pairs $snapshot_x $y $::env(SNAPSHOT_CHANNEL)]
 }
 
 # accumulator RAMs: each lane's banks as facing pairs (real and imaginary),
@@ -180,7 +194,7 @@ foreach {side first count} [list north 0 $north_lanes south $north_lanes [expr {
     if {$lane == $first + $count - 1 && $count > 1} {
       set x [expr {$core_urx - $lane_width}]
     }
-    set lane_end [place_pairs [dict get $lane_rams $lane] $x $y $::env(LANE_CHANNEL) [expr {$side eq "south"}]]
+    set lane_end [place_pairs [dict get $lane_rams $lane] $x $y $::env(LANE_CHANNEL)]
     if {$lane == $first} {
       dict set pin_window $side [list [expr {$lane_end + $halo}] [expr {$lane_end + $gap - $halo}]]
     }
@@ -195,11 +209,44 @@ set coefficient_width [expr {double([$coefficient_master getWidth]) / $dbu}]
 set coefficient_height [expr {double([$coefficient_master getHeight]) / $dbu}]
 set middle [expr {($core_lly + $core_ury) / 2}]
 set coefficient_x [expr {$core_urx - $coefficient_width}]
-set y [expr {$middle - [llength $coefficient] * ($coefficient_height + 2 * $halo) / 2 + $halo}]
+set pitch [expr {double($pitch_dbu) / $dbu}]
+set step [expr {ceil(($coefficient_height + 2 * $halo) / $pitch) * $pitch}]
+set y [expr {$middle - [llength $coefficient] * $step / 2 + $halo}]
+set y [expr {round($y / $pitch) * $pitch}]
 set coefficient_low $y
 foreach inst $coefficient {
   place $inst $coefficient_x $y R0
-  set y [expr {$y + $coefficient_height + 2 * $halo}]
+  set y [expr {$y + $step}]
+}
+
+# PIN KEEP-OUTS
+# Where a RAM's own M4 obstruction stops short of its pin edge, its supply
+# stripes lie bare beside the pins, and a via dropped onto a pin breaks
+# spacing to them. The cut layer above the pins is blocked from half a track
+# outside the pin edge to the obstruction, so those pins are reached on M4
+# from outside the RAM.
+set pin_layer [[$db getTech] findLayer $::env(MACRO_PIN_LAYER)]
+set cut_layer [$pin_layer getUpperLayer]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set obstruction_edge ""
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $pin_layer && ($obstruction_edge eq "" || [$box xMin] < $obstruction_edge)} {
+      set obstruction_edge [$box xMin]
+    }
+  }
+  if {$obstruction_edge eq "" || $obstruction_edge == 0} {
+    continue
+  }
+  set transform [odb::dbTransform]
+  $transform setOrient [$inst getOrient]
+  $transform setOffset [odb::Point {*}[$inst getLocation]]
+  set strip [odb::Rect [expr {-$pitch_dbu / 2}] 0 $obstruction_edge [$master getHeight]]
+  $transform apply $strip
+  odb::dbObstruction_create $block $cut_layer [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]
 }
 
 # ROWS AND TAPS

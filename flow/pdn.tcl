@@ -25,8 +25,11 @@ add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) \
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# pdngen's own V6 arrays break the deck's cut spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M6_M7)
+# pdngen's own V6 arrays break the deck's cut spacing. A full column of cuts
+# across an M8 strap also leaves M6 pads taller than the deck allows and
+# V7 cuts at their ends without enclosure, so the column is cut short.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_M6_M7) \
+  -max_rows $::env(PDN_ROWS_M5_M8)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_M8_M9)
 
 # MACROS

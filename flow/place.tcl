@@ -74,7 +74,14 @@ dict for {sides names} $padded {
 }
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# SCAN CHAINS
+# The scan port budgets follow the clock of each chain, so the constraints
+# are read again once the chains exist.
+source flow/scan_stitch.tcl
+read_sdc $::env(SDC_FILE)
+
 # REPAIR AND LEGALIZATION
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,15 +1,21 @@
-source flow/setup.tcl
 set stage $::env(REPORT_STAGE)
+# Stages from the clock tree on are timed with propagated clocks at both corners.
+if {$stage ni {place}} {
+  set corners {slow fast}
+  set ::clock_tree_built 1
+}
+source flow/setup.tcl
 load_design $stage
 set reports $build/$stage
 set block [ord::get_db_block]
 
-# Setup slack per clock, from one path per endpoint.
-proc report_clock_slack {file} {
+# Slack per clock, setup (max) or hold (min), from one path per endpoint,
+# the worst corner for each.
+proc report_clock_slack {file delay} {
   set out [open $file w]
   puts $out [format "%-12s %10s %12s %10s %10s" clock worst_ps tns_ps failing endpoints]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    set paths [find_timing_paths -path_group $clock -path_delay max \
+    set paths [find_timing_paths -path_group $clock -path_delay $delay \
                  -group_path_count 1000000 -endpoint_path_count 1]
     set worst ""
     set tns 0.0
@@ -80,10 +86,15 @@ if {[llength $root_remainder] == 0} {
 }
 
 # REPORTS
-estimate_parasitics -placement
-report_clock_slack $reports/clocks.rpt
+load_parasitics $stage
+report_clock_slack $reports/clocks.rpt max
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
   > $reports/paths.rpt
+if {[info exists corners]} {
+  report_clock_slack $reports/hold.rpt min
+  report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+    > $reports/hold_paths.rpt
+}
 report_checks -path_delay max -from [lmap name $root_remainder {get_pins $name/CLK}] \
   -to [lmap name $root_remainder {get_pins $name/D}] -fields {slew capacitance fanout} -digits 1 \
   > $reports/root.rpt

@@ -2,9 +2,11 @@ Implementation runs
 ===================
 
 These are the runs that decided something in the implementation flow. Each
-has a note of its own. Timing is setup at the slow corner with ideal clocks
-and placement-estimated wires, for the core clock; hold, routing overflow and
-DRC have not been run in any of them.
+has a note of its own. Timing is setup of the core clock at the slow corner.
+Up to placement it is taken with ideal clocks and placement-estimated wires,
+and hold, routing overflow and DRC were not run. From the clock tree on,
+clocks are propagated, hold is the worst of both corners, and the DRC count
+is the router checker's count of violations.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +83,70 @@ DRC have not been run in any of them.
      - not run
      - V6 spacing only: 375,904 before, 0 after
      - --
+   * - ``ecotrial.rst``, rounding logic inserted
+     - placement
+     - 12.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 32,341 placed
+   * - ``macro_pins.rst``, flipped south RAMs
+     - detailed route, stopped
+     - --
+     - --
+     - --
+     - 0
+     - no route, 6,066 pins without access
+     - --
+   * - ``macro_pins.rst``, RAMs on the M4 tracks
+     - detailed route
+     - --
+     - --
+     - --
+     - 0
+     - 2,855
+     - --
+   * - ``macro_pins.rst``, V4 keep-out at the accumulator pins
+     - detailed route
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - ``clock_tree.rst``, seven tree settings
+     - clock tree
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``route_l2.rst``, placement
+     - placement, chains stitched
+     - 31.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 32,092 (utilization 0.669)
+   * - ``route_l2.rst``, detailed route
+     - detailed route
+     - 14.9
+     - 0
+     - -5.1
+     - 0
+     - 0
+     - 33,703 (0.703)
+   * - ``route_l2.rst``, final
+     - final DEF and GDS
+     - 14.9
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 33,908 (0.707)
    * - ``checks.rst``
      - own checks on bad inputs
      - --
@@ -92,4 +158,6 @@ DRC have not been run in any of them.
 
 Areas marked synthesized include the macros (18,113.5 um2 at four and six
 lanes, 16,990.0 um2 at two). Placed areas are all cells and macros after
-placement and repair, taps included.
+placement and repair, taps included, except in ``route_l2.rst``, where they
+are cells and macros without taps and fill, with the utilization of the core
+that they give.

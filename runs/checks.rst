@@ -56,3 +56,260 @@ clock gate of its own and so has a clock of its own. This RTL does not need
 the keep policy to hold the copies. It stays, as the plan asks, at a cost of
 4,283 cells (96,327 against 92,044) for the other registers that it keeps.
 The size check stays in the flow for RTL that gates the entries otherwise.
+
+Reset simulation
+----------------
+
+``make check-reset`` runs ``tb/reset/tb_reset_check.sv`` in the four-state
+simulator, first on the RTL with the RAM and clock gate models of ``sim/``,
+then on the synthesized netlist with the kit's cell models. Every flop starts
+unknown. The three clocks run at their functional periods from phases that
+the seed sets. The three resets are held low for 64 ns from the start and
+released together. Each is then pulsed alone for 64 ns while the other two
+stay released, the core and sample resets during a capture that waits for
+samples.
+
+From the release of the first reset to the end of the run, every edge of
+each clock checks the outputs of its domain:
+
+* ``reg_ack`` is known, and high only inside an access of the testbench
+* ``coef_valid`` is low, since no push runs
+* ``scan_out`` is known
+
+After each reset the testbench reads STATUS, ERROR and LENGTH, and ID after
+the first. ``reg_rdata`` must then be known and hold the specified value
+while ``reg_ack`` is high. ``reg_rdata`` outside an access and
+``coef_index``, ``coef_i`` and ``coef_q`` are not checked, because the
+interface leaves them undefined there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - RTL of ``7378ec1``, seeds 1 to 8
+     - pass, 2,929 output samples in 1,431 ns at seed 1
+   * - netlist synthesized from it (71,190 cells, sha256 ``1365bf16b1af2839``),
+       seeds 1 to 8
+     - pass
+   * - RTL with ``reg_ack`` taken out of the reset branch of
+       ``register_port_cfg``
+     - exit 1: ``power-up reset: reg_ack is unknown`` from 64.9 ns on,
+       2,955 errors
+   * - netlist synthesized from that RTL
+     - exit 1: the same message, 3 errors
+   * - RTL with ``coef_valid`` taken out of the reset branch of
+       ``coefficient_port``
+     - exit 1: ``power-up reset: coef_valid is x`` from 64.1 ns on, 4 errors
+   * - netlist synthesized from that RTL
+     - exit 1: the same message, 4 errors
+
+The RTL run takes 0.1 s and the netlist run 1.5 s. The target synthesizes
+first when the RTL has changed, which took 25 s.
+
+In the second bad case ``coef_valid`` is unknown only until the internal
+reset ends, because the next state is known once ``coef_ready`` is high. It
+is caught because the monitors start when the reset ports rise, while the
+synchronized resets are still held.
+
+The RTL run shares the usual weakness of RTL in four states, where an ``if``
+on an unknown condition takes its ``else`` branch and can hide an unknown. In
+the netlist run unknowns pass through the cells' gates instead. Not covered
+are a reset during a register access (the case that sets the 64 ns minimum),
+resets during accumulate, solve or push, and resets shorter than the minimum.
+
+Scan shift simulation
+---------------------
+
+``make check-scan`` reads the stitched layout from its DEF (``SCAN_DEF``, by
+default the final stage). ``scripts/scan_chains.py`` traces each chain from
+``scan_out[k]`` back to ``scan_in[k]``, from QN to SI and through buffers and
+inverters, and fails on any of these:
+
+* another cell on the path, or a path that reaches another port
+* a register on no chain or on two
+* a chain with flops of more than one clock, or on an inverted clock
+* chain clocks other than those of ``SCAN_CHAINS``
+* a chain longer than ``SCAN_MAX_LENGTH``, or one that ends on a
+  synchronizer's first stage
+* a difference in order or clock from the chain description that the flow
+  writes at placement
+
+It then writes the layout's netlist as Verilog, with a table of chain
+lengths and parities for ``tb/scan/tb_scan_shift.sv``. The testbench holds
+``scan_en`` high and drives one 10 ns clock into all three clock ports. Each
+chain gets a 0011 flush as long as the longest chain and then a stream from
+a 32-bit LFSR of its own, 2,355 cycles in all for chains of up to 785 flops.
+Once a chain of length L is full, ``scan_out[k]`` must equal the bit given
+L cycles earlier, inverted when L plus the inverters on the path is odd.
+Before that it must be unknown, since every flop starts unknown, so the
+simulation measures each length against the trace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - final DEF of a full flow run (sha256 ``0147c651a8614d84``) with the
+       chain description of its placement stage (``f862e7c191ddcd3b``),
+       seeds 1 to 3
+     - pass: 28 chains of 784 or 785 flops on ``clk_core``, 3 of 776 or 777
+       on ``clk_sample`` and 1 of 139 on ``clk_cfg``, all 24,426 registers
+       on chains, no inverter on any path
+   * - placed DEF of the same run (``f4c0acf43e4a55ca``)
+     - pass
+   * - final DEF with the SI pins of the flops at positions 100 and 300 of
+       chain 5 exchanged
+     - exit 1 in the trace: 200 registers on no chain, chain 5 has 584
+       flops against 784 in the description. With the good table the
+       simulation gave 200 known bits before the length and 508 mismatches
+       on chain 5.
+   * - final DEF with SI of the flop at position 400 of chain 12 moved to a
+       tie-low cell
+     - exit 1 in the trace: the path passes through the tie cell, 784
+       registers on no chain. With the good table the simulation gave 779
+       mismatches on chain 12.
+   * - final DEF with SE of the clock gate of
+       ``u_lane[0].u_lane.g_half[1].g_entry[4]`` moved to a tie-low cell
+     - the trace passes. The simulation exits 1: chains 12, 13, 14 and 16
+       give unknown bits from their length on.
+   * - good final DEF, a description with two flops of chain 7 exchanged
+     - exit 1: first difference at position 10
+   * - good final DEF with ``clk_core:27 clk_sample:4``, a length limit of
+       780 and ``*coef_i*`` as the synchronizer pattern
+     - exit 1, with faults from each of the three rules
+   * - good final DEF, no description at the given path
+     - exit 1
+
+The simulator ran the 95,291 instances of the final netlist through the
+2,355 cycles in 2.2 s, and the whole target took 7.7 s, so no two-state
+simulator was needed.
+
+Some weaknesses remain:
+
+* The flow writes no Verilog of the layout. The check writes its own from
+  the DEF, and only these runs test that translation.
+* The simulation has no delays. Shift timing and hold on the chains are left
+  to the shift-mode timing of sign-off.
+* All three clock ports take one clock, so a chain that crossed domains would
+  still shift. The trace catches that instead.
+* The flush repeats every four bits. The chain that was 200 flops short
+  matched through the whole flush, and the LFSR stream and the check for
+  unknown bits caught it.
+* The testbench needs four states. In a two-state simulator the check for
+  unknown bits fails on every chain.
+* The generated cell wrappers delay register outputs by 10 ps, so that a
+  zero-delay clock tree cannot race data. Without the delay both checks gave
+  the same results.
+* A capture cycle between shifts (``scan_en`` low for one cycle) is not
+  simulated.
+
+Equivalence check
+-----------------
+
+``make equiv`` proves the synthesized netlist equal to the RTL, and passes
+only when the proof closes. Registers are matched by their behaviour once a
+few clock cycles have passed, not one to one by name, because the RTL is read
+with registers that carry no names of their own. Where the RTL leaves a value
+unknown (case statements without a default, and the read past the end of the
+feature registers in ``feature_generator``), the netlist may hold any value.
+Glitches and clock crossings are not checked, and the RAMs are compared at
+their pins. With ``EQUIV_LAYOUT`` the target also compares a layout netlist
+with the synthesized one register by register, with ``scan_en`` held low.
+
+We ran the target once on a wrong netlist: a scratch copy of the synthesized
+netlist in which ``_103208_``, the AO332 gate in front of
+``u_solver.u_root.result[3]``, was made an OA332 on the same pins. The build
+folder held the good netlist's synthesis digest and inner stages, so only
+the netlist differed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - synthesized netlist of the current RTL (71,220 cells)
+     - pass in 22 s, after 35 s of synthesis
+   * - the same netlist with ``_103208_`` changed
+     - exit 2 after 4 min 40 s: no proof within the check's 300 s budget
+   * - the same, with a 900 s budget
+     - no proof after 762 s
+   * - trial netlist of ``ecotrial.rst`` against the patched synthesized
+       netlist (layout step)
+     - exit 1 in 3 s, with ``u_control.access_rdata[8]`` named as the one
+       point that differs
+   * - base placed netlist against the base synthesized netlist (layout step)
+     - pass in 1.9 s
+
+Some weaknesses remain:
+
+* On a wrong netlist the comparison with the RTL finds no difference. It
+  fails only when its budget runs out, so a wrong netlist costs about five
+  minutes and the report names no gate. The root unit synthesized alone, a
+  scratch case outside the flow, gave a named difference within a second for
+  a similar change.
+* When unknown values of the RTL had to match exactly, the check of the good
+  netlist gave no answer within 6.6 minutes, so the pass rests on the rule
+  above. Whether the read past the end of the feature registers can happen
+  was not proved.
+* The layout step has only been run on placed netlists without scan chains,
+  whose open SI pins were tied low in a scratch copy. A routed netlist with
+  its chains stitched has not been checked, and the flow does not yet write
+  one as Verilog.
+
+Layout checks
+-------------
+
+The chain, clock and cell checks of the layout were run on inputs made wrong
+in a known way, each from the run of ``route_l2.rst``. The bad inputs were
+made in a scratch folder and are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/check_floorplan.py --chains``
+     - chain description with the parity of one flop flipped
+     - exit 1: chain parity fails at ``u_snapshot.g_output[5].word[92]``
+   * - ``scripts/check_floorplan.py --chains``
+     - chain description with two neighbours of chain 0 swapped
+     - exit 1: chain links fails, the SI of ``u_capture.wr_data[127]`` comes
+       from another flop than listed
+   * - ``scripts/check_floorplan.py --chains``
+     - final DEF and description with the last flop of chain 31 renamed to a
+       synchronizer's first stage
+     - exit 1: chain ends fails on chain 31
+   * - ``scripts/check_floorplan.py --chains``
+     - description with chain 30 (a sample chain) listed on ``clk_core``
+     - exit 1: chains per domain, chain domains (776 flops) and chain
+       balance fail
+   * - ``scripts/check_floorplan.py --chains``
+     - good description, limit of 700 flops a chain
+     - exit 1: chain length fails at 785
+   * - ``scripts/check_clocks.py``
+     - final arrival table with one RAM clock pin 40 ps later at the slow
+       corner
+     - exit 1: skew 46.9 ps over 30 ps and insertion 310.0 ps over 300 ps.
+       The same pin 20 ps later stayed under both limits and passed.
+   * - ``scripts/check_clocks.py``
+     - final arrival table without its RAM rows
+     - exit 1: 0 RAM pins against 50
+   * - ``scripts/check_clocks.py``
+     - final arrival table with one row's tab replaced by a space
+     - exit 1: the sixth line has six fields
+   * - ``scripts/check_cells.py``
+     - final DEF with every LVT buffer and inverter swapped for its SLVT twin
+     - exit 1: SLVT share 39.6% against 32%
+   * - ``scripts/check_cells.py``
+     - final DEF with the die 20% lower
+     - exit 1: utilization 0.8895 against 0.80
+   * - ``flow/gds.py``
+     - final DEF with the SLVT cell GDS left out and only ``fakeram.*``
+       allowed without layout
+     - exit 1: 91 cells have no layout
+
+The check of the scan enable was not given a bad DEF. The length check was
+seen to fail only with a lower limit, not with a longer chain.
+

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import fnmatch
 import glob
 import math
@@ -64,8 +65,34 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_outputs(paths):
+    """Return {macro: set of its output pins} from LEF files."""
+    outputs = defaultdict(set)
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) == 2:
+                    macro = words[1]
+                elif words[0] == "PIN" and macro and len(words) == 2:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+                elif words[0] == "END" and len(words) == 2:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    return outputs
+
+
 def read_def(path):
-    design = {"components": {}, "pins": {}, "rows": [], "nets": {}, "wire_layers": set(), "die": None, "dbu": None}
+    design = {"components": {}, "pins": {}, "directions": {}, "rows": [], "nets": {}, "wire_layers": set(),
+              "die": None, "dbu": None}
     section = None
     statement = ""
     with open(path) as def_file:
@@ -113,11 +140,15 @@ def parse_statement(design, section, statement):
         layer = re.search(r"\+ LAYER (\w+)", statement)
         found = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         use = re.search(r"\+ USE (\w+)", statement)
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        design["directions"][name] = direction.group(1) if direction else None
         design["pins"][name] = (layer.group(1) if layer else None,
                                 (int(found.group(2)), int(found.group(3))) if found else None,
                                 use.group(1) if use else "SIGNAL")
     elif section == "NETS":
-        design["nets"][name] = [(a.replace("\\", ""), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+        # connections come before the first option; routed wires hold coordinate pairs
+        connections = statement.split(" + ")[0]
+        design["nets"][name] = [(a.replace("\\", ""), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
         design["wire_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
 
 
@@ -135,6 +166,131 @@ def oriented_size(width, height, orient):
 
 def bit_name(port):
     return re.sub(r"\[\d+\]$", "", port)
+
+
+class Netlist:
+    """Drivers and loads of a DEF's nets, for tracing through buffers."""
+
+    def __init__(self, design, outputs):
+        self.masters = {name: master for name, (master, _) in design["components"].items()}
+        self.net_of = {}
+        self.driver = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    if design["directions"].get(pin) == "INPUT":
+                        self.driver[net] = ("PIN", pin)
+                elif pin in outputs.get(self.masters.get(inst), ()):
+                    self.driver[net] = (inst, pin)
+
+    def trace(self, inst, pin, through_gates=False):
+        """Follow a pin back through buffers and inverters (and clock gates if
+        asked) to the driver that is none of these. Returns the driver and the
+        count of inversions, or None for an open."""
+        inversions = 0
+        net = self.net_of.get((inst, pin))
+        for _ in range(256):
+            if net is None or net not in self.driver:
+                return None
+            source = self.driver[net]
+            if source[0] == "PIN":
+                return source, inversions
+            master = self.masters[source[0]]
+            if re.match(r"(BUF|HB)", master):
+                net = self.net_of.get((source[0], "A"))
+            elif re.match(r"(INV|CKINV)", master):
+                inversions += 1
+                net = self.net_of.get((source[0], "A"))
+            elif through_gates and master.startswith("ICG"):
+                net = self.net_of.get((source[0], "CLK"))
+            else:
+                return source, inversions
+        return None
+
+
+def check_chains(report, design, netlist, path, counts, longest, sync_pattern):
+    """The stitched chains against their description file."""
+    try:
+        with open(path) as description:
+            rows = list(csv.DictReader(description, delimiter="\t"))
+        columns = {"chain", "scan_in", "scan_out", "clock", "position", "instance", "parity"}
+        if not rows or not columns <= set(rows[0]):
+            raise ValueError(f"{path} has no rows with the columns {', '.join(sorted(columns))}")
+        chains = defaultdict(list)
+        for row in rows:
+            chains[int(row["chain"])].append((int(row["position"]), row["instance"], int(row["parity"]),
+                                              row["clock"], row["scan_in"], row["scan_out"]))
+    except (OSError, ValueError, KeyError) as error:
+        report.check("scan chains", False, str(error))
+        return
+
+    scan_flops = {n for n, master in netlist.masters.items() if master.startswith("SDF")}
+    seen = defaultdict(int)
+    broken = []
+    wrong_parity = []
+    wrong_clock = []
+    sync_ends = []
+    lengths = defaultdict(list)
+    for index, links in sorted(chains.items()):
+        links.sort()
+        clock, scan_in, scan_out = links[0][3], links[0][4], links[0][5]
+        if [link[0] for link in links] != list(range(len(links))) or links[-1][1] != scan_out:
+            broken.append(f"chain {index} has gaps or does not end on {scan_out}")
+            continue
+        flops = links[:-1]
+        lengths[clock].append(len(flops))
+        for _, inst, _, _, _, _ in flops:
+            seen[inst] += 1
+        previous = ("PIN", scan_in)
+        parity = 0
+        for position, inst, listed, _, _, _ in flops:
+            if inst not in scan_flops:
+                broken.append(f"{inst} is no scan flop")
+                break
+            traced = netlist.trace(inst, "SI")
+            if traced is None or traced[0] != previous:
+                broken.append(f"{inst} SI comes from {traced[0] if traced else 'nothing'}, not {previous}")
+                break
+            parity = (parity + traced[1]) % 2
+            if parity != listed:
+                wrong_parity.append(f"{inst} ({parity}, listed {listed})")
+            domain = netlist.trace(inst, "CLK", through_gates=True)
+            if domain is None or domain[0] != ("PIN", clock):
+                wrong_clock.append(f"{inst} on {domain[0][1] if domain else 'no clock'}, listed {clock}")
+            previous = (inst, "QN")
+            parity = (parity + 1) % 2
+        else:
+            traced = netlist.trace("PIN", scan_out)
+            if traced is None or traced[0] != previous:
+                broken.append(f"{scan_out} comes from {traced[0] if traced else 'nothing'}, not {previous}")
+            elif (parity + traced[1]) % 2 != links[-1][2]:
+                wrong_parity.append(f"{scan_out} ({(parity + traced[1]) % 2}, listed {links[-1][2]})")
+            if fnmatch.fnmatchcase(flops[-1][1], sync_pattern):
+                sync_ends.append(f"chain {index} on {flops[-1][1]}")
+
+    wanted = dict((clock, int(count)) for clock, count in (item.split(":") for item in counts.split()))
+    found = {clock: len(sizes) for clock, sizes in lengths.items()}
+    report.check("chains per domain", found == wanted,
+                 ", ".join(f"{clock} {found.get(clock, 0)} of {count}" for clock, count in wanted.items()))
+    missing = sorted(scan_flops - set(seen))
+    twice = sorted(n for n, times in seen.items() if times > 1)
+    report.check("chain coverage", not missing and not twice,
+                 f"{len(seen)} of {len(scan_flops)} scan flops on a chain, {len(twice)} twice"
+                 + (f", such as {(missing or twice)[0]} left out" if missing else ""))
+    report.check("chain links", not broken, f"{len(broken)} broken" + (f", such as {broken[0]}" if broken else ""))
+    report.check("chain parity", not wrong_parity,
+                 f"{len(wrong_parity)} wrong" + (f", such as {wrong_parity[0]}" if wrong_parity else ""))
+    report.check("chain domains", not wrong_clock,
+                 f"{len(wrong_clock)} flops off their chain's clock" + (f", such as {wrong_clock[0]}" if wrong_clock else ""))
+    all_lengths = [n for sizes in lengths.values() for n in sizes]
+    report.check("chain length", all_lengths and max(all_lengths) <= longest,
+                 f"longest {max(all_lengths) if all_lengths else 0}, limit {longest}")
+    spread = {clock: max(sizes) - min(sizes) for clock, sizes in lengths.items()}
+    report.check("chain balance", all(gap <= 1 for gap in spread.values()),
+                 ", ".join(f"{clock} {min(lengths[clock])} to {max(lengths[clock])}" for clock in sorted(lengths)))
+    report.check("chain ends", not sync_ends,
+                 f"{len(sync_ends)} end on a synchronizer's first stage" + (f", such as {sync_ends[0]}" if sync_ends else ""))
 
 
 def main():
@@ -156,6 +312,10 @@ def main():
     parser.add_argument("--south", default="")
     parser.add_argument("--north", default="")
     parser.add_argument("--scan", action="store_true")
+    parser.add_argument("--chains", help="chain description file of the stitched chains")
+    parser.add_argument("--chain-counts", default="", help="chains per clock port, such as 'clk_core:28 clk_cfg:1'")
+    parser.add_argument("--chain-max", type=int, default=1000)
+    parser.add_argument("--sync-first", default="*first_stage*", help="synchronizer first stages, as a pattern")
     parser.add_argument("--root")
     parser.add_argument("--root-density", type=float, default=0.55)
     args = parser.parse_args()
@@ -164,6 +324,7 @@ def main():
     try:
         lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef")))
         sizes = read_lef_sizes(lefs)
+        outputs = read_lef_outputs(lefs)
         design = read_def(args.def_file)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL: {error}")
@@ -218,7 +379,7 @@ def main():
     for name, (master, placed) in design["components"].items():
         width, height, kind = sizes[master]
         block = bool(kind and kind.startswith("BLOCK"))
-        if kind and kind.startswith("CORE WELLTAP"):
+        if kind and kind.startswith(("CORE WELLTAP", "CORE SPACER")):
             continue
         if block:
             macro_area += width * height
@@ -389,9 +550,16 @@ def main():
         plain = [n for n, (master, _) in design["components"].items() if master.startswith("DFF")]
         scan_cells = {n for n, (master, _) in design["components"].items() if master.startswith("SDF")}
         report.check("scan cells", not plain and len(scan_cells) > 0, f"{len(scan_cells)} scan flops, {len(plain)} plain flops")
-        enabled = {inst for inst, pin in design["nets"].get("scan_en", []) if pin == "SE"}
-        missing = scan_cells - enabled
-        report.check("scan enable", not missing, f"{len(enabled)} SE pins on scan_en, {len(missing)} elsewhere")
+        netlist = Netlist(design, outputs)
+        enables = [n for n, (master, _) in design["components"].items() if master.startswith(("SDF", "ICG"))]
+        # the enable may pass a tree of buffers and inverters, with an even count of inversions
+        traced = {n: netlist.trace(n, "SE") for n in enables}
+        missing = [n for n, found in traced.items() if found is None or found[0] != ("PIN", "scan_en") or found[1] % 2]
+        report.check("scan enable", not missing,
+                     f"{len(enables) - len(missing)} SE pins of scan flops and clock gates on scan_en, {len(missing)} elsewhere"
+                     + (f", such as {missing[0]}" if missing else ""))
+        if args.chains:
+            check_chains(report, design, netlist, args.chains, args.chain_counts, args.chain_max, args.sync_first)
 
     # ROOT UNIT
     if args.root:
