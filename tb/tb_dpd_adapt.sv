@@ -62,7 +62,7 @@ module tb_dpd_adapt;
   localparam int  FULL_SOLVE_CYCLES = 28844;
   localparam int  MATRIX_ENTRIES    = 1224;
 
-  // Larger than any pivot of the cases, so that the recovery solve of the pivot case cannot stop.
+  // Adds 2^32 to every pivot, which gives the all-zero feature columns of the pivot case a positive pivot.
   localparam logic [31:0] RECOVERY_LOAD = 32'h0001_0000;
 
   // DUT
@@ -119,7 +119,6 @@ module tb_dpd_adapt;
   int    error_count    = 0;
   real   core_period_ns = 0.714;
   real   deadline_ns    = 100000.0;
-  bit    clocks_running = 1'b0;
   bit    monitors_on    = 1'b0;
   int    lanes          = 4;
   int    revision       = 0;
@@ -541,7 +540,8 @@ module tb_dpd_adapt;
         @(posedge clk_sample);
       end
       cap_valid <= #(DRIVE_NS) 1'b1;
-      cap_data  <= #(DRIVE_NS) {stream_data[4 * b + 3], stream_data[4 * b + 2], stream_data[4 * b + 1], stream_data[4 * b]};
+      cap_data  <= #(DRIVE_NS) {stream_data[(4 * b + 3) % 4096], stream_data[(4 * b + 2) % 4096],
+                                stream_data[(4 * b + 1) % 4096], stream_data[(4 * b) % 4096]};
     end
     @(posedge clk_sample);
     cap_valid <= #(DRIVE_NS) 1'b0;
@@ -748,7 +748,6 @@ module tb_dpd_adapt;
     rst_cfg_n = 1'b1;
     #(1.0 + $urandom_range(4000) / 1000.0);
     rst_core_n = 1'b1;
-    clocks_running = 1'b1;
 
     reg_read(ADDR_ID, id);
     if (id[31:16] != 16'hD9DA || id[15:8] > 8'd1 || !(id[7:0] inside {8'd2, 8'd3, 8'd4, 8'd6}))
@@ -1026,15 +1025,15 @@ module tb_dpd_adapt;
     load_case("small");
     configure_case(case_cfg[0]);
 
-    // Capture
+    // Capture of 4096 samples, aborted while the stream runs at the full rate
+    for (int s = 1024; s < 1280; s++)
+      stream_data[s] = {$urandom, $urandom};
+    reg_write_word(ADDR_LENGTH, 32'd63);
     clear_errors();
     command(CMD_CAPTURE);
     wait_status(PHASE_MASK, PHASE_CAPTURE, 5000.0, "abort: capture start", status);
     fork
-      begin
-        stream_beats(0, 8, 1, 0);
-        stream_beats(8, 8, 20, 0);
-      end
+      stream_beats(256, 64, 1, 0);
       command(CMD_ABORT);
     join
     wait_idle(2000.0, "abort: capture", status);
@@ -1042,11 +1041,12 @@ module tb_dpd_adapt;
     expect_register(ADDR_ERROR, ERR_ABORTED, "abort: ERROR after aborting a capture");
     expect_register(ADDR_CAPTURED_LENGTH, 32'h0, "abort: CAPTURED_LENGTH after aborting a capture");
     expect_refused(CMD_ACCUMULATE, "ACCUMULATE after an aborted capture");
+
+    // Beats stored after the abort must not reach the next capture
+    reg_write_word(ADDR_LENGTH, case_cfg[0]);
     clear_errors();
     capture(case_length, 30, "abort");
-    for (int s = 0; s < 4; s++)
-      check_snapshot_sample(s, "abort");
-    check_snapshot_sample(case_length - 1, "abort");
+    check_snapshot(case_length, "capture after an aborted capture");
 
     // Accumulate
     command(CMD_ACCUMULATE);
@@ -1564,7 +1564,7 @@ module tb_dpd_adapt;
     // Full snapshot at the full beat rate
     fill_random_stream(4096);
     reg_write_word(ADDR_LENGTH, 32'd63);
-    capture(4096, 0, "snapshot of 4096");
+    capture(4096, 0, "snapshot of 4096", 4);
     expect_register(ADDR_ERROR, 32'h0, "ERROR after 4096 samples at the full rate");
     for (int s = 0; s < 8; s++)
       probes.push_back(s);
@@ -1581,7 +1581,8 @@ module tb_dpd_adapt;
     foreach (probes[i])
       check_snapshot_sample(probes[i], "snapshot of 4096");
 
-    // A read during a capture returns the old or the new sample
+    // The beats after the last one taken must not reach the next capture, and a read during a capture
+    // returns the old or the new sample.
     for (int s = 0; s < 64; s++)
       stream_data[s] = ~stream_data[s];
     reg_write_word(ADDR_LENGTH, 32'd0);
@@ -1597,7 +1598,7 @@ module tb_dpd_adapt;
     join
     wait_idle(5000.0, "snapshot: capture", status);
     expect_register(ADDR_CAPTURED_LENGTH, 32'd64, "snapshot: CAPTURED_LENGTH");
-    check_snapshot(64, "snapshot of 64");
+    check_snapshot(64, "capture after trailing beats");
 
     // Gaps in the stream
     fill_random_stream(128);
