@@ -198,11 +198,11 @@ clean:
 FORCE:
 
 # EQUIVALENCE
-# The synthesized netlist against the RTL. A layout netlist given as
-# EQUIV_LAYOUT is then compared with the synthesized netlist register by
-# register, with scan_en held low, scan_out left out of both, and the tap and
-# fill cells passed over.
-EQUIV_LAYOUT ?=
+# The synthesized netlist against the RTL, then the routed netlist against
+# the synthesized one, register by register, with scan_en held low, scan_out
+# left out of both, and the tap and fill cells passed over. An empty
+# EQUIV_LAYOUT leaves out the second job.
+EQUIV_LAYOUT ?= $(BUILD)/handoff/$(DESIGN).v
 EQUIV_DIR     = $(BUILD)/equiv
 SCAN_ENABLE   = scan_en
 SCAN_OUTPUTS  = scan_out
@@ -302,7 +302,7 @@ check-scan: $(SCAN_DEF) scripts/scan_chains.py scripts/cell_models.py tb/scan/tb
 SIGNOFF_CONFIG = signoff/dpd_adapt.toml
 SIGNOFF_CORES  = 4
 
-.PHONY: ci model-check bench-root signoff-function signoff-early
+.PHONY: ci model-check bench-root signoff-function signoff-early signoff-slack
 model-check:
 	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 model/test_model.py
 	python3 model/gen_cases.py --check
@@ -318,7 +318,32 @@ signoff-early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(BUILD)/place/$(DESIGN).def -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/early
 
-ci: model-check bench-root signoff-function all final layout_checks signoff-early equiv check-reset check-scan
+# Slack at every corner and mode on the routed layout, where a miss fails
+# unless signoff/pending lists it.
+signoff-slack: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only slack -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/slack
+
+ci: model-check bench-root signoff-function all final layout_checks signoff-early signoff-slack equiv check-reset check-scan
+
+# STATIC DROP AT THE STATED RAM POWERS
+# Each RAM draws the power that the requirements state, in place of its
+# Liberty view's; every other instance draws what sign-off's power run gave
+# it, so IR_POWER_TABLE names that run's per-instance table. The supply is
+# the typical corner's.
+IR_POWER_TABLE ?= $(BUILD)/signoff/full/power/instances.tsv
+IR_DIR          = $(BUILD)/ir
+IR_VOLTS        = 0.7
+IR_STRAP_WIDTH  = $(PDN_M9_WIDTH)
+
+.PHONY: ir-check
+ir-check: $(BUILD)/final/$(DESIGN).odb scripts/ir_inputs.py scripts/ir_check.tcl
+	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	python3 scripts/ir_inputs.py $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml $(IR_POWER_TABLE) --out $(IR_DIR)/inputs.tcl
+	IR_DEF=$(BUILD)/final/$(DESIGN).def IR_INPUTS=$(IR_DIR)/inputs.tcl IR_OUT=$(IR_DIR) IR_VOLTS=$(IR_VOLTS) \
+	  IR_STRAP_WIDTH=$(IR_STRAP_WIDTH) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/ir_check.tcl \
+	  > $(IR_DIR)/ir.log 2>&1 || { grep -E '^IR |Error' $(IR_DIR)/ir.log; exit 1; }
+	grep '^IR ' $(IR_DIR)/ir.log
 
 # HAND-OFF VIEWS
 # Views of the final layout for the chip level. Each corner's timing model is

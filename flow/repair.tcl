@@ -23,4 +23,5 @@ if {$antennas > 0} {
   error "$antennas antenna violations, and the kit has no diode cell to repair them"
 }
 
+check_routes repair
 save_stage repair

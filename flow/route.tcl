@@ -17,4 +17,5 @@ if {$antennas > 0} {
   error "$antennas antenna violations, and the kit has no diode cell to repair them"
 }
 
+check_routes route
 save_stage route

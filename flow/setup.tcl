@@ -68,6 +68,34 @@ proc load_parasitics {stage} {
   }
 }
 
+# A violation that the router leaves, or a signal net without wires, stops the flow.
+proc check_routes {stage} {
+  global build
+  set report [open $build/$stage/drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  if {$violations > 0} {
+    error "$violations routing violations left in $build/$stage/drc.rpt"
+  }
+
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    error "[llength $unrouted] nets without wires, such as [lrange $unrouted 0 4]"
+  }
+  puts "routes checked: no violations, every signal net has wires"
+}
+
 proc save_stage {stage} {
   global design build
   file mkdir $build/$stage

@@ -1,0 +1,91 @@
+Integration notes
+=================
+
+The engine is one flat block, and the transceiver places eight copies of the
+same database, one per transmit chain. These notes give what the chip level
+needs to place, power, clock and test each copy.
+
+Outline and pins
+----------------
+
+The die is 271.728 x 183.600 um. Signal pins are on M4 (west and east edges)
+and M5 (north and south edges), grouped by edge as the data flows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``cap_valid``, ``cap_data[255:0]``, ``clk_sample``, ``rst_sample_n``
+   * - east
+     - ``coef_valid``, ``coef_ready``, ``coef_index``, ``coef_i``, ``coef_q``
+   * - south
+     - ``reg_*``, ``clk_cfg``, ``rst_cfg_n``
+   * - north
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The exact order and coordinates of every pin are written from the final DEF
+into ``build/handoff/pin_order.csv`` by ``make handoff``.
+
+Power
+-----
+
+Power and ground are VDD and VSS. The block's grid runs M1 and M2 rails,
+vertical M5 straps (0.12 um every 2.16 um per net), horizontal M8 straps
+(1.6 um) and vertical M9 straps (2.0 um, the widest line that the deck
+allows). M8 and M9 repeat every 10 um per net. Signals use M2 to M7 only, so
+the chip level may route over the block on M8 and M9 between the straps only
+where its own grid allows.
+
+The chip's bump array has one VDD and one VSS bump every 50 um in each
+direction. Every copy of the block must sit at the same offset on that
+array: VDD bumps at (8.16 + 50 i, 5 + 50 j) um and VSS bumps at
+(33.16 + 50 i, 30 + 50 j) um from the block's origin. Each bump then lands on
+the center line of an M9 strap of its own net. Sign-off's static IR-drop
+analysis is given exactly these bumps as its power sources, each feeding a
+square as wide as the strap, so the drop figure holds only for that offset.
+The chip level's own drop from bump to strap adds to the block's.
+
+The limit of 2% per rail assumes 3.0 mW per 256 x 128 snapshot RAM, 1.5 mW
+per 128 x 64 accumulator RAM and 0.5 mW per 32 x 46 coefficient RAM. Sign-off
+adds these figures to the power that the kit's RAM views state themselves
+(7.5 mW for each accumulator RAM in the workload), so its drop figure rests
+on about three times the assumed RAM power and reads over the limit. The
+project's own check (``make ir-check``) runs the same static analysis with
+each RAM at the stated power and every other instance at sign-off's figure.
+The runs record gives both results. The RAM views of the kit are typical
+only, so every timing and power figure that rests on them is an estimate.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other. Each enters at its own pin
+and has its own tree inside the block, and the chip level must not balance
+them against each other. Port budgets count from the mean arrival of each
+clock at the registers of its domain, so the chip level times its side of
+every port against the block's Liberty view, which includes that latency.
+
+Each reset is asynchronous at its pin and is synchronized inside, with a
+minimum assertion of 64 ns with all three clocks running.
+
+Test
+----
+
+Every flop is a scan flop. The 32 chains stay inside one clock domain (28 on
+``clk_core``, 3 on ``clk_sample``, 1 on ``clk_cfg``), each from
+``scan_in[k]`` to ``scan_out[k]``, and shift at 100 MHz with ``scan_en`` high
+and all three clocks driven by the tester's shift clock. The scan flops of
+the kit have an inverted output, so a chain inverts its data where it holds an
+odd number of flops. The chain description with each flop's position and
+inversion is written by the flow into the scan stage's build folder.
+``scan_en`` must be low in functional operation.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the routed DEF, the merged GDS, the LEF abstract, the
+Liberty views at the slow, typical and fast corners, the final netlist, the
+SPEF of each corner, the SDC of both modes and the pin order into
+``build/handoff``. None of them is committed; each rebuilds from the
+repository.
