@@ -86,7 +86,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=coef_port",
       "+test=registers",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=overflow +period_ns=4"
     ],
     "timescale": "1ns/1ps"
   },

@@ -430,6 +430,7 @@ module tb_dpd_adapt;
   longint      last_transfer     = 0;
   bit          stall_prev        = 1'b0;
   bit          last_prev         = 1'b0;
+  bit          valid_prev        = 1'b0;
   logic [49:0] payload_prev      = '0;
 
   initial begin
@@ -461,6 +462,11 @@ module tb_dpd_adapt;
         fail("coef_valid still high in the cycle after coefficient 47 was taken");
       else if (coef_valid && push_remaining == 0 && core_reset_low == 0)
         fail($sformatf("coef_valid high with index %0d and no push in progress", coef_index));
+      // The output registers change only to present a coefficient or at a transfer, so while coef_valid
+      // stays low they hold. Only a core reset may change them then, to their reset values.
+      if (!coef_valid && !valid_prev && core_reset_low == 0 && {coef_index, coef_i, coef_q} !== payload_prev)
+        fail($sformatf("coefficient outputs changed with coef_valid low: index %0d i 0x%06h q 0x%06h, were index %0d i 0x%06h q 0x%06h",
+                       coef_index, coef_i, coef_q, payload_prev[49:44], payload_prev[43:22], payload_prev[21:0]));
       if (coef_valid)
         push_presented = 1'b1;
       if (coef_valid && coef_ready && push_remaining > 0) begin
@@ -479,6 +485,7 @@ module tb_dpd_adapt;
     end
     stall_prev   = coef_valid && !coef_ready;
     last_prev    = coef_valid && coef_ready && coef_index == 6'd47;
+    valid_prev   = coef_valid;
     payload_prev = {coef_index, coef_i, coef_q};
   end
 
@@ -760,6 +767,378 @@ module tb_dpd_adapt;
     clear_errors();
   endtask
 
+  // REFERENCE ARITHMETIC
+  // The bench's own copy of the arithmetic of the specification: observation gain, CORDIC, features,
+  // accumulation and the Cholesky solve in its number formats. The pivot run compares it with the
+  // model's results for cases small and pivot, then uses it to predict the solve of a snapshot that the
+  // bench builds itself.
+  localparam longint ROOT_ALL_ONES = (64'sd1 <<< 24) - 64'sd1;
+  localparam longint PIVOT_LIMIT   = (64'sd1 <<< 48) - 64'sd1;
+
+  longint      ref_f_re [0:4095][0:11];
+  longint      ref_f_im [0:4095][0:11];
+  longint      ref_mag [0:4095];
+  longint      ref_a_re [0:47][0:48];
+  longint      ref_a_im [0:47][0:48];
+  logic [21:0] ref_coef_i [0:47];
+  logic [21:0] ref_coef_q [0:47];
+  bit          ref_saturated     = 1'b0;
+  bit          ref_pivot         = 1'b0;
+  int          ref_pivot_column  = 0;
+  longint      ref_first_pivot   = 0;
+
+  // Loop bounds that the simulator cannot unroll, which keeps the build short
+  int          ref_size          = 48;
+  int          ref_samples       = 64;
+
+  function automatic longint wrap_bits(longint value, int bits);
+    longint shifted;
+    shifted = value <<< (64 - bits);
+    return shifted >>> (64 - bits);
+  endfunction
+
+  // Signed saturation; a clamp that changes the value is a SATURATED event.
+  function automatic longint sat_bits(longint value, int bits);
+    longint high;
+    longint low;
+    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
+    low  = -(64'sd1 <<< (bits - 1));
+    if (value > high) begin
+      ref_saturated = 1'b1;
+      return high;
+    end
+    if (value < low) begin
+      ref_saturated = 1'b1;
+      return low;
+    end
+    return value;
+  endfunction
+
+  function automatic longint ref_isqrt(longint x);
+    longint low;
+    longint high;
+    longint middle;
+    low  = 0;
+    high = 64'sd1 <<< 24;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      if (middle * middle <= x)
+        low = middle;
+      else
+        high = middle;
+    end
+    return low;
+  endfunction
+
+  // 2^47 / D, truncated in revision 0 and rounded to nearest in revision 1; D = 2^23 gives all ones.
+  function automatic longint ref_recip(longint d);
+    longint q;
+    if (d == (64'sd1 <<< 23))
+      return ROOT_ALL_ONES;
+    if (revision == 1)
+      q = ((64'sd1 <<< 48) + d) / (2 * d);
+    else
+      q = (64'sd1 <<< 47) / d;
+    return q > ROOT_ALL_ONES ? ROOT_ALL_ONES : q;
+  endfunction
+
+  task automatic ref_cordic(input longint a, input longint b, output longint mag, output longint p_re,
+                            output longint p_im);
+    longint x;
+    longint y;
+    longint u;
+    longint v;
+    longint x_next;
+    longint y_next;
+    longint u_next;
+    longint v_next;
+    bit     negative;
+    negative = a < 0;
+    x = 4 * (negative ? -a : a);
+    y = 4 * (negative ? -b : b);
+    u = 39797;
+    v = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> i);
+        y_next = y - (x >>> i);
+        u_next = u - (v >>> i);
+        v_next = v + (u >>> i);
+      end else begin
+        x_next = x - (y >>> i);
+        y_next = y + (x >>> i);
+        u_next = u + (v >>> i);
+        v_next = v - (u >>> i);
+      end
+      x = x_next;
+      y = y_next;
+      u = u_next;
+      v = v_next;
+    end
+    mag = (x * 39797) >>> 18;
+    if (a == 0 && b == 0) begin
+      p_re = 0;
+      p_im = 0;
+    end else if (negative) begin
+      p_re = -u;
+      p_im = -v;
+    end else begin
+      p_re = u;
+      p_im = v;
+    end
+  endtask
+
+  function automatic longint sample_part(logic [63:0] sample, int part);
+    return longint'($signed(sample[16 * part +: 16]));
+  endfunction
+
+  // Tap-zero features F_j(n) of stream_data[0 .. samples - 1].
+  task automatic ref_features(input int samples, input logic [31:0] gain, input logic [31:0] thresholds [0:7]);
+    longint a;
+    longint b;
+    longint p_re;
+    longint p_im;
+    longint segment;
+    longint earlier;
+    for (int n = 0; n < samples; n++) begin
+      a = (sample_part(stream_data[n], 2) * longint'(gain[15:0])) >>> 15;
+      b = (sample_part(stream_data[n], 3) * longint'(gain[15:0])) >>> 15;
+      ref_cordic(a, b, ref_mag[n], p_re, p_im);
+      for (int k = 0; k < 8; k++) begin
+        segment = ref_mag[n] - longint'(thresholds[k][16:0]);
+        if (segment < 0)
+          segment = 0;
+        ref_f_re[n][k] = (segment * p_re) >>> 16;
+        ref_f_im[n][k] = (segment * p_im) >>> 16;
+      end
+      ref_f_re[n][8] = a;
+      ref_f_im[n][8] = b;
+      for (int d = 1; d <= 3; d++) begin
+        earlier = n >= d ? ref_mag[n - d] : 0;
+        ref_f_re[n][8 + d] = (earlier * p_re) >>> 16;
+        ref_f_im[n][8 + d] = (earlier * p_im) >>> 16;
+      end
+    end
+  endtask
+
+  // Upper triangle of the augmented correlation matrix over the features.
+  task automatic ref_accumulate(input int samples);
+    longint f_re [0:48];
+    longint f_im [0:48];
+    for (int i = 0; i < ref_size; i++)
+      for (int j = 0; j <= ref_size; j++) begin
+        ref_a_re[i][j] = 0;
+        ref_a_im[i][j] = 0;
+      end
+    for (int n = 0; n < samples; n++) begin
+      for (int i = 0; i < ref_size; i++) begin
+        f_re[i] = n >= i / 12 ? ref_f_re[n - i / 12][i % 12] : 0;
+        f_im[i] = n >= i / 12 ? ref_f_im[n - i / 12][i % 12] : 0;
+      end
+      f_re[48] = sample_part(stream_data[n], 0);
+      f_im[48] = sample_part(stream_data[n], 1);
+      for (int i = 0; i < ref_size; i++)
+        for (int j = i; j <= ref_size; j++) begin
+          ref_a_re[i][j] += f_re[i] * f_re[j] + f_im[i] * f_im[j];
+          ref_a_im[i][j] += f_re[i] * f_im[j] - f_im[i] * f_re[j];
+        end
+    end
+    for (int i = 0; i < ref_size; i++)
+      for (int j = i; j <= ref_size; j++) begin
+        ref_a_re[i][j] = wrap_bits(ref_a_re[i][j], 48);
+        ref_a_im[i][j] = wrap_bits(ref_a_im[i][j], 48);
+      end
+  endtask
+
+  // Factorization, forward and back substitution in place, in the formats of the specification.
+  task automatic ref_solve(input logic [31:0] diag_load);
+    longint c_re [0:47];
+    longint c_im [0:47];
+    longint s_re [0:48];
+    longint s_im [0:48];
+    longint q [0:47];
+    int     h [0:47];
+    longint load;
+    longint energy;
+    longint pivot;
+    longint root;
+    longint total_re;
+    longint total_im;
+    longint w_re;
+    longint w_im;
+    ref_saturated    = 1'b0;
+    ref_pivot        = 1'b0;
+    ref_pivot_column = 0;
+    ref_first_pivot  = 0;
+    for (int k = 0; k < ref_size; k++) begin
+      ref_coef_i[k] = '0;
+      ref_coef_q[k] = '0;
+    end
+    load = longint'({32'h0, diag_load}) <<< 16;
+
+    for (int k = 0; k < ref_size; k++) begin
+      energy = 0;
+      for (int m = 0; m < k; m++) begin
+        c_re[m] = ref_a_re[m][k];
+        c_im[m] = ref_a_im[m][k];
+        energy += c_re[m] * c_re[m] + c_im[m] * c_im[m];
+      end
+      pivot = wrap_bits(ref_a_re[k][k] + load - energy, 58);
+      if (k == 0)
+        ref_first_pivot = pivot;
+      if (pivot <= 0) begin
+        ref_pivot        = 1'b1;
+        ref_pivot_column = k;
+        return;
+      end
+      root = ref_isqrt(pivot > PIVOT_LIMIT ? PIVOT_LIMIT : pivot);
+      h[k] = 0;
+      while ((root >>> h[k]) != 0)
+        h[k]++;
+      q[k] = ref_recip(root <<< (24 - h[k]));
+      ref_a_re[k][k] = root;
+      ref_a_im[k][k] = 0;
+      for (int j = k + 1; j <= ref_size; j++) begin
+        total_re = ref_a_re[k][j];
+        total_im = ref_a_im[k][j];
+        for (int m = 0; m < k; m++) begin
+          total_re -= c_re[m] * ref_a_re[m][j] + c_im[m] * ref_a_im[m][j];
+          total_im -= c_re[m] * ref_a_im[m][j] - c_im[m] * ref_a_re[m][j];
+        end
+        s_re[j] = sat_bits(wrap_bits(total_re, 58) >>> h[k], 25);
+        s_im[j] = sat_bits(wrap_bits(total_im, 58) >>> h[k], 25);
+      end
+      for (int j = k + 1; j <= ref_size; j++) begin
+        ref_a_re[k][j] = sat_bits((s_re[j] * q[k]) >>> 23, 25);
+        ref_a_im[k][j] = sat_bits((s_im[j] * q[k]) >>> 23, 25);
+      end
+    end
+
+    for (int k = ref_size - 1; k >= 0; k--) begin
+      total_re = ref_a_re[k][48] <<< 18;
+      total_im = ref_a_im[k][48] <<< 18;
+      for (int j = k + 1; j < ref_size; j++) begin
+        total_re -= ref_a_re[k][j] * c_re[j] - ref_a_im[k][j] * c_im[j];
+        total_im -= ref_a_re[k][j] * c_im[j] + ref_a_im[k][j] * c_re[j];
+      end
+      w_re = sat_bits((sat_bits(wrap_bits(total_re, 58) >>> h[k], 25) * q[k]) >>> 23, 25);
+      w_im = sat_bits((sat_bits(wrap_bits(total_im, 58) >>> h[k], 25) * q[k]) >>> 23, 25);
+      c_re[k] = w_re;
+      c_im[k] = w_im;
+      ref_coef_i[k] = 22'(sat_bits(w_re, 22));
+      ref_coef_q[k] = 22'(sat_bits(w_im, 22));
+    end
+  endtask
+
+  // Runs the reference on stream_data with the given configuration.
+  task automatic ref_job(input int samples, input logic [31:0] gain, input logic [31:0] thresholds [0:7],
+                         input logic [31:0] diag_load);
+    ref_size = 48;
+    ref_features(samples, gain, thresholds);
+    ref_accumulate(samples);
+    ref_solve(diag_load);
+  endtask
+
+  // The reference must give the model's coefficients, error bits and pivot column for a case.
+  task automatic check_reference(input string name);
+    logic [31:0] thresholds [0:7];
+    logic [31:0] errors;
+    int          differences;
+    load_case(name);
+    for (int k = 0; k < 8; k++)
+      thresholds[k] = case_cfg[2 + k];
+    ref_job(case_length, case_cfg[1], thresholds, case_cfg[10]);
+    differences = 0;
+    for (int k = 0; k < ref_size; k++)
+      if (ref_coef_i[k] !== case_expect[k][21:0] || ref_coef_q[k] !== case_expect[48 + k][21:0])
+        differences++;
+    errors = (ref_pivot ? ERR_PIVOT : 32'h0) | (ref_saturated ? ERR_SATURATED : 32'h0);
+    if (differences != 0 || errors != case_expect[97] || 32'(ref_pivot_column) != case_expect[98])
+      fail($sformatf("bench: the reference arithmetic gives %0d other coefficients, ERROR 0x%02h and column %0d for case %s, the model 0x%02h and %0d",
+                     differences, errors, ref_pivot_column, name, case_expect[97], case_expect[98]));
+  endtask
+
+  // A snapshot of 64 samples in which only sample 0 reaches THRESHOLD0, so that column 0 of the matrix comes
+  // from that sample alone. THRESHOLD0 is chosen so that |F_0(0)|^2 is a multiple of 2^16, and DIAG_LOAD so
+  // that the first pivot d_0 has 0x800000 in its low 24 bits, the one divisor that the root unit detects
+  // in its load cycle. The solve must give what the reference arithmetic gives.
+  task automatic built_snapshot_job(input string what);
+    logic [31:0] thresholds [0:7];
+    logic [31:0] diag_load;
+    logic [31:0] cycles;
+    logic [31:0] errors;
+    longint      others_max;
+    longint      mag0;
+    longint      p_re;
+    longint      p_im;
+    longint      f_re;
+    longint      f_im;
+    longint      energy;
+    bit          found;
+
+    // Sample 0 is large and real; the others are small. Targets are small too, so that the coefficients
+    // stay well inside 22 bits.
+    stream_data[0] = {16'h0, 16'(20000 + $urandom_range(8000)), 16'(int'($urandom_range(6000)) - 3000),
+                      16'(int'($urandom_range(6000)) - 3000)};
+    for (int s = 1; s < ref_samples; s++)
+      stream_data[s] = {16'(int'($urandom_range(6000)) - 3000), 16'(int'($urandom_range(6000)) - 3000),
+                        16'(int'($urandom_range(6000)) - 3000), 16'(int'($urandom_range(6000)) - 3000)};
+    for (int k = 1; k < 8; k++)
+      thresholds[k] = 32'(700 * k + $urandom_range(300));
+
+    // THRESHOLD0 at or above every other magnitude, with |F_0(0)|^2 a nonzero multiple of 2^16
+    thresholds[0] = 32'h0;
+    ref_features(64, 32'h8000, thresholds);
+    others_max = 0;
+    for (int s = 1; s < ref_samples; s++)
+      if (ref_mag[s] > others_max)
+        others_max = ref_mag[s];
+    ref_cordic(sample_part(stream_data[0], 2), sample_part(stream_data[0], 3), mag0, p_re, p_im);
+    found = 1'b0;
+    energy = 0;
+    for (longint beta = others_max; beta < mag0 && !found; beta++) begin
+      f_re = ((mag0 - beta) * p_re) >>> 16;
+      f_im = ((mag0 - beta) * p_im) >>> 16;
+      energy = f_re * f_re + f_im * f_im;
+      if (energy != 0 && energy % 65536 == 0) begin
+        thresholds[0] = 32'(beta);
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s: bench: no THRESHOLD0 between %0d and %0d makes |F_0(0)|^2 a multiple of 2^16",
+                     what, others_max, mag0));
+      return;
+    end
+    diag_load = 32'((128 - (energy >>> 16)) & 255) + 32'h4000;
+    ref_job(64, 32'h8000, thresholds, diag_load);
+    if (ref_first_pivot[23:0] != 24'h80_0000 || ref_pivot)
+      fail($sformatf("%s: bench: the reference gives d_0 0x%0h and a pivot error %0d", what, ref_first_pivot, ref_pivot));
+
+    // The job
+    reg_write_word(ADDR_LENGTH, 32'd0);
+    reg_write_word(ADDR_OBS_GAIN, 32'h8000);
+    for (int k = 0; k < 8; k++)
+      reg_write_word(ADDR_THRESHOLD + 16'(k), thresholds[k]);
+    reg_write_word(ADDR_DIAG_LOAD, diag_load);
+    clear_errors();
+    capture(64, 0, what);
+    accumulate(64, what, cycles);
+    run_solve(what);
+    errors = ref_saturated ? ERR_SATURATED : 32'h0;
+    expect_register(ADDR_SOLVE_CYCLES, FULL_SOLVE_CYCLES, {what, ": SOLVE_CYCLES"});
+    expect_register(ADDR_ERROR, errors, {what, ": ERROR"});
+    for (int k = 0; k < ref_size; k++) begin
+      expect_register(ADDR_COEF_I + 16'(k), {{10{ref_coef_i[k][21]}}, ref_coef_i[k]}, $sformatf("%s: COEF_I%0d", what, k));
+      expect_register(ADDR_COEF_Q + 16'(k), {{10{ref_coef_q[k][21]}}, ref_coef_q[k]}, $sformatf("%s: COEF_Q%0d", what, k));
+      coef_expect_i[k] = ref_coef_i[k];
+      coef_expect_q[k] = ref_coef_q[k];
+    end
+    coef_expect_known = 1'b1;
+    ready_percent = 50;
+    push_all(READY_RANDOM, {what, " push"});
+  endtask
+
   // RUN: WORKLOAD
   task automatic test_workload();
     logic [31:0] cycles_a;
@@ -869,7 +1248,7 @@ module tb_dpd_adapt;
     logic [31:0] status;
     logic [31:0] value;
     logic [31:0] cycles;
-    deadline_ns = 250000.0;
+    deadline_ns = 350000.0;
 
     load_case("pivot");
     if ((case_expect[97] & ERR_PIVOT) == 0 || case_expect[98] == 0)
@@ -907,6 +1286,12 @@ module tb_dpd_adapt;
     expect_value("pivot recovery: STATUS", status, ST_SNAPSHOT_VALID | ST_COEF_VALID);
     take_coefficients_from_registers("pivot recovery");
     push_all(READY_TOGGLE, "pivot recovery push");
+
+    // The bench's reference arithmetic against the model, then a snapshot built for the root unit's
+    // detected divisor
+    check_reference("small");
+    check_reference("pivot");
+    built_snapshot_job("built snapshot");
   endtask
 
   // RUN: REFUSE
@@ -1581,6 +1966,20 @@ module tb_dpd_adapt;
     foreach (probes[i])
       check_snapshot_sample(probes[i], "snapshot of 4096");
 
+    // A sample reset keeps a valid snapshot, and beats that arrive while no capture runs are dropped. This
+    // snapshot fills every sample of the RAMs, so a beat stored now would overwrite part of it, and the
+    // probes cover both ends of every RAM.
+    pulse_reset(1'b0, 1'b1, 1'b0, RESET_NS);
+    stream_noise(64, 100);
+    repeat (100) @(posedge clk_core);
+    reg_read(ADDR_STATUS, status);
+    expect_value("snapshot: STATUS after a sample reset and beats with no capture", status, ST_SNAPSHOT_VALID);
+    expect_register(ADDR_ERROR, ERR_SAMPLE_RESET, "snapshot: ERROR after a sample reset");
+    expect_register(ADDR_CAPTURED_LENGTH, 32'd4096, "snapshot: CAPTURED_LENGTH after a sample reset");
+    foreach (probes[i])
+      check_snapshot_sample(probes[i], "snapshot of 4096 after a sample reset and beats with no capture");
+    clear_errors();
+
     // The beats after the last one taken must not reach the next capture, and a read during a capture
     // returns the old or the new sample.
     for (int s = 0; s < 64; s++)
@@ -1608,6 +2007,76 @@ module tb_dpd_adapt;
     expect_register(ADDR_ERROR, 32'h0, "snapshot: ERROR at the end");
   endtask
 
+  // RUN: OVERFLOW
+  // The core takes one 128-bit word, half a beat, per cycle. Beats at the full rate of the sample clock
+  // outrun it once the core period exceeds about 1 ns, so this run needs a slow core clock from +period_ns.
+  task automatic test_overflow();
+    logic [31:0] status;
+    logic [31:0] value;
+    int          beat;
+    int          sample_beat;
+    int          previous;
+    int          interval;
+    deadline_ns = 200000.0;
+    if (core_period_ns < 2.0)
+      fail($sformatf("bench: the overflow run needs +period_ns of 2 or more, not %0.3f", core_period_ns));
+
+    // Pair j of beat b carries b in x.re and 0xA000 + j in x.im, so each stored sample names its beat.
+    for (int s = 0; s < 4096; s++)
+      stream_data[s] = {$urandom, 16'hA000 | 16'(s % 4), 16'(s / 4)};
+    reg_write_word(ADDR_LENGTH, 32'd1);
+    clear_errors();
+    command(CMD_CAPTURE);
+    wait_status(PHASE_MASK, PHASE_CAPTURE, 5000.0, "overflow: capture start", status);
+    stream_beats(0, 256, 1, 0);
+    wait_idle(5000.0, "overflow: capture", status);
+    expect_value("overflow: STATUS after the capture", status, ST_SNAPSHOT_VALID);
+    expect_register(ADDR_CAPTURED_LENGTH, 32'd128, "overflow: CAPTURED_LENGTH");
+    expect_register(ADDR_ERROR, ERR_OVERFLOW, "overflow: ERROR after a stream that outran the core");
+
+    // The snapshot holds whole beats of the stream in their order. The FIFO was empty when the stream
+    // started, so its first eight beats are all there.
+    previous = -1;
+    for (int g = 0; g < 32; g++) begin
+      beat = -1;
+      for (int j = 0; j < 4; j++) begin
+        reg_read(ADDR_SNAP + 16'(8 * g + 2 * j), value);
+        if (value[31:16] != (16'hA000 | 16'(j)) || value[15:0] >= 16'd1024) begin
+          fail($sformatf("overflow: SNAP_X%0d is 0x%08h, not pair %0d of a beat", 4 * g + j, value, j));
+        end else begin
+          sample_beat = int'(value[15:0]);
+          if (j == 0)
+            beat = sample_beat;
+          else if (sample_beat != beat)
+            fail($sformatf("overflow: samples %0d to %0d mix beats %0d and %0d", 4 * g, 4 * g + j, beat, sample_beat));
+          reg_read(ADDR_SNAP + 16'(8 * g + 2 * j + 1), value);
+          expect_value($sformatf("overflow: SNAP_Y%0d", 4 * g + j), value, stream_data[4 * sample_beat + j][63:32]);
+        end
+      end
+      if (beat <= previous)
+        fail($sformatf("overflow: beat %0d stored after beat %0d", beat, previous));
+      if (g < 8 && beat != g)
+        fail($sformatf("overflow: beat %0d in place %0d of the snapshot, expected beat %0d", beat, g, g));
+      previous = beat;
+    end
+    if (previous < 32)
+      fail($sformatf("overflow: the last beat stored is beat %0d, so no beat was dropped", previous));
+
+    // The overflow level falls when the writer is armed again, so a stream that the core keeps up with
+    // captures every beat and sets no error.
+    interval = int'($ceil(2.5 * core_period_ns / SAMPLE_PERIOD_NS)) + 1;
+    fill_random_stream(128);
+    clear_errors();
+    command(CMD_CAPTURE);
+    wait_status(PHASE_MASK, PHASE_CAPTURE, 5000.0, "overflow: second capture start", status);
+    stream_beats(0, 32, interval, 0);
+    wait_idle(5000.0, "overflow: second capture", status);
+    expect_value("overflow: STATUS after the second capture", status, ST_SNAPSHOT_VALID);
+    expect_register(ADDR_CAPTURED_LENGTH, 32'd128, "overflow: CAPTURED_LENGTH of the second capture");
+    expect_register(ADDR_ERROR, 32'h0, $sformatf("overflow: ERROR after a stream with one beat in %0d sample cycles", interval));
+    check_snapshot(128, "overflow: second capture");
+  endtask
+
   // MAIN
   initial begin : main
     if (!$value$plusargs("test=%s", test_name))
@@ -1625,6 +2094,7 @@ module tb_dpd_adapt;
       "coef_port":     test_coef_port();
       "registers":     test_registers();
       "snapshot":      test_snapshot();
+      "overflow":      test_overflow();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk_cfg);

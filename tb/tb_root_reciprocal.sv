@@ -146,9 +146,21 @@ module tb_root_reciprocal;
     if (checking) check_outputs();
   endtask
 
+  // Mode and operand count only in the load cycle. While detect_after_load is
+  // set, the cycles after the load present reciprocal mode with the divisor
+  // 2^23, the one operand that the load cycle detects; otherwise they carry
+  // random values.
+  bit detect_after_load = 1'b0;
+  int detect_ops = 0;
+
   task automatic scramble();
-    mode = 1'($urandom);
-    operand = {16'($urandom), $urandom};
+    if (detect_after_load) begin
+      mode = 1'b1;
+      operand = 48'h80_0000;
+    end else begin
+      mode = 1'($urandom);
+      operand = {16'($urandom), $urandom};
+    end
   endtask
 
   task automatic issue(logic m, logic [47:0] x, logic [23:0] expected, string label);
@@ -156,6 +168,7 @@ module tb_root_reciprocal;
     start = 1'b1;
     mode = m;
     operand = x;
+    if (detect_after_load) detect_ops++;
     holding = 1'b0;
     done_cycle = cycle + LATENCY;
     due_result = expected;
@@ -281,12 +294,14 @@ module tb_root_reciprocal;
              (i % 5 == 4) ? $urandom_range(40, 1) : 0);
     end
 
-    // corner operands
+    // corner operands, every second one followed by the detected divisor
     foreach (corner_divisors[i]) begin
+      detect_after_load = i % 2 == 1;
       run_bench_op(1'b1, 48'(corner_divisors[i]), $sformatf("corner divisor %0d", i), 0);
       bench_ops++;
     end
     foreach (corner_squares[i]) begin
+      detect_after_load = i % 2 == 1;
       run_bench_op(1'b0, corner_squares[i], $sformatf("corner square root %0d", i), i % 3);
       bench_ops++;
     end
@@ -317,13 +332,19 @@ module tb_root_reciprocal;
         square_roots++;
       end
 
+      detect_after_load = $urandom_range(3, 0) == 0;
       run_bench_op(m, x, $sformatf("random %0d", bench_ops),
                    ($urandom_range(6, 0) == 0) ? $urandom_range(30, 1) : 0);
       bench_ops++;
     end
 
+    detect_after_load = 1'b0;
     repeat (40) step();
 
+    if (detect_ops < 100) begin
+      $display("ERROR: only %0d operations were followed by the detected divisor", detect_ops);
+      file_errors++;
+    end
     if (checked_ops + aborted_ops != issued_ops || checked_ops != file_ops + bench_ops) begin
       $display("ERROR: %0d operations checked, %0d issued, %0d aborted, %0d expected", checked_ops,
                issued_ops, aborted_ops, file_ops + bench_ops);
@@ -334,6 +355,7 @@ module tb_root_reciprocal;
     $display("ROOT BENCH OPS %0d", bench_ops);
     $display("ROOT FILE ERRORS %0d", file_errors);
     $display("ROOT REFERENCE DISAGREEMENTS %0d", disagreements);
+    $display("ROOT DETECT AFTER LOAD OPS %0d", detect_ops);
     $display("ROOT OPS %0d", checked_ops);
     $display("ROOT MISMATCHES %0d", mismatches);
     if (mismatches == 0 && file_errors == 0 && disagreements == 0 && file_ops > 0) begin
