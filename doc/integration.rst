@@ -32,9 +32,9 @@ Power
 -----
 
 Power and ground are VDD and VSS. The block's grid runs M1 and M2 rails,
-vertical M5 straps (0.12 um every 2.16 um per net), horizontal M8 straps
-(1.6 um) and vertical M9 straps (2.0 um, the widest line that the deck
-allows). M8 and M9 repeat every 10 um per net. Signals use M2 to M7 only, so
+vertical M5 straps (0.12 um every 2.16 um per net), and horizontal M8 and
+vertical M9 straps of 2.0 um, the widest line that the deck allows. M8 and M9
+repeat every 10 um per net. Signals use M2 to M7 only, so
 the chip level may route over the block on M8 and M9 between the straps only
 where its own grid allows.
 

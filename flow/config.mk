@@ -69,12 +69,12 @@ MAX_ROUTING_LAYER = M7
 # POWER GRID
 # M9 pitch divides the 50 um bump pitch, so every bump lands on a strap of its
 # net. The bumps feed the grid at points 50 um apart, so the drop is mostly
-# lateral on M8 and M9, and M9 runs at the deck's widest line (2 um). M8 at
+# lateral on M8 and M9, and both run at the deck's widest line (2 um). M8 at
 # half the pitch halved the drop again, but its extra via stacks through M6
 # and M7 moved placement enough to put the core clock tree over 300 ps.
 PDN_M5_WIDTH  = 0.12
 PDN_M5_PITCH  = 2.16
-PDN_M8_WIDTH  = 1.6
+PDN_M8_WIDTH  = 2.0
 PDN_M8_PITCH  = 10.0
 PDN_M9_WIDTH  = 2.0
 PDN_M9_PITCH  = 10.0

@@ -313,3 +313,34 @@ made in a scratch folder and are not kept.
 The check of the scan enable was not given a bad DEF. The length check was
 seen to fail only with a lower limit, not with a longer chain.
 
+
+Route and drop checks
+---------------------
+
+Two checks were added with the routed flow and run on bad inputs in a
+scratch folder, on the route-stage database of the run in ``signoff.rst``
+before its grid change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``check_routes`` in ``flow/setup.tcl``
+     - the routed database with an empty router report: the good case
+     - passes
+   * - ``check_routes``
+     - the same with one ``violation type: Metal Spacing`` line in the
+       router report
+     - stops: 1 routing violation left
+   * - ``check_routes``
+     - the same with the wires of one signal net destroyed
+     - stops: 1 net without wires (``_000001_``)
+   * - ``make ir-check``
+     - power table of one sign-off run against the layout of a later run
+     - exit 1: 124 instances of the power table are not in the layout
+   * - ``make ir-check``
+     - the layout and power table of the first full sign-off run, with M9
+       straps of 1.6 um
+     - exit 1: VDD 2.20% and VSS 2.30% against 2%
