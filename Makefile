@@ -326,12 +326,25 @@ signoff-slack: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 
 ci: model-check bench-root signoff-function all final layout_checks signoff-early signoff-slack equiv check-reset check-scan
 
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks
+# beside it. Each of them runs even when an earlier one fails, and the target
+# fails if any did.
+SIGNOFF_DIR = $(BUILD)/signoff/full
+
+.PHONY: signoff
+signoff: final layout_checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) || status=$$?; \
+	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 # STATIC DROP AT THE STATED RAM POWERS
 # Each RAM draws the power that the requirements state, in place of its
 # Liberty view's; every other instance draws what sign-off's power run gave
 # it, so IR_POWER_TABLE names that run's per-instance table. The supply is
 # the typical corner's.
-IR_POWER_TABLE ?= $(BUILD)/signoff/full/power/instances.tsv
+IR_POWER_TABLE ?= $(SIGNOFF_DIR)/power/instances.tsv
 IR_DIR          = $(BUILD)/ir
 IR_VOLTS        = 0.7
 IR_STRAP_WIDTH  = $(PDN_M9_WIDTH)
