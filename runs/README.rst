@@ -6,7 +6,9 @@ has a note of its own. Timing is setup of the core clock at the slow corner.
 Up to placement it is taken with ideal clocks and placement-estimated wires,
 and hold, routing overflow and DRC were not run. From the clock tree on,
 clocks are propagated, hold is the worst of both corners, and the DRC count
-is the router checker's count of violations.
+is the router checker's count of violations. Rows of ``signoff.rst`` give
+sign-off's own worst setup slack over every clock, mode and corner and its
+worst hold slack.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +149,30 @@ is the router checker's count of violations.
      - 0
      - 0
      - 33,908 (0.707)
+   * - ``signoff.rst``, first run
+     - whole sign-off, IR drop open
+     - 24.5
+     - 0
+     - 6.7
+     - 0
+     - 0
+     - 33,830 (0.706)
+   * - ``signoff.rst``, second run (M9 at 2 um)
+     - whole sign-off, IR drop open
+     - 23.5
+     - 0
+     - 6.2
+     - 0
+     - 0
+     - 33,831 (0.706)
+   * - ``signoff.rst``, third run (M8 and M9 at 2 um)
+     - whole sign-off, IR drop open (own check passes)
+     - 23.6
+     - 0
+     - 5.8
+     - 0
+     - 0
+     - 33,824 (0.706)
    * - ``checks.rst``
      - own checks on bad inputs
      - --
