@@ -65,6 +65,13 @@ Open:
 
 The block is one flat level, so there is no hierarchy to time flat.
 
+## RTL freeze
+
+The RTL is frozen at commit `ce50f4f`, the last change that the whole
+sign-off and the testbench asked for. After freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
+
 ## Building and testing
 
 The project needs the machine's sign-off command `signoff`, the tools listed
