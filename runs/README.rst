@@ -165,6 +165,14 @@ worst hold slack.
      - 0
      - 0
      - 33,831 (0.706)
+   * - ``signoff.rst``, trial of M8 every 5 um
+     - detailed route, clock check failed (insertion 315.8 ps at SS)
+     - 14.0
+     - 0
+     - not read
+     - not read
+     - 0
+     - --
    * - ``signoff.rst``, third run (M8 and M9 at 2 um)
      - whole sign-off, IR drop open (own check passes)
      - 23.6
