@@ -77,3 +77,9 @@ load_ff = 10
 figure = "lane_cycles_per_sample"
 value = "bench_cycles_per_sample * bench_lanes"
 max = 1224
+
+# OUTLINE
+# 3:2 at 66% starting utilization, fixed at RTL freeze (271.728 x 183.6 um core)
+[[goal]]
+figure = "die_area_um2"
+max = 49900
