@@ -22,7 +22,8 @@ export FAST_LIB_FILES CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX
 export PDN_M5_WIDTH PDN_M5_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH \
        PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9 PDN_ROWS_M5_M8
 export PLACE_DENSITY PLACE_SEED ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY ROOT_REMAINDER SETUP_MARGIN \
-       SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST
+       SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST \
+       SCAN_EN_BUFFER SCAN_EN_LEAF_FANOUT SCAN_EN_TRUNK_FANOUT
 
 COMMON_SETTINGS    = DESIGN LANES THREADS TOOL_VERSION
 SYNTH_SETTINGS     = $(COMMON_SETTINGS) SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS SYNTH_EFFORT
@@ -35,7 +36,8 @@ PDN_SETTINGS       = $(LAYOUT_SETTINGS) MACRO_HALO PDN_M5_WIDTH PDN_M5_PITCH PDN
                      PDN_M9_WIDTH PDN_M9_PITCH PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9 PDN_ROWS_M5_M8
 PLACE_SETTINGS     = $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
                      ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY SETUP_MARGIN \
-                     SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST
+                     SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST SCAN_EN_BUFFER SCAN_EN_LEAF_FANOUT \
+                     SCAN_EN_TRUNK_FANOUT
 CTS_SETTINGS       = $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
                      CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN
 ROUTE_SETTINGS     = $(CTS_SETTINGS) ROUTE_TIME_LIMIT ROUTE_TOOL_ARGS
@@ -46,7 +48,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl
 SCAN_INPUTS      = $(BUILD)/floorplan/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/scan_swap.tcl
 PDN_INPUTS       = $(BUILD)/scan/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
 CTS_INPUTS       = $(BUILD)/place/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl
 GRT_INPUTS       = $(BUILD)/cts/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/grt.tcl
 ROUTE_INPUTS     = $(BUILD)/grt/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/route.tcl
@@ -190,6 +192,19 @@ TREE_STAGES = cts grt route repair final
 layout_checks: $(foreach stage,place $(TREE_STAGES),$(BUILD)/$(stage)/cells_check.rpt) \
                $(foreach stage,$(TREE_STAGES),$(BUILD)/$(stage)/clock_check.rpt $(BUILD)/$(stage)/reports.done) \
                $(BUILD)/final/floorplan_check.rpt
+
+# SCAN ENABLE TREE
+# Cells, depth and max-delay slack of scan_en in each mode, at any stage from
+# the clock tree on.
+SCAN_ENABLE_STAGE ?= final
+
+.PHONY: scan-enable-report
+scan-enable-report: $(BUILD)/$(SCAN_ENABLE_STAGE)/$(DESIGN).odb flow/scan_enable_report.tcl
+	REPORT_STAGE=$(SCAN_ENABLE_STAGE) REPORT_MODE=func SDC_FILE=$(SDC_FILE) \
+	  $(call layout,flow/scan_enable_report.tcl,$(BUILD)/$(SCAN_ENABLE_STAGE)/scan_enable_func.log)
+	REPORT_STAGE=$(SCAN_ENABLE_STAGE) REPORT_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE) \
+	  $(call layout,flow/scan_enable_report.tcl,$(BUILD)/$(SCAN_ENABLE_STAGE)/scan_enable_shift.log)
+	head -20 $(BUILD)/$(SCAN_ENABLE_STAGE)/scan_enable_func.rpt $(BUILD)/$(SCAN_ENABLE_STAGE)/scan_enable_shift.rpt
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \

@@ -4,6 +4,12 @@ load_design pdn
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# SCAN ENABLE
+# scan_en gets a tree of its own once the flops are placed and stitched, so
+# placement neither buffers nor times it until then.
+set_dont_touch scan_en
+set_false_path -from [get_ports scan_en]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
@@ -74,16 +80,23 @@ dict for {sides names} $padded {
 }
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
-# SCAN CHAINS
+# SCAN CHAINS AND SCAN ENABLE TREE
 # The scan port budgets follow the clock of each chain, so the constraints
 # are read again once the chains exist.
 source flow/scan_stitch.tcl
+source flow/scan_enable.tcl
 read_sdc $::env(SDC_FILE)
 
 # REPAIR AND LEGALIZATION
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Timing repair restrings a high-fanout tree for slack that it does not need,
+# so the scan enable tree keeps the shape that repair_design left.
+foreach net [scan_enable_nets] {
+  $net setDoNotTouch 1
+}
 detailed_placement
 improve_placement
 estimate_parasitics -placement
