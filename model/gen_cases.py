@@ -12,12 +12,14 @@ import dpd_model as model  # noqa: E402
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_FOLDER = os.path.join(REPOSITORY, "tests", "cases")
 THRESHOLD_MAX = (1 << 17) - 1
+UNITY_GAIN = 0x8000
 
 # seeds
 WORKLOAD_SEED = 1
 PIVOT_SEED = 2
 SMALL_SEED = 6
 ROOT_SEED = 7
+DIVISOR_SEED = 8
 
 
 @dataclass
@@ -27,8 +29,9 @@ class Case:
     count: int
     observation_gain: float     # gain of the observation receiver in the stimulus
     thresholds: str             # how the thresholds are chosen
-    diag_load: int
+    diag_load: int              # None where the generator chooses it
     expect_pivot: bool = False
+    root_operations: bool = True    # its root operations go into root_ops
 
 
 CASES = [
@@ -36,7 +39,13 @@ CASES = [
     Case("workload_b", WORKLOAD_SEED, 192, 0.85, "spread", 4),
     Case("pivot", PIVOT_SEED, 128, 0.85, "top_unused", 0, expect_pivot=True),
     Case("small", SMALL_SEED, 64, 0.6, "quantile", 16),
+    Case("divisor", DIVISOR_SEED, 64, None, "divisor", None, root_operations=False),
 ]
+
+# The root unit detects the reciprocal divisor 2^23 in its load cycle. Case
+# divisor puts it in the low 24 bits of the first pivot d_0.
+DETECTED_DIVISOR = 1 << 23
+DIVISOR_LOAD_BASE = 0x4000
 
 
 # SETTINGS
@@ -64,13 +73,45 @@ def choose_thresholds(rule, magnitudes):
 
 
 def case_settings(case):
+    if case.thresholds == "divisor":
+        return divisor_settings(case)
+
     # workload_a and workload_b share the source and the settings of the shorter snapshot
     base = min(c.count for c in CASES if c.seed == case.seed)
     source = model.stimulus(case.seed, base, case.observation_gain)
     gain = normalizing_gain(source)
     thresholds = choose_thresholds(case.thresholds, model.magnitudes(source, gain))
     samples = model.stimulus(case.seed, case.count, case.observation_gain)
-    return samples, gain, thresholds
+    return samples, gain, thresholds, case.diag_load
+
+
+def divisor_settings(case):
+    """Snapshot, thresholds and DIAG_LOAD that give d_0 the detected divisor in its low 24 bits.
+
+    Only sample 0 passes THRESHOLD0, so R[0][0] is |F_0(0)|^2 alone. THRESHOLD0
+    makes that a multiple of 2^16, and DIAG_LOAD then sets bits 23:16 of d_0.
+    """
+    rng = np.random.default_rng(case.seed)
+
+    def small():
+        return int(rng.integers(-3000, 3001))
+
+    # sample 0 large and real, every other value small, so the coefficients stay well inside 22 bits
+    samples = [(small(), small(), int(rng.integers(20000, 28001)), 0)]
+    samples += [(small(), small(), small(), small()) for _ in range(case.count - 1)]
+    upper = [700 * k + int(rng.integers(0, 301)) for k in range(1, 8)]
+
+    magnitudes = model.magnitudes(samples, UNITY_GAIN)
+    for threshold in range(max(magnitudes[1:]) + 1, magnitudes[0]):
+        f_re, f_im = model.tap_features(samples[:1], UNITY_GAIN, [threshold] * 8)[0][0]
+        energy = f_re ** 2 + f_im ** 2
+        if energy and energy % (1 << 16) == 0:
+            break
+    else:
+        raise RuntimeError(f"{case.name}: no THRESHOLD0 makes |F_0(0)|^2 a multiple of 2^16")
+
+    diag_load = DIVISOR_LOAD_BASE + ((DETECTED_DIVISOR >> 16) - (energy >> 16)) % 256
+    return samples, UNITY_GAIN, [threshold] + upper, diag_load
 
 
 # FILE TEXT
@@ -83,8 +124,8 @@ def words(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
-def config_text(case, gain, thresholds):
-    values = [case.count // 64 - 1, gain] + list(thresholds) + [case.diag_load, case.count]
+def config_text(case, gain, thresholds, diag_load):
+    values = [case.count // 64 - 1, gain] + list(thresholds) + [diag_load, case.count]
     return header(case.seed) + words(values, 8)
 
 
@@ -154,6 +195,8 @@ def check_case(case, solution, rounded):
         raise RuntimeError(f"{label}: expected a pivot error at a column above 0")
     if not case.expect_pivot and solution.pivot:
         raise RuntimeError(f"{label}: pivot error at column {solution.pivot_column}")
+    if case.thresholds == "divisor" and solution.trace[0].operand % (1 << 24) != DETECTED_DIVISOR:
+        raise RuntimeError(f"{label}: d_0 is 0x{solution.trace[0].operand:x}, low 24 bits 0x{DETECTED_DIVISOR:06x} expected")
 
 
 def generate(verbose=True):
@@ -161,25 +204,26 @@ def generate(verbose=True):
     root_rows = []
 
     for case in CASES:
-        samples, gain, thresholds = case_settings(case)
+        samples, gain, thresholds, diag_load = case_settings(case)
         matrix = model.accumulate(samples, gain, thresholds)
-        files[f"{case.name}.cfg.hex"] = config_text(case, gain, thresholds)
+        files[f"{case.name}.cfg.hex"] = config_text(case, gain, thresholds, diag_load)
         files[f"{case.name}.samples.hex"] = samples_text(case, samples)
 
         for rounded, suffix in ((False, ""), (True, "_rounded")):
-            solution = model.solve(matrix, case.diag_load, rounded)
+            solution = model.solve(matrix, diag_load, rounded)
             check_case(case, solution, rounded)
             files[f"{case.name}.expect{suffix}.hex"] = expect_text(case, solution)
             revision = "rounded" if rounded else "base"
-            for op in solution.trace:
-                root_rows.append((case.name, revision, op.column, op.mode, op.start, op.result_cycle, op.operand))
+            if case.root_operations:
+                for op in solution.trace:
+                    root_rows.append((case.name, revision, op.column, op.mode, op.start, op.result_cycle, op.operand))
 
             if verbose:
                 summary = (f"{case.name:10s} {revision:7s} N {case.count:3d} OBS_GAIN {gain:5d} "
-                           f"DIAG_LOAD {case.diag_load:2d} SOLVE_CYCLES {solution.solve_cycles:5d} "
+                           f"DIAG_LOAD {diag_load:2d} SOLVE_CYCLES {solution.solve_cycles:5d} "
                            f"ERROR 0x{solution.error_bits:02x} PIVOT_COLUMN {solution.pivot_column}")
                 if not solution.pivot:
-                    fit = model.fit_error(samples, gain, thresholds, case.diag_load, solution.coefficients)
+                    fit = model.fit_error(samples, gain, thresholds, diag_load, solution.coefficients)
                     summary += (f"  coefficient error {fit['relative_error']:.3f} relative, "
                                 f"NMSE {fit['nmse_fixed_db']:.2f} dB (float64 {fit['nmse_float_db']:.2f} dB), "
                                 f"excess {fit['excess_db']:.1f} dB")

@@ -356,6 +356,28 @@ def test_case_files_decode():
             assert solution.pivot == case.expect_pivot
 
 
+def test_divisor_case():
+    loaded = model.read_case(os.path.join(gen_cases.CASE_FOLDER, "divisor"))
+    threshold = loaded["thresholds"][0]
+    magnitudes = model.magnitudes(loaded["samples"], loaded["gain"])
+    assert loaded["count"] == 64
+    assert magnitudes[0] >= threshold > max(magnitudes[1:]), (threshold, magnitudes[0], max(magnitudes[1:]))
+
+    # d_0 carries the divisor that the root unit detects in its load cycle
+    matrix = model.accumulate(loaded["samples"], loaded["gain"], loaded["thresholds"])
+    first_pivot = matrix[0][0][0] + (loaded["diag_load"] << 16)
+    assert first_pivot & 0xFFFFFF == 0x800000, hex(first_pivot)
+
+    for rounded in (False, True):
+        solution = model.solve(matrix, loaded["diag_load"], rounded)
+        assert not solution.pivot and not solution.saturated
+        root = solution.trace[0]
+        assert (root.mode, root.operand) == (model.MODE_ROOT, first_pivot)
+
+        # a detect that leaked into the square root would give all ones
+        assert root.result != (1 << 24) - 1
+
+
 def test_root_operation_files():
     folder = gen_cases.CASE_FOLDER
     base = model.read_hex(os.path.join(folder, "root_ops.hex"))

@@ -680,14 +680,15 @@ module tb_dpd_adapt;
     wait_idle(solve_timeout(), {what, ": solve"}, status);
   endtask
 
-  // Compares the solve that just ended with the loaded case. ERROR must have been cleared before it.
-  task automatic check_solve(input string what);
+  // Compares the solve that just ended with the loaded case. ERROR must have been cleared before it. After
+  // a solve without a pivot error PIVOT_COLUMN still holds the column of the last one (held_column).
+  task automatic check_solve(input string what, input logic [31:0] held_column = 32'h0);
     logic [31:0] status;
     bit          pivot;
     pivot = (case_expect[97] & ERR_PIVOT) != 0;
     expect_register(ADDR_SOLVE_CYCLES, case_expect[96], {what, ": SOLVE_CYCLES"});
     expect_register(ADDR_ERROR, case_expect[97], {what, ": ERROR"});
-    expect_register(ADDR_PIVOT_COLUMN, case_expect[98], {what, ": PIVOT_COLUMN"});
+    expect_register(ADDR_PIVOT_COLUMN, pivot ? case_expect[98] : held_column, {what, ": PIVOT_COLUMN"});
     reg_read(ADDR_STATUS, status);
     if ((status & (PHASE_MASK | ST_MATRIX_VALID | ST_COEF_VALID)) != (pivot ? 32'h0 : ST_COEF_VALID))
       fail($sformatf("%s: STATUS 0x%08h after the solve", what, status));
@@ -765,378 +766,6 @@ module tb_dpd_adapt;
     expect_register(ADDR_STATUS, 32'h0, "STATUS after power-up");
     expect_register(ADDR_ERROR, ERR_CORE_RESET, "ERROR after power-up");
     clear_errors();
-  endtask
-
-  // REFERENCE ARITHMETIC
-  // The bench's own copy of the arithmetic of the specification: observation gain, CORDIC, features,
-  // accumulation and the Cholesky solve in its number formats. The pivot run compares it with the
-  // model's results for cases small and pivot, then uses it to predict the solve of a snapshot that the
-  // bench builds itself.
-  localparam longint ROOT_ALL_ONES = (64'sd1 <<< 24) - 64'sd1;
-  localparam longint PIVOT_LIMIT   = (64'sd1 <<< 48) - 64'sd1;
-
-  longint      ref_f_re [0:4095][0:11];
-  longint      ref_f_im [0:4095][0:11];
-  longint      ref_mag [0:4095];
-  longint      ref_a_re [0:47][0:48];
-  longint      ref_a_im [0:47][0:48];
-  logic [21:0] ref_coef_i [0:47];
-  logic [21:0] ref_coef_q [0:47];
-  bit          ref_saturated     = 1'b0;
-  bit          ref_pivot         = 1'b0;
-  int          ref_pivot_column  = 0;
-  longint      ref_first_pivot   = 0;
-
-  // Loop bounds that the simulator cannot unroll, which keeps the build short
-  int          ref_size          = 48;
-  int          ref_samples       = 64;
-
-  function automatic longint wrap_bits(longint value, int bits);
-    longint shifted;
-    shifted = value <<< (64 - bits);
-    return shifted >>> (64 - bits);
-  endfunction
-
-  // Signed saturation; a clamp that changes the value is a SATURATED event.
-  function automatic longint sat_bits(longint value, int bits);
-    longint high;
-    longint low;
-    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
-    low  = -(64'sd1 <<< (bits - 1));
-    if (value > high) begin
-      ref_saturated = 1'b1;
-      return high;
-    end
-    if (value < low) begin
-      ref_saturated = 1'b1;
-      return low;
-    end
-    return value;
-  endfunction
-
-  function automatic longint ref_isqrt(longint x);
-    longint low;
-    longint high;
-    longint middle;
-    low  = 0;
-    high = 64'sd1 <<< 24;
-    while (high - low > 1) begin
-      middle = (low + high) / 2;
-      if (middle * middle <= x)
-        low = middle;
-      else
-        high = middle;
-    end
-    return low;
-  endfunction
-
-  // 2^47 / D, truncated in revision 0 and rounded to nearest in revision 1; D = 2^23 gives all ones.
-  function automatic longint ref_recip(longint d);
-    longint q;
-    if (d == (64'sd1 <<< 23))
-      return ROOT_ALL_ONES;
-    if (revision == 1)
-      q = ((64'sd1 <<< 48) + d) / (2 * d);
-    else
-      q = (64'sd1 <<< 47) / d;
-    return q > ROOT_ALL_ONES ? ROOT_ALL_ONES : q;
-  endfunction
-
-  task automatic ref_cordic(input longint a, input longint b, output longint mag, output longint p_re,
-                            output longint p_im);
-    longint x;
-    longint y;
-    longint u;
-    longint v;
-    longint x_next;
-    longint y_next;
-    longint u_next;
-    longint v_next;
-    bit     negative;
-    negative = a < 0;
-    x = 4 * (negative ? -a : a);
-    y = 4 * (negative ? -b : b);
-    u = 39797;
-    v = 0;
-    for (int i = 0; i < 16; i++) begin
-      if (y >= 0) begin
-        x_next = x + (y >>> i);
-        y_next = y - (x >>> i);
-        u_next = u - (v >>> i);
-        v_next = v + (u >>> i);
-      end else begin
-        x_next = x - (y >>> i);
-        y_next = y + (x >>> i);
-        u_next = u + (v >>> i);
-        v_next = v - (u >>> i);
-      end
-      x = x_next;
-      y = y_next;
-      u = u_next;
-      v = v_next;
-    end
-    mag = (x * 39797) >>> 18;
-    if (a == 0 && b == 0) begin
-      p_re = 0;
-      p_im = 0;
-    end else if (negative) begin
-      p_re = -u;
-      p_im = -v;
-    end else begin
-      p_re = u;
-      p_im = v;
-    end
-  endtask
-
-  function automatic longint sample_part(logic [63:0] sample, int part);
-    return longint'($signed(sample[16 * part +: 16]));
-  endfunction
-
-  // Tap-zero features F_j(n) of stream_data[0 .. samples - 1].
-  task automatic ref_features(input int samples, input logic [31:0] gain, input logic [31:0] thresholds [0:7]);
-    longint a;
-    longint b;
-    longint p_re;
-    longint p_im;
-    longint segment;
-    longint earlier;
-    for (int n = 0; n < samples; n++) begin
-      a = (sample_part(stream_data[n], 2) * longint'(gain[15:0])) >>> 15;
-      b = (sample_part(stream_data[n], 3) * longint'(gain[15:0])) >>> 15;
-      ref_cordic(a, b, ref_mag[n], p_re, p_im);
-      for (int k = 0; k < 8; k++) begin
-        segment = ref_mag[n] - longint'(thresholds[k][16:0]);
-        if (segment < 0)
-          segment = 0;
-        ref_f_re[n][k] = (segment * p_re) >>> 16;
-        ref_f_im[n][k] = (segment * p_im) >>> 16;
-      end
-      ref_f_re[n][8] = a;
-      ref_f_im[n][8] = b;
-      for (int d = 1; d <= 3; d++) begin
-        earlier = n >= d ? ref_mag[n - d] : 0;
-        ref_f_re[n][8 + d] = (earlier * p_re) >>> 16;
-        ref_f_im[n][8 + d] = (earlier * p_im) >>> 16;
-      end
-    end
-  endtask
-
-  // Upper triangle of the augmented correlation matrix over the features.
-  task automatic ref_accumulate(input int samples);
-    longint f_re [0:48];
-    longint f_im [0:48];
-    for (int i = 0; i < ref_size; i++)
-      for (int j = 0; j <= ref_size; j++) begin
-        ref_a_re[i][j] = 0;
-        ref_a_im[i][j] = 0;
-      end
-    for (int n = 0; n < samples; n++) begin
-      for (int i = 0; i < ref_size; i++) begin
-        f_re[i] = n >= i / 12 ? ref_f_re[n - i / 12][i % 12] : 0;
-        f_im[i] = n >= i / 12 ? ref_f_im[n - i / 12][i % 12] : 0;
-      end
-      f_re[48] = sample_part(stream_data[n], 0);
-      f_im[48] = sample_part(stream_data[n], 1);
-      for (int i = 0; i < ref_size; i++)
-        for (int j = i; j <= ref_size; j++) begin
-          ref_a_re[i][j] += f_re[i] * f_re[j] + f_im[i] * f_im[j];
-          ref_a_im[i][j] += f_re[i] * f_im[j] - f_im[i] * f_re[j];
-        end
-    end
-    for (int i = 0; i < ref_size; i++)
-      for (int j = i; j <= ref_size; j++) begin
-        ref_a_re[i][j] = wrap_bits(ref_a_re[i][j], 48);
-        ref_a_im[i][j] = wrap_bits(ref_a_im[i][j], 48);
-      end
-  endtask
-
-  // Factorization, forward and back substitution in place, in the formats of the specification.
-  task automatic ref_solve(input logic [31:0] diag_load);
-    longint c_re [0:47];
-    longint c_im [0:47];
-    longint s_re [0:48];
-    longint s_im [0:48];
-    longint q [0:47];
-    int     h [0:47];
-    longint load;
-    longint energy;
-    longint pivot;
-    longint root;
-    longint total_re;
-    longint total_im;
-    longint w_re;
-    longint w_im;
-    ref_saturated    = 1'b0;
-    ref_pivot        = 1'b0;
-    ref_pivot_column = 0;
-    ref_first_pivot  = 0;
-    for (int k = 0; k < ref_size; k++) begin
-      ref_coef_i[k] = '0;
-      ref_coef_q[k] = '0;
-    end
-    load = longint'({32'h0, diag_load}) <<< 16;
-
-    for (int k = 0; k < ref_size; k++) begin
-      energy = 0;
-      for (int m = 0; m < k; m++) begin
-        c_re[m] = ref_a_re[m][k];
-        c_im[m] = ref_a_im[m][k];
-        energy += c_re[m] * c_re[m] + c_im[m] * c_im[m];
-      end
-      pivot = wrap_bits(ref_a_re[k][k] + load - energy, 58);
-      if (k == 0)
-        ref_first_pivot = pivot;
-      if (pivot <= 0) begin
-        ref_pivot        = 1'b1;
-        ref_pivot_column = k;
-        return;
-      end
-      root = ref_isqrt(pivot > PIVOT_LIMIT ? PIVOT_LIMIT : pivot);
-      h[k] = 0;
-      while ((root >>> h[k]) != 0)
-        h[k]++;
-      q[k] = ref_recip(root <<< (24 - h[k]));
-      ref_a_re[k][k] = root;
-      ref_a_im[k][k] = 0;
-      for (int j = k + 1; j <= ref_size; j++) begin
-        total_re = ref_a_re[k][j];
-        total_im = ref_a_im[k][j];
-        for (int m = 0; m < k; m++) begin
-          total_re -= c_re[m] * ref_a_re[m][j] + c_im[m] * ref_a_im[m][j];
-          total_im -= c_re[m] * ref_a_im[m][j] - c_im[m] * ref_a_re[m][j];
-        end
-        s_re[j] = sat_bits(wrap_bits(total_re, 58) >>> h[k], 25);
-        s_im[j] = sat_bits(wrap_bits(total_im, 58) >>> h[k], 25);
-      end
-      for (int j = k + 1; j <= ref_size; j++) begin
-        ref_a_re[k][j] = sat_bits((s_re[j] * q[k]) >>> 23, 25);
-        ref_a_im[k][j] = sat_bits((s_im[j] * q[k]) >>> 23, 25);
-      end
-    end
-
-    for (int k = ref_size - 1; k >= 0; k--) begin
-      total_re = ref_a_re[k][48] <<< 18;
-      total_im = ref_a_im[k][48] <<< 18;
-      for (int j = k + 1; j < ref_size; j++) begin
-        total_re -= ref_a_re[k][j] * c_re[j] - ref_a_im[k][j] * c_im[j];
-        total_im -= ref_a_re[k][j] * c_im[j] + ref_a_im[k][j] * c_re[j];
-      end
-      w_re = sat_bits((sat_bits(wrap_bits(total_re, 58) >>> h[k], 25) * q[k]) >>> 23, 25);
-      w_im = sat_bits((sat_bits(wrap_bits(total_im, 58) >>> h[k], 25) * q[k]) >>> 23, 25);
-      c_re[k] = w_re;
-      c_im[k] = w_im;
-      ref_coef_i[k] = 22'(sat_bits(w_re, 22));
-      ref_coef_q[k] = 22'(sat_bits(w_im, 22));
-    end
-  endtask
-
-  // Runs the reference on stream_data with the given configuration.
-  task automatic ref_job(input int samples, input logic [31:0] gain, input logic [31:0] thresholds [0:7],
-                         input logic [31:0] diag_load);
-    ref_size = 48;
-    ref_features(samples, gain, thresholds);
-    ref_accumulate(samples);
-    ref_solve(diag_load);
-  endtask
-
-  // The reference must give the model's coefficients, error bits and pivot column for a case.
-  task automatic check_reference(input string name);
-    logic [31:0] thresholds [0:7];
-    logic [31:0] errors;
-    int          differences;
-    load_case(name);
-    for (int k = 0; k < 8; k++)
-      thresholds[k] = case_cfg[2 + k];
-    ref_job(case_length, case_cfg[1], thresholds, case_cfg[10]);
-    differences = 0;
-    for (int k = 0; k < ref_size; k++)
-      if (ref_coef_i[k] !== case_expect[k][21:0] || ref_coef_q[k] !== case_expect[48 + k][21:0])
-        differences++;
-    errors = (ref_pivot ? ERR_PIVOT : 32'h0) | (ref_saturated ? ERR_SATURATED : 32'h0);
-    if (differences != 0 || errors != case_expect[97] || 32'(ref_pivot_column) != case_expect[98])
-      fail($sformatf("bench: the reference arithmetic gives %0d other coefficients, ERROR 0x%02h and column %0d for case %s, the model 0x%02h and %0d",
-                     differences, errors, ref_pivot_column, name, case_expect[97], case_expect[98]));
-  endtask
-
-  // A snapshot of 64 samples in which only sample 0 reaches THRESHOLD0, so that column 0 of the matrix comes
-  // from that sample alone. THRESHOLD0 is chosen so that |F_0(0)|^2 is a multiple of 2^16, and DIAG_LOAD so
-  // that the first pivot d_0 has 0x800000 in its low 24 bits, the one divisor that the root unit detects
-  // in its load cycle. The solve must give what the reference arithmetic gives.
-  task automatic built_snapshot_job(input string what);
-    logic [31:0] thresholds [0:7];
-    logic [31:0] diag_load;
-    logic [31:0] cycles;
-    logic [31:0] errors;
-    longint      others_max;
-    longint      mag0;
-    longint      p_re;
-    longint      p_im;
-    longint      f_re;
-    longint      f_im;
-    longint      energy;
-    bit          found;
-
-    // Sample 0 is large and real; the others are small. Targets are small too, so that the coefficients
-    // stay well inside 22 bits.
-    stream_data[0] = {16'h0, 16'(20000 + $urandom_range(8000)), 16'(int'($urandom_range(6000)) - 3000),
-                      16'(int'($urandom_range(6000)) - 3000)};
-    for (int s = 1; s < ref_samples; s++)
-      stream_data[s] = {16'(int'($urandom_range(6000)) - 3000), 16'(int'($urandom_range(6000)) - 3000),
-                        16'(int'($urandom_range(6000)) - 3000), 16'(int'($urandom_range(6000)) - 3000)};
-    for (int k = 1; k < 8; k++)
-      thresholds[k] = 32'(700 * k + $urandom_range(300));
-
-    // THRESHOLD0 at or above every other magnitude, with |F_0(0)|^2 a nonzero multiple of 2^16
-    thresholds[0] = 32'h0;
-    ref_features(64, 32'h8000, thresholds);
-    others_max = 0;
-    for (int s = 1; s < ref_samples; s++)
-      if (ref_mag[s] > others_max)
-        others_max = ref_mag[s];
-    ref_cordic(sample_part(stream_data[0], 2), sample_part(stream_data[0], 3), mag0, p_re, p_im);
-    found = 1'b0;
-    energy = 0;
-    for (longint beta = others_max; beta < mag0 && !found; beta++) begin
-      f_re = ((mag0 - beta) * p_re) >>> 16;
-      f_im = ((mag0 - beta) * p_im) >>> 16;
-      energy = f_re * f_re + f_im * f_im;
-      if (energy != 0 && energy % 65536 == 0) begin
-        thresholds[0] = 32'(beta);
-        found = 1'b1;
-      end
-    end
-    if (!found) begin
-      fail($sformatf("%s: bench: no THRESHOLD0 between %0d and %0d makes |F_0(0)|^2 a multiple of 2^16",
-                     what, others_max, mag0));
-      return;
-    end
-    diag_load = 32'((128 - (energy >>> 16)) & 255) + 32'h4000;
-    ref_job(64, 32'h8000, thresholds, diag_load);
-    if (ref_first_pivot[23:0] != 24'h80_0000 || ref_pivot)
-      fail($sformatf("%s: bench: the reference gives d_0 0x%0h and a pivot error %0d", what, ref_first_pivot, ref_pivot));
-
-    // The job
-    reg_write_word(ADDR_LENGTH, 32'd0);
-    reg_write_word(ADDR_OBS_GAIN, 32'h8000);
-    for (int k = 0; k < 8; k++)
-      reg_write_word(ADDR_THRESHOLD + 16'(k), thresholds[k]);
-    reg_write_word(ADDR_DIAG_LOAD, diag_load);
-    clear_errors();
-    capture(64, 0, what);
-    accumulate(64, what, cycles);
-    run_solve(what);
-    errors = ref_saturated ? ERR_SATURATED : 32'h0;
-    expect_register(ADDR_SOLVE_CYCLES, FULL_SOLVE_CYCLES, {what, ": SOLVE_CYCLES"});
-    expect_register(ADDR_ERROR, errors, {what, ": ERROR"});
-    for (int k = 0; k < ref_size; k++) begin
-      expect_register(ADDR_COEF_I + 16'(k), {{10{ref_coef_i[k][21]}}, ref_coef_i[k]}, $sformatf("%s: COEF_I%0d", what, k));
-      expect_register(ADDR_COEF_Q + 16'(k), {{10{ref_coef_q[k][21]}}, ref_coef_q[k]}, $sformatf("%s: COEF_Q%0d", what, k));
-      coef_expect_i[k] = ref_coef_i[k];
-      coef_expect_q[k] = ref_coef_q[k];
-    end
-    coef_expect_known = 1'b1;
-    ready_percent = 50;
-    push_all(READY_RANDOM, {what, " push"});
   endtask
 
   // RUN: WORKLOAD
@@ -1248,6 +877,7 @@ module tb_dpd_adapt;
     logic [31:0] status;
     logic [31:0] value;
     logic [31:0] cycles;
+    logic [31:0] pivot_column;
     deadline_ns = 350000.0;
 
     load_case("pivot");
@@ -1287,11 +917,19 @@ module tb_dpd_adapt;
     take_coefficients_from_registers("pivot recovery");
     push_all(READY_TOGGLE, "pivot recovery push");
 
-    // The bench's reference arithmetic against the model, then a snapshot built for the root unit's
-    // detected divisor
-    check_reference("small");
-    check_reference("pivot");
-    built_snapshot_job("built snapshot");
+    // Case divisor gives d_0 0x800000 in its low 24 bits, the one divisor that the root unit detects in
+    // its load cycle.
+    pivot_column = case_expect[98];
+    load_case("divisor");
+    configure_case(case_cfg[0]);
+    clear_errors();
+    capture(case_length, 0, "divisor");
+    accumulate(case_length, "divisor", cycles);
+    run_solve("divisor");
+    check_solve("divisor", pivot_column);
+    check_coefficient_registers("divisor");
+    ready_percent = 50;
+    push_all(READY_RANDOM, "divisor push");
   endtask
 
   // RUN: REFUSE
