@@ -67,6 +67,7 @@ Not checked
 * The tree is not balanced for skew, since ``scan_en`` is static in both
   modes. Sign-off holds it by case analysis, so only the flow's max-delay
   bound times it.
-* The shift simulation (``make check-scan``) is the test that the tree
-  delivers ``scan_en`` to every chain. It had not run on this layout when
-  this note was written.
+* The shift simulation on the routed netlist of commit ``e830dd7`` (``make
+  check-scan``) passed through the held tree::
+
+     SCAN PASS chains 32 cycles 2355 longest 785
