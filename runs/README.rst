@@ -181,6 +181,30 @@ worst hold slack.
      - 0
      - 0
      - 33,824 (0.706)
+   * - ``grid_m8.rst``, M8 2.0 um every 5 um
+     - detailed route, 71 M8 spacing violations
+     - --
+     - --
+     - not read
+     - not read
+     - 71
+     - --
+   * - ``scan_enable.rst``, tree held, M8 2.0 um every 10 um
+     - detailed route, clock check failed (insertion 318.3 ps at SS)
+     - --
+     - --
+     - not read
+     - not read
+     - 0
+     - --
+   * - ``grid_m8.rst`` and ``scan_enable.rst``, commit ``e830dd7``
+     - final layout
+     - 14.8
+     - 0
+     - 5.1
+     - 0
+     - 0
+     - 33,907 (0.71)
    * - ``checks.rst``
      - own checks on bad inputs
      - --
