@@ -32,10 +32,10 @@ Power
 -----
 
 Power and ground are VDD and VSS. The block's grid runs M1 and M2 rails,
-vertical M5 straps (0.12 um every 2.16 um per net), and horizontal M8 and
-vertical M9 straps of 2.0 um, the widest line that the deck allows. M8 and M9
-repeat every 10 um per net. Signals use M2 to M7 only, so
-the chip level may route over the block on M8 and M9 between the straps only
+vertical M5 straps (0.12 um every 2.16 um per net), horizontal M8 straps of
+1.5 um every 5 um per net, and vertical M9 straps of 2.0 um, the widest line
+that the deck allows, every 10 um per net. Signals use M2 to M7 only, so the
+chip level may route over the block on M8 and M9 between the straps only
 where its own grid allows.
 
 The chip's bump array has one VDD and one VSS bump every 50 um in each
@@ -50,11 +50,14 @@ The chip level's own drop from bump to strap adds to the block's.
 The limit of 2% per rail assumes 3.0 mW per 256 x 128 snapshot RAM, 1.5 mW
 per 128 x 64 accumulator RAM and 0.5 mW per 32 x 46 coefficient RAM. Sign-off
 adds these figures to the power that the kit's RAM views state themselves
-(7.5 mW for each accumulator RAM in the workload), so its drop figure rests
-on about three times the assumed RAM power and reads over the limit. The
-project's own check (``make ir-check``) runs the same static analysis with
-each RAM at the stated power and every other instance at sign-off's figure.
-The runs record gives both results. The RAM views of the kit are typical
+(7.5 mW for each accumulator RAM in the workload), and it has no setting
+that puts the stated figures in their place. Its drop figure therefore rests
+on about three times the assumed RAM power and reads over the limit, so the
+block is not signed off on static IR drop. The item stays open as a tool row
+in ``signoff/pending``. The project's own check (``make ir-check``) stands in
+for it. It runs the same static analysis with each RAM at the stated power
+and every other instance at the power of sign-off's own power run. The runs
+record (``runs/signoff.rst``) gives both results. The RAM views of the kit are typical
 only, so every timing and power figure that rests on them is an estimate.
 
 Clocks and resets
