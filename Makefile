@@ -354,6 +354,15 @@ signoff: final layout_checks
 	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
+# DRC WINDOWS
+# Sign-off's DRC runs on a draw of the die's 10 um windows; this counts the
+# windows that the runs in DRC_RUNS drew, alone and together.
+DRC_RUNS ?= $(SIGNOFF_DIR)
+
+.PHONY: drc-windows
+drc-windows: $(BUILD)/final/$(DESIGN).def scripts/drc_windows.py
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(BUILD)/final/$(DESIGN).def
+
 # STATIC DROP AT THE STATED RAM POWERS
 # Each RAM draws the power that the requirements state, in place of its
 # Liberty view's; every other instance draws what sign-off's power run gave

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Die windows that sign-off's DRC runs drew, alone and together."""
+import argparse
+import math
+import re
+import statistics
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+
+# A window's clip holds every cell and wire that touches it, so most layers'
+# bounding boxes overhang the window. Along each axis, layers whose extent is
+# about one tile give its center; a window beside a macro has fewer of them.
+def window_center(path, tile_x, tile_y):
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
+    boxes = [box for box in boxes if not box.empty()]
+    center = []
+    for tile, extent, middle in ((tile_x, lambda b: b.width(), lambda b: b.center().x),
+                                 (tile_y, lambda b: b.height(), lambda b: b.center().y)):
+        fitting = [middle(box) for box in boxes if 0.95 * tile <= extent(box) <= 1.25 * tile]
+        if not fitting:
+            fitting = [middle(box) for box in boxes if extent(box) <= 1.5 * tile]
+        if not fitting:
+            sys.exit(f"{path}: no layer with a window-sized box")
+        center.append(statistics.median(fitting))
+    return center
+
+
+def die_size(def_file):
+    text = Path(def_file).read_text(errors="replace")[:200000]
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    area = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not area:
+        sys.exit(f"{def_file}: no UNITS or DIEAREA")
+    x0, y0, x1, y1 = (int(value) / int(units.group(1)) for value in area.groups())
+    return x1 - x0, y1 - y0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("runs", nargs="+", help="sign-off output folders with drc/window*.gds")
+    parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die size")
+    parser.add_argument("--window", type=float, default=10.0, help="nominal window size in um")
+    args = parser.parse_args()
+
+    width, height = die_size(args.def_file)
+    columns = math.ceil(width / args.window)
+    rows = math.ceil(height / args.window)
+    tile_x = width / columns
+    tile_y = height / rows
+    total = columns * rows
+
+    union = set()
+    for run in args.runs:
+        windows = sorted(Path(run, "drc").glob("window*.gds"))
+        if not windows:
+            sys.exit(f"{run}: no drc/window*.gds")
+        drawn = set()
+        for path in windows:
+            x, y = window_center(path, tile_x, tile_y)
+            drawn.add((min(int(x // tile_x), columns - 1), min(int(y // tile_y), rows - 1)))
+        if len(drawn) != len(windows):
+            sys.exit(f"{run}: {len(windows)} window files map to {len(drawn)} windows")
+        union |= drawn
+        print(f"{run}: {len(drawn)} windows, {len(union)} of {total} together ({100 * len(union) / total:.1f}%)")
+    print(f"covered {len(union)} of {total} windows, {100 * len(union) / total:.1f}% of the die")
+
+
+if __name__ == "__main__":
+    main()
