@@ -345,12 +345,13 @@ ci: model-check bench-root signoff-function all final layout_checks signoff-earl
 # The whole sign-off on the final layout, then the project's own checks
 # beside it. Each of them runs even when an earlier one fails, and the target
 # fails if any did.
-SIGNOFF_DIR = $(BUILD)/signoff/full
+SIGNOFF_DIR   = $(BUILD)/signoff/full
+SIGNOFF_FLAGS = --record
 
 .PHONY: signoff
 signoff: final layout_checks
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=$$?; \
 	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
