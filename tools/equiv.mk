@@ -1,17 +1,22 @@
-EQUIV_BUDGET ?= 300
+EQUIV_BUDGET ?= 180
 
 # $(call equiv_reference,folder)
 equiv_reference = gatesyn ref --top $(DESIGN) -G LANES=$(LANES) $(SLOW_LIB_FILES:%=--lib %) \
                   -o $(1)/reference.v --findings $(1)/reference.findings $(RTL_FILES) > $(1)/reference.log 2>&1
 
-# $(call equiv_job,rtl or layout,folder,constants,ignored cells)
+# $(call equiv_words,folder)
+equiv_words = mkdir -p $(1)/inputs && cp $(BUILD)/synth/words.v $(1)/inputs/words.v && \
+              cp -rl $(BUILD)/synth/stages $(1)/inputs/stages
+
+# $(call equiv_job,words rtl or layout,folder,constants,ignored cells)
 # The checker refuses inputs in its working folder and paths through symbolic
 # links, so it runs in the real folder with its inputs in inputs/.
 equiv_job = python3 tools/equiv.py job $(1) --top $(DESIGN) --lib $(SLOW_LIB_FILES) --sdc $(SDC_FILE) \
               $(if $(3),--constant $(3)) $(if $(4),--ignore-cell $(4)) \
               --budget $(EQUIV_BUDGET) --threads $(THREADS) > $(2)/job.yaml
 
-# $(call equiv_check,folder)
-# Only exit 0 passes: 1 is a difference, 2 no answer within the budget.
+# $(call equiv_check,folder[,difference])
+# Only exit 0 passes, or only exit 1 with the points that differ where a
+# difference is expected: 1 is a difference, 2 no answer within the budget.
 equiv_check = status=0; (cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1) || status=$$?; \
-              python3 tools/equiv.py summary $(1)/report.json --status $$status
+              python3 tools/equiv.py summary $(1)/report.json --status $$status $(if $(2),--expect $(2))

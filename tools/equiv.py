@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import json
 import re
 import sys
@@ -25,10 +26,20 @@ def write_job(args):
     if not clocks:
         sys.exit(f"equiv: no clock port in {' '.join(args.sdc)}")
 
-    # The RTL is read as a reference of word-level cells, whose registers are
-    # named by cell and so are paired by behaviour. A layout netlist keeps the
-    # register names of synthesis and is compared register by register.
-    if args.kind == "rtl":
+    # The word-level reference of synthesis holds the netlist's flip-flops
+    # under their names, so that job pairs registers one to one. The reference
+    # of the RTL names its registers by cell and keeps the x of the RTL, which
+    # a paired job would have to take as free, so there registers are matched
+    # by behaviour. A layout netlist keeps the register names of synthesis.
+    if args.kind == "words":
+        lines = [
+            f"input_paths: {quoted(['inputs/words.v', 'inputs/netlist.v'])}",
+            "coarse_cells: words",
+            "registers: paired",
+            "controls: plain",
+            f"hints: {quoted(['inputs/stages'])}",
+        ]
+    elif args.kind == "rtl":
         lines = [
             "input_paths:",
             f"  - {quoted(['inputs/reference.v', 'inputs/reference.v.boxes'])}",
@@ -102,6 +113,8 @@ def summary(args):
         wall = report["resources"]["wall_s"]
         assumptions = report.get("assumes", [])
         claim = report.get("claim", "")
+        registers = report.get("registers") or {}
+        differences = report.get("comparison", {}).get("differences", [])
     except (ValueError, KeyError, TypeError) as error:
         sys.exit(f"equiv: FAIL, unreadable report {path}: {error}")
 
@@ -110,12 +123,97 @@ def summary(args):
         print(f"equiv: {claim}")
     for assumption in assumptions:
         print(f"equiv: assuming {assumption}")
+    if registers:
+        print(f"equiv: {registers.get('paired', 0)} registers paired, "
+              f"{sum(registers.get('unpaired', []))} without partner, "
+              f"{registers.get('turned_count', 0)} of complement polarity")
+    for difference in differences[:8]:
+        print(f"equiv: differs at {difference.get('golden')} and {difference.get('candidate')}")
+
+    if args.expect == "difference":
+        # Exit 2 (no answer) or a difference that names no point is a fail too.
+        if args.status != 1 or exit_code != 1 or verdict == "EQUIVALENT" or not differences:
+            print(f"equiv: FAIL, a difference was expected, and the checker gave exit {args.status} "
+                  f"with {len(differences)} points named: {report.get('why') or claim}")
+            sys.exit(1)
+        print(f"equiv: PASS, the changed netlist differs at {len(differences)} points")
+        return
+
     if args.status != 0 or exit_code != 0 or verdict != "EQUIVALENT":
-        why = report.get("why") or claim
-        print(f"equiv: FAIL, {why}")
-        for difference in report.get("comparison", {}).get("differences", [])[:8]:
-            print(f"equiv: differs at {difference.get('golden')} and {difference.get('candidate')}")
+        print(f"equiv: FAIL, {report.get('why') or claim}")
         sys.exit(1)
+
+
+# The gate is the one of the kind given that lies nearest the data pin of the
+# register, level by level through the logic before it, and in netlist order
+# within a level. It is swapped for the cell of the other function with the
+# same drive and threshold flavor, whose pins have the same names.
+CELL = re.compile(r"^[ \t]*(\w+)[ \t]+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+OUTPUT_PINS = ("Y", "QN", "Q", "CON", "SN", "GCLK")
+TAG = re.compile(r"\$_[A-Z0-9_]+_$")
+
+
+def library_cells(libraries):
+    names = set()
+    for library in libraries:
+        opener = gzip.open if library.endswith(".gz") else open
+        with opener(library, "rt") as text:
+            names.update(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text.read(), re.M))
+    return names
+
+
+def mutate(args):
+    text = Path(args.netlist).read_text()
+    cells = {}
+    driver = {}
+    for match in CELL.finditer(text):
+        kind, name, body = match.groups()
+        pins = PIN.findall(body)
+        cells[name] = (kind, pins, match)
+        for pin, net in pins:
+            if pin in OUTPUT_PINS:
+                driver[net] = name
+
+    register = [name for name in cells if TAG.sub("", name.lstrip("\\")) == args.register]
+    if len(register) != 1:
+        sys.exit(f"equiv: {len(register)} flip-flops named {args.register} in {args.netlist}")
+    data = dict(cells[register[0]][1]).get("D")
+    if data is None:
+        sys.exit(f"equiv: {register[0]} has no data pin")
+
+    chosen = None
+    level_nets = [data]
+    seen = set()
+    for level in range(args.levels):
+        next_nets = []
+        for net in level_nets:
+            name = driver.get(net)
+            if name is None or name in seen:
+                continue
+            seen.add(name)
+            kind, pins, _ = cells[name]
+            if kind.startswith(("DFF", "SDF", "ICG")):
+                continue
+            if kind.startswith(args.gate + "x"):
+                chosen = (level, name)
+                break
+            next_nets += [net for pin, net in pins if pin not in OUTPUT_PINS]
+        if chosen:
+            break
+        level_nets = next_nets
+    if chosen is None:
+        sys.exit(f"equiv: no {args.gate} cell within {args.levels} levels of {register[0]}/D")
+
+    level, name = chosen
+    kind, pins, match = cells[name]
+    swapped = args.swap + kind[len(args.gate):]
+    if swapped not in library_cells(args.lib):
+        sys.exit(f"equiv: no cell {swapped} in the libraries")
+    start, end = match.span(1)
+    Path(args.output).write_text(text[:start] + swapped + text[end:])
+    print(f"equiv: {name} {kind} becomes {swapped}, {level} levels before {register[0]}/D, "
+          + ", ".join(f"{pin}={net}" for pin, net in pins))
 
 
 def main():
@@ -123,7 +221,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
 
     job = commands.add_parser("job")
-    job.add_argument("kind", choices=["rtl", "layout"])
+    job.add_argument("kind", choices=["words", "rtl", "layout"])
     job.add_argument("--top", required=True)
     job.add_argument("--lib", nargs="+", required=True)
     job.add_argument("--sdc", nargs="+", required=True)
@@ -143,7 +241,18 @@ def main():
     report = commands.add_parser("summary")
     report.add_argument("report")
     report.add_argument("--status", type=int, required=True)
+    report.add_argument("--expect", choices=["equivalent", "difference"], default="equivalent")
     report.set_defaults(run=summary)
+
+    change = commands.add_parser("mutate")
+    change.add_argument("netlist")
+    change.add_argument("output")
+    change.add_argument("--register", required=True)
+    change.add_argument("--gate", default="AND2")
+    change.add_argument("--swap", default="OR2")
+    change.add_argument("--levels", type=int, default=6)
+    change.add_argument("--lib", nargs="+", required=True)
+    change.set_defaults(run=mutate)
 
     args = parser.parse_args()
     args.run(args)

@@ -15,12 +15,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $::env(DESIGN) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+# Values that the text leaves open (x) are fixed as the text is read, so that
+# the word-level reference written below holds the netlist's choice of them.
+read_rtl -top $::env(DESIGN) -parameter LANES=$::env(LANES) -undefined fixed {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
-# The inner stages guide the equivalence check and leave the netlist unchanged.
+# The inner stages and the word-level reference serve the equivalence check
+# and leave the netlist unchanged.
 file delete -force $out/stages
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages -words $out/words.v
 
 # REPORTS
 report_results > $out/results.rpt
