@@ -213,18 +213,29 @@ clean:
 FORCE:
 
 # EQUIVALENCE
-# The synthesized netlist against the RTL, then the routed netlist against
-# the synthesized one, register by register, with scan_en held low, scan_out
-# left out of both, and the tap and fill cells passed over. An empty
-# EQUIV_LAYOUT leaves out the second job.
-EQUIV_LAYOUT ?= $(BUILD)/handoff/$(DESIGN).v
-EQUIV_DIR     = $(BUILD)/equiv
-SCAN_ENABLE   = scan_en
-SCAN_OUTPUTS  = scan_out
+# The synthesized netlist is compared register by register with the
+# word-level reference that synthesis writes of the RTL as read, then with a
+# reference of the RTL written apart from synthesis, whose registers are
+# matched by behaviour. The routed netlist is compared register by register
+# with the synthesized one, with scan_en held low, scan_out left out of both,
+# and the tap and fill cells passed over. An empty EQUIV_LAYOUT leaves out the
+# last job. equiv-negative swaps one gate before a register of the root unit
+# and passes only if the first job reports a difference.
+EQUIV_LAYOUT   ?= $(BUILD)/handoff/$(DESIGN).v
+EQUIV_DIR       = $(BUILD)/equiv
+NEGATIVE_DIR    = $(BUILD)/equiv_negative
+SCAN_ENABLE     = scan_en
+SCAN_OUTPUTS    = scan_out
+# the AND2 nearest its data pin becomes an OR2
+MUTANT_REGISTER = u_solver.u_root.partial_result[0]
 
-.PHONY: equiv
+.PHONY: equiv equiv-negative
 equiv: $(SYNTH_NETLIST) $(EQUIV_LAYOUT)
 	rm -rf $(EQUIV_DIR)
+	$(call equiv_words,$(EQUIV_DIR)/words)
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/words/inputs/netlist.v
+	$(call equiv_job,words,$(EQUIV_DIR)/words)
+	$(call equiv_check,$(EQUIV_DIR)/words)
 	mkdir -p $(EQUIV_DIR)/rtl/inputs
 	$(call equiv_reference,$(EQUIV_DIR)/rtl/inputs) || { tail -20 $(EQUIV_DIR)/rtl/inputs/reference.log; exit 1; }
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/rtl/inputs/netlist.v
@@ -238,6 +249,14 @@ ifneq ($(EQUIV_LAYOUT),)
 	$(call equiv_job,layout,$(EQUIV_DIR)/layout,$(SCAN_ENABLE)=0,$(TAP_CELL) $(FILL_CELLS))
 	$(call equiv_check,$(EQUIV_DIR)/layout)
 endif
+
+equiv-negative: $(SYNTH_NETLIST)
+	rm -rf $(NEGATIVE_DIR)
+	$(call equiv_words,$(NEGATIVE_DIR))
+	python3 tools/equiv.py mutate $(SYNTH_NETLIST) $(NEGATIVE_DIR)/inputs/netlist.v --register '$(MUTANT_REGISTER)' \
+	  --lib $(SLOW_LIB_FILES)
+	$(call equiv_job,words,$(NEGATIVE_DIR))
+	$(call equiv_check,$(NEGATIVE_DIR),difference)
 
 # ROUNDING ECO TRIAL
 # The rounding patch is applied to a copy of the RTL and checked with the root
@@ -339,7 +358,8 @@ signoff-slack: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only slack -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/slack
 
-ci: model-check bench-root signoff-function all final layout_checks signoff-early signoff-slack equiv check-reset check-scan
+ci: model-check bench-root signoff-function all final layout_checks signoff-early signoff-slack equiv equiv-negative \
+    check-reset check-scan
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks
