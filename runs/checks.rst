@@ -207,55 +207,71 @@ Some weaknesses remain:
 Equivalence check
 -----------------
 
-``make equiv`` proves the synthesized netlist equal to the RTL, and passes
-only when the proof closes. Registers are matched by their behaviour once a
-few clock cycles have passed, not one to one by name, because the RTL is read
-with registers that carry no names of their own. Where the RTL leaves a value
-unknown (case statements without a default, and the read past the end of the
-feature registers in ``feature_generator``), the netlist may hold any value.
+``make equiv`` runs three jobs and passes only when each proof closes
+(``tools/README.rst`` has their keys). The first compares the synthesized
+netlist with a word-level reference of the RTL that synthesis writes as it
+reads the source; that reference keeps the netlist's register names, so the
+24,734 registers are paired one to one and a fault is named at the register
+it reaches. The second compares the same netlist with a reading of the RTL
+made apart from synthesis, whose registers have no names of their own and are
+matched by behaviour once a few clock cycles have passed; where the RTL leaves
+a value unknown (case statements without a default, and the read past the
+end of the feature registers in ``feature_generator``), the netlist may hold
+any value. The third compares the routed netlist with the synthesized one
+register by register, with ``scan_en`` held low and ``scan_out`` left out.
 Glitches and clock crossings are not checked, and the RAMs are compared at
-their pins. With ``EQUIV_LAYOUT`` the target also compares a layout netlist
-with the synthesized one register by register, with ``scan_en`` held low.
+their pins. ``make equiv-negative`` runs the first job on a netlist with one
+gate changed and passes only when the checker reports the difference; it is
+part of ``make ci``.
 
-We ran the target once on a wrong netlist: a scratch copy of the synthesized
-netlist in which ``_103208_``, the AO332 gate in front of
-``u_solver.u_root.result[3]``, was made an OA332 on the same pins. The build
-folder held the good netlist's synthesis digest and inner stages, so only
-the netlist differed.
+Synthesis fixes the RTL's unknown values as it reads the source, so that the
+word-level reference holds the netlist's choice of them. That changed the
+netlist from 71,220 to 71,162 cells on the same RTL, and every layout from
+commit da1a789 on is built from it.
+
+Runs at commit 9668646, on the layout that ``make final`` built from it, 8
+threads, budget 180 s:
 
 .. list-table::
    :header-rows: 1
 
-   * - Input
+   * - Job and input
      - Result
-   * - synthesized netlist of the current RTL (71,220 cells)
-     - pass in 22 s, after 35 s of synthesis
-   * - the same netlist with ``_103208_`` changed
-     - exit 2 after 4 min 40 s: no proof within the check's 300 s budget
-   * - the same, with a 900 s budget
-     - no proof after 762 s
-   * - trial netlist of ``ecotrial.rst`` against the patched synthesized
-       netlist (layout step)
-     - exit 1 in 3 s, with ``u_control.access_rdata[8]`` named as the one
-       point that differs
-   * - base placed netlist against the base synthesized netlist (layout step)
+   * - words: synthesized netlist
+     - pass in 20.5 s (24,734 registers paired, none without partner)
+   * - rtl: synthesized netlist
+     - pass in 23.4 s
+   * - layout: routed netlist (``handoff/dpd_adapt.v``, chains stitched)
      - pass in 1.9 s
+   * - words (``make equiv-negative``): ``_120988_``, the AND2x2 one level
+       before ``u_solver.u_root.partial_result[0]``, made an OR2x2 on the
+       same pins
+     - exit 1 in 14.6 s, 16 points named (``u_root.remainder[0]``,
+       ``[2]``, ``[3]``, ...); the target passes
+   * - rtl, by hand on the same changed netlist
+     - exit 2 after 174 s: no answer within the budget (fails, names nothing)
+   * - the summary step given the good netlist's report and told to expect a
+       difference, and given the exit-2 report above
+     - both exit 1
+
+Earlier runs, at commit 2cdc790 and before, with the behaviour-matched job
+alone and a 300 s budget: an AO332 made an OA332 before
+``u_solver.u_root.result[3]`` gave exit 2 after 4 min 40 s, and no proof
+after 762 s with a 900 s budget. The ECO trial netlist of ``ecotrial.rst``
+against the patched synthesized netlist gave exit 1 in 3 s in the layout
+step, with ``u_control.access_rdata[8]`` named as the one point that
+differs.
 
 Some weaknesses remain:
 
-* On a wrong netlist the comparison with the RTL finds no difference. It
-  fails only when its budget runs out, so a wrong netlist costs about five
-  minutes and the report names no gate. The root unit synthesized alone, a
-  scratch case outside the flow, gave a named difference within a second for
-  a similar change.
-* When unknown values of the RTL had to match exactly, the check of the good
-  netlist gave no answer within 6.6 minutes, so the pass rests on the rule
-  above. Whether the read past the end of the feature registers can happen
-  was not proved.
-* The layout step has only been run on placed netlists without scan chains,
-  whose open SI pins were tied low in a scratch copy. A routed netlist with
-  its chains stitched has not been checked, and the flow does not yet write
-  one as Verilog.
+* The job that decides reads a reference written by the synthesis tool
+  itself. A fault in that tool's reading of the RTL would show only in the
+  behaviour-matched job, and there only as no answer when the budget runs
+  out, which fails the target but names no gate.
+* When unknown values of the RTL had to match exactly, the behaviour-matched
+  job gave no answer within 6.6 minutes (earlier runs), so its pass rests on
+  the rule above. Whether the read past the end of the feature registers can
+  happen was not proved.
 
 Layout checks
 -------------
