@@ -57,9 +57,9 @@ proc drive_parts {parts level region} {
                            [lmap pin $part {list [expr {abs([lindex $pin 1] - $cx) + abs([lindex $pin 2] - $cy)}] {*}$pin}]] 0]
     lassign $nearest distance pin x y
 
-    set name "scan_en_l${level}_$buffer_index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # A buffer and its net never share a name, which a Verilog netlist forbids
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_l${level}_$buffer_index"]
+    set net [odb::dbNet_create $block "scan_en_l${level}_$buffer_index"]
     [$buffer findITerm Y] connect $net
     foreach sink $part {
       set iterm [lindex $sink 0]
