@@ -74,6 +74,10 @@ def write_job(args):
         f"budget_wall_s: {args.budget}",
         f"threads: {args.threads}",
     ]
+    # One sweep over every compare point, which names all that differ, where
+    # the plain search stops at the first group of them.
+    if args.points:
+        lines += ["search: points", f"max_reported_differences: {args.points}"]
     print("\n".join(lines))
 
 
@@ -142,6 +146,31 @@ def summary(args):
     if args.status != 0 or exit_code != 0 or verdict != "EQUIVALENT":
         print(f"equiv: FAIL, {report.get('why') or claim}")
         sys.exit(1)
+
+
+# The registers whose next state differs, from a sweep over all compare
+# points (exit 2, points-left), which must leave no point undecided.
+def points(args):
+    path = Path(args.report)
+    if not path.is_file():
+        sys.exit(f"equiv: FAIL, no report {path} (exit {args.status})")
+    report = json.loads(path.read_text())
+    sweep = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
+    if args.status != 2 or len(sweep) != 1:
+        sys.exit(f"equiv: FAIL, the sweep gave exit {args.status}: {report.get('why')}")
+    detail = sweep[0].get("detail", "")
+    undecided = re.search(r"(\d+) are not decided", detail)
+    if not undecided or int(undecided.group(1)) != 0:
+        sys.exit(f"equiv: FAIL, points left undecided: {detail}")
+    registers = []
+    for item in sweep[0].get("objects", []):
+        match = re.fullmatch(r"differs (\S+?)(\$_[A-Z0-9_]+_)?:data", item)
+        if not match:
+            sys.exit(f"equiv: FAIL, a point that is no register's data input: {item}")
+        registers.append(match.group(1))
+    if len(registers) != sweep[0].get("objects_count"):
+        sys.exit(f"equiv: FAIL, {sweep[0].get('objects_count')} points differ and {len(registers)} are listed")
+    print("\n".join(sorted(registers)))
 
 
 # The gate is the one of the kind given that lies nearest the data pin of the
@@ -229,7 +258,13 @@ def main():
     job.add_argument("--ignore-cell", nargs="*", default=[])
     job.add_argument("--budget", type=int, default=900)
     job.add_argument("--threads", type=int, default=4)
+    job.add_argument("--points", type=int, default=0)
     job.set_defaults(run=write_job)
+
+    sweep = commands.add_parser("points")
+    sweep.add_argument("report")
+    sweep.add_argument("--status", type=int, required=True)
+    sweep.set_defaults(run=points)
 
     strip = commands.add_parser("strip")
     strip.add_argument("netlist")
