@@ -287,6 +287,117 @@ $(ECO_DIR)/trial.done: $(ECO_BASE) $(ECO_DIR)/root_rounding.v $(ECO_DIR)/bench.d
 	cat $(ECO_DIR)/eco.rpt $(ECO_DIR)/after.rpt
 	touch $@
 
+# ROUNDING ECO
+# The rounded revision is built from the signed-off layout by a scripted
+# change. The patch is applied to a copy of the RTL, which is synthesized as
+# the base is and stands as the reference of the change. The layout takes
+# the logic that the patch adds, synthesized alone, which is fewer cells
+# than the cones of the changed registers in the patched netlist (132
+# against 320). Every product lands in $(BUILD)/eco, and the base stages
+# are only read.
+ECO_BUILD     = $(BUILD)/eco
+ECO_RTL_FILES = $(addprefix $(ECO_BUILD)/rtl/,$(notdir $(RTL_FILES)))
+ECO_NETLIST   = $(ECO_BUILD)/synth/$(DESIGN).v
+# logic synthesized alone and inserted: the rounding and the ID register's REVISION bit
+ECO_ADDED     = $(ECO_BUILD)/added/root_rounding.v $(ECO_BUILD)/added/id_revision.v
+
+.PHONY: eco eco-synth
+eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/design.json
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_BUILD)/rtl/patched: eco/rounding.patch $(RTL_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(RTL_FILES) $(@D)/
+	patch -d $(ECO_BUILD) -p1 --quiet < eco/rounding.patch
+	touch $@
+
+# the design description for sign-off, naming the patched copy
+$(ECO_BUILD)/design.json: design.json $(ECO_BUILD)/rtl/patched
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = ["$(ECO_BUILD)/rtl/" + name.split("/")[-1] for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+
+$(ECO_NETLIST): $(ECO_BUILD)/rtl/patched $(SDC_FILE) tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_FILES='$(ECO_RTL_FILES)' $(call synthesize,$(@D)/synth.log) || { tail -20 $(@D)/synth.log; exit 1; }
+
+# ROOT UNIT BENCH
+# The patched unit must meet the rounded expectations, and the base's
+# truncating unit must miss them, or the bench would not see the change.
+.PHONY: eco-bench
+eco-bench: $(ECO_BUILD)/rtl/patched tb/tb_root_reciprocal.sv scripts/bench_root.sh
+	ROOT_RTL=$(ECO_BUILD)/rtl/root_reciprocal.sv scripts/bench_root.sh $(ECO_BUILD)/bench/rounded +rounded=1
+	if scripts/bench_root.sh $(ECO_BUILD)/bench/truncating +rounded=1; then \
+	  echo "eco-bench: the unpatched unit met the rounded expectations"; exit 1; fi
+	grep -q '^ROOT MISMATCHES [1-9]' $(ECO_BUILD)/bench/truncating/bench_root.log || \
+	  { echo "eco-bench: the unpatched run failed without mismatches"; exit 1; }
+
+# ADDED LOGIC
+$(ECO_BUILD)/added/%.v: eco/%.sv eco/%.sdc tools/synth_eco.tcl
+	mkdir -p $(@D)
+	ECO_DIR=$(@D) ECO_MODULE=$* $(call synthesize_eco,$(@D)/$*.log) || { tail -20 $(@D)/$*.log; exit 1; }
+
+# LAYOUT
+# The signed-off database enters by its digest alone, so that no call of
+# this target can remake a base stage.
+ECO_INPUTS = $(BUILD)/final/$(DESIGN).odb $(ECO_ADDED) $(SDC_FILE) flow/setup.tcl flow/eco.tcl
+
+$(ECO_BUILD)/inputs.sha: $(ECO_ADDED) FORCE
+	test -s $(BUILD)/final/$(DESIGN).odb || { echo "no final database $(BUILD)/final/$(DESIGN).odb"; exit 1; }
+	$(call digest,$(ECO_INPUTS),$(FINAL_SETTINGS) ROOT_INSTANCE)
+
+$(ECO_BUILD)/$(DESIGN).odb $(ECO_BUILD)/$(DESIGN).v $(ECO_BUILD)/eco.rpt &: $(ECO_BUILD)/inputs.sha
+	ECO_ROUNDING=$(ECO_BUILD)/added/root_rounding.v ECO_REVISION=$(ECO_BUILD)/added/id_revision.v \
+	  $(call layout,flow/eco.tcl,$(ECO_BUILD)/eco.log) || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	cat $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/base_slack.rpt $(ECO_BUILD)/slack.rpt
+
+$(ECO_BUILD)/$(DESIGN).gds: $(ECO_BUILD)/$(DESIGN).odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $(ECO_BUILD)/$(DESIGN).def $@.tmp --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --top $(DESIGN) > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+	mv $@.tmp $@
+
+# ECO EQUIVALENCE
+# The patched netlist is compared with the word-level reference of its own
+# synthesis, and the ECO's routed netlist with the patched netlist, both as
+# make equiv does for the base. ECO_EQUIV_LAYOUT can name another layout
+# netlist, such as the base's, which must then differ. It is read as it
+# stands and never made here, so that naming a base file cannot start the
+# base's rules.
+ECO_EQUIV_LAYOUT ?= $(ECO_BUILD)/$(DESIGN).v
+ECO_EQUIV_DIR     = $(ECO_BUILD)/equiv
+
+.PHONY: equiv-eco
+equiv-eco: $(ECO_NETLIST) $(ECO_BUILD)/$(DESIGN).v
+	test -s $(ECO_EQUIV_LAYOUT) || { echo "no layout netlist $(ECO_EQUIV_LAYOUT)"; exit 1; }
+	rm -rf $(ECO_EQUIV_DIR)
+	$(call equiv_words,$(ECO_EQUIV_DIR)/words,$(ECO_BUILD)/synth)
+	cp $(ECO_NETLIST) $(ECO_EQUIV_DIR)/words/inputs/netlist.v
+	$(call equiv_job,words,$(ECO_EQUIV_DIR)/words)
+	$(call equiv_check,$(ECO_EQUIV_DIR)/words)
+	mkdir -p $(ECO_EQUIV_DIR)/layout/inputs
+	python3 tools/equiv.py strip $(ECO_NETLIST) $(ECO_EQUIV_DIR)/layout/inputs/golden.v --top $(DESIGN) --port $(SCAN_OUTPUTS)
+	python3 tools/equiv.py strip $(ECO_EQUIV_LAYOUT) $(ECO_EQUIV_DIR)/layout/inputs/netlist.v --top $(DESIGN) --port $(SCAN_OUTPUTS)
+	$(call equiv_job,layout,$(ECO_EQUIV_DIR)/layout,$(SCAN_ENABLE)=0,$(TAP_CELL) $(FILL_CELLS))
+	$(call equiv_check,$(ECO_EQUIV_DIR)/layout)
+
+# CHANGED REGISTERS
+# A sweep over every register of the base and the patched netlists lists
+# those whose next state differs, which must be exactly the ones whose data
+# input the ECO changed.
+ECO_CHANGES_DIR = $(ECO_BUILD)/changes
+
+.PHONY: eco-changes
+eco-changes: $(ECO_NETLIST) $(ECO_BUILD)/eco.rpt
+	test -s $(SYNTH_NETLIST) || { echo "no base netlist $(SYNTH_NETLIST)"; exit 1; }
+	rm -rf $(ECO_CHANGES_DIR) && mkdir -p $(ECO_CHANGES_DIR)/inputs
+	python3 tools/equiv.py strip $(SYNTH_NETLIST) $(ECO_CHANGES_DIR)/inputs/golden.v --top $(DESIGN) --port $(SCAN_OUTPUTS)
+	python3 tools/equiv.py strip $(ECO_NETLIST) $(ECO_CHANGES_DIR)/inputs/netlist.v --top $(DESIGN) --port $(SCAN_OUTPUTS)
+	$(call equiv_job,layout,$(ECO_CHANGES_DIR),$(SCAN_ENABLE)=0,,1000)
+	$(call equiv_points,$(ECO_CHANGES_DIR),$(ECO_CHANGES_DIR)/registers.txt)
+	diff $(ECO_CHANGES_DIR)/registers.txt $(ECO_BUILD)/registers.txt
+	echo "eco-changes: $$(wc -l < $(ECO_BUILD)/registers.txt) registers differ, and the ECO changed exactly those"
+
 # RESET AND SCAN SIMULATION
 # check-reset runs the reset testbench on the RTL and on the synthesized
 # netlist. check-scan traces the chains of the stitched layout from its DEF
@@ -296,6 +407,8 @@ CELL_MODELS       = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5
 RAM_MODELS        = $(sort $(wildcard sim/fake*.sv))
 SIM_SEED         ?= 1
 RESET_DIR         = $(BUILD)/check_reset
+RESET_NETLIST    ?= $(SYNTH_NETLIST)
+RESET_RTL        ?= $(RTL_FILES)
 SCAN_DIR          = $(BUILD)/check_scan
 SCAN_DEF         ?= $(BUILD)/final/$(DESIGN).def
 SCAN_DESCRIPTION ?= $(BUILD)/place/scan_chains.tsv
@@ -304,13 +417,13 @@ SCAN_DESCRIPTION ?= $(BUILD)/place/scan_chains.tsv
 bench_passed = grep '^$(2)' $(1) || { tail -30 $(1); echo "$(1): no $(2) line"; exit 1; }
 
 .PHONY: check-reset check-scan
-check-reset: $(SYNTH_NETLIST) tb/reset/tb_reset_check.sv scripts/cell_models.py
+check-reset: $(RESET_NETLIST) tb/reset/tb_reset_check.sv scripts/cell_models.py
 	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
-	printf '%s\n' $(abspath $(RTL_FILES) $(wildcard sim/*.sv) tb/reset/tb_reset_check.sv) > $(RESET_DIR)/rtl.f
+	printf '%s\n' $(abspath $(RESET_RTL) $(wildcard sim/*.sv) tb/reset/tb_reset_check.sv) > $(RESET_DIR)/rtl.f
 	$(call simulate,$(RESET_DIR)/rtl.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/rtl.log) || { tail -30 $(RESET_DIR)/rtl.log; exit 1; }
 	$(call bench_passed,$(RESET_DIR)/rtl.log,RESET PASS)
 	python3 scripts/cell_models.py $(CELL_MODELS) --flavors '$(VT_LIST)' --out $(RESET_DIR)/cells.v
-	printf '%s\n' $(abspath $(CELL_MODELS) $(RESET_DIR)/cells.v $(RAM_MODELS) $(SYNTH_NETLIST) tb/reset/tb_reset_check.sv) \
+	printf '%s\n' $(abspath $(CELL_MODELS) $(RESET_DIR)/cells.v $(RAM_MODELS) $(RESET_NETLIST) tb/reset/tb_reset_check.sv) \
 	  > $(RESET_DIR)/netlist.f
 	$(call simulate_netlist,$(RESET_DIR)/netlist.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/netlist.log) || \
 	  { tail -30 $(RESET_DIR)/netlist.log; exit 1; }
@@ -332,7 +445,8 @@ check-scan: $(SCAN_DEF) scripts/scan_chains.py scripts/cell_models.py tb/scan/tb
 # The landing check: the model and the benches, the sign-off groups that need
 # only the sources, the flow at full size to the final layout with its own
 # checks, sign-off's early check on the placed design, equivalence of the
-# netlist with the RTL, and the reset and scan simulations.
+# netlist with the RTL, the reset and scan simulations, and the rounding ECO
+# with its proof, changed registers and root unit testbench.
 SIGNOFF_CONFIG = signoff/dpd_adapt.toml
 SIGNOFF_CORES  = 4
 
@@ -359,20 +473,34 @@ signoff-slack: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 	  --out $(BUILD)/signoff/slack
 
 ci: model-check bench-root signoff-function all final layout_checks signoff-early signoff-slack equiv equiv-negative \
-    check-reset check-scan
+    check-reset check-scan eco equiv-eco eco-changes eco-bench
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks
-# beside it. Each of them runs even when an earlier one fails, and the target
+# The whole sign-off of both revisions side by side, the base on the final
+# layout and the rounded one on the ECO's, then the project's own checks on
+# each. Every run and check goes on when an earlier one fails, and the target
 # fails if any did.
-SIGNOFF_DIR   = $(BUILD)/signoff/full
-SIGNOFF_FLAGS = --record
+SIGNOFF_DIR        = $(BUILD)/signoff/full
+SIGNOFF_FLAGS      = --record
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_DIR    = $(BUILD)/signoff/eco_full
+ECO_CHECKS         = RESET_NETLIST=$(ECO_NETLIST) RESET_RTL='$(ECO_RTL_FILES)' RESET_DIR=$(ECO_BUILD)/check_reset \
+                     SCAN_DEF=$(ECO_BUILD)/$(DESIGN).def SCAN_DIR=$(ECO_BUILD)/check_scan \
+                     IR_CONFIG=$(ECO_SIGNOFF_CONFIG) IR_LAYOUT=$(ECO_BUILD)/$(DESIGN) IR_DIR=$(ECO_BUILD)/ir \
+                     IR_POWER_TABLE=$(ECO_SIGNOFF_DIR)/power/instances.tsv
 
 .PHONY: signoff
-signoff: final layout_checks
+signoff: final layout_checks eco
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
+	  > $(BUILD)/signoff/eco_full.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco_full.log; \
 	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; done; \
 	exit $$status
 
 # DRC WINDOWS
@@ -391,14 +519,16 @@ drc-windows: $(BUILD)/final/$(DESIGN).def scripts/drc_windows.py
 # the typical corner's.
 IR_POWER_TABLE ?= $(SIGNOFF_DIR)/power/instances.tsv
 IR_DIR          = $(BUILD)/ir
+IR_CONFIG      ?= $(SIGNOFF_CONFIG)
+IR_LAYOUT      ?= $(BUILD)/final/$(DESIGN)
 IR_VOLTS        = 0.7
 IR_STRAP_WIDTH  = $(PDN_M9_WIDTH)
 
 .PHONY: ir-check
-ir-check: $(BUILD)/final/$(DESIGN).odb scripts/ir_inputs.py scripts/ir_check.tcl
+ir-check: $(IR_LAYOUT).odb scripts/ir_inputs.py scripts/ir_check.tcl
 	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
-	python3 scripts/ir_inputs.py $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml $(IR_POWER_TABLE) --out $(IR_DIR)/inputs.tcl
-	IR_DEF=$(BUILD)/final/$(DESIGN).def IR_INPUTS=$(IR_DIR)/inputs.tcl IR_OUT=$(IR_DIR) IR_VOLTS=$(IR_VOLTS) \
+	python3 scripts/ir_inputs.py $(IR_CONFIG) signoff/$(DESIGN).limits.toml $(IR_POWER_TABLE) --out $(IR_DIR)/inputs.tcl
+	IR_DEF=$(IR_LAYOUT).def IR_INPUTS=$(IR_DIR)/inputs.tcl IR_OUT=$(IR_DIR) IR_VOLTS=$(IR_VOLTS) \
 	  IR_STRAP_WIDTH=$(IR_STRAP_WIDTH) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/ir_check.tcl \
 	  > $(IR_DIR)/ir.log 2>&1 || { grep -E '^IR |Error' $(IR_DIR)/ir.log; exit 1; }
 	grep '^IR ' $(IR_DIR)/ir.log

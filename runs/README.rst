@@ -213,6 +213,14 @@ worst hold slack.
      - --
      - --
      - --
+   * - ``eco.rst``, rounding ECO on the final layout
+     - final layout
+     - 21.3
+     - 0
+     - 4.8
+     - --
+     - 0
+     - --
 
 Areas marked synthesized include the macros (18,113.5 um2 at four and six
 lanes, 16,990.0 um2 at two). Placed areas are all cells and macros after

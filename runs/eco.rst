@@ -1,0 +1,224 @@
+Rounding ECO on the routed base
+===============================
+
+The rounded revision rounds the reciprocal to nearest in the final cycle of
+the root unit and reads REVISION = 1 in the ID register. We built it from the
+final database of the base (``build/final/dpd_adapt.odb``) by a scripted
+stage, ``make eco``, which writes every product to ``build/eco`` and leaves
+the base stages as they are. The patch (``eco/rounding.patch``) is applied to
+a copy of the RTL there, and synthesis runs on the copy with the base's
+script and settings.
+
+Method
+------
+
+The requirements allow the change one new flop on the loop's output path.
+It needs none, since the final cycle is a full cycle from the registers to
+``result``. Synthesis of the patched copy gives 24,426 registers, as for the
+base (71,108 cells against 71,162).
+
+A sweep over every compare point of the base and the patched netlists
+(``make eco-changes``) names the registers whose next state differs:
+``result[0]`` to ``result[23]`` of the root unit and
+``u_control.access_rdata[8]``, the read data bit that carries REVISION[0].
+Copying the fan-in cones of these 25 registers from the patched netlist
+would add 320 cells (206 for ``result``, 114 for the read data bit, counted
+once by a short script that walks back from each data pin to flops, RAMs and
+ports, and not kept), which is more than the 300 that the requirements
+allow. The stage therefore inserts logic synthesized alone, as the trial did
+(``runs/ecotrial.rst``):
+
+* ``eco/root_rounding.sv`` (124 cells) computes ``rounded`` from the QN
+  nets of the ``remainder``, ``divisor``, ``partial_result`` and
+  ``square_root`` flops. Each input pin of the result register's input
+  gates that read ``partial_result[i]`` reads ``rounded[i]`` instead
+  (48 pins, none of them through an inverter).
+* ``eco/id_revision.sv`` (8 cells) sets bit 8 of the read data on every
+  read of the ID register. It takes the bit ahead of the inverter that drove
+  the flop, and that inverter (``_119676_``) is swept.
+
+``flow/eco.tcl`` removes the fill, places each new cell at the mean place of
+its neighbours, the rounding cells inside the root unit's fence, and
+legalizes them with every other cell locked. The wires of each net whose
+pins changed are removed, and global routing (incremental), detailed
+routing, fill and ``global_connect`` follow. Timing is taken on extracted
+wires at the slow and fast corners before and after, in the same session.
+No timing repair ran, since no endpoint failed.
+
+A first pass with the read data bit as a plain AO21 in front of the flop
+missed setup on that path by 17.0 ps (AO21x1, LVT) and then by 4.3 ps
+(SLVT). Taking the bit ahead of its inverter and ending in a NAND2 gave
+37.8 ps.
+
+Commands
+--------
+
+::
+
+   make eco             # patch, synthesis, added logic, layout, GDS
+   make equiv-eco       # words and layout jobs on the rounded revision
+   make eco-changes     # registers that differ, against those the ECO changed
+   make eco-bench       # root unit testbench, rounded and the control
+   make check-scan SCAN_DEF=build/eco/dpd_adapt.def SCAN_DIR=build/eco/check_scan
+   signoff validate signoff/dpd_adapt_eco.toml
+   signoff run signoff/dpd_adapt_eco.toml -D build=$PWD/build --only slack,frozen,goals -j 2 \
+     --out /var/cache/dpd_eco_build/signoff/eco_partial
+
+The layout stage took 22 s with 8 threads (detailed routing 2.2 s).
+
+Results
+-------
+
+Timing is from ``build/eco/base_slack.rpt`` and ``build/eco/slack.rpt``,
+worst slack over every clock with the failing endpoint count, on extracted
+wires. The counts are from ``build/eco/eco.rpt``, which lists the cells by
+name in ``build/eco/instances.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Rounded revision
+   * - setup, slow corner (ps)
+     - 21.3, 0 failing
+     - 21.3, 0 failing
+   * - hold, slow corner (ps)
+     - 23.7, 0 failing
+     - 23.7, 0 failing
+   * - setup, fast corner (ps)
+     - 206.6, 0 failing
+     - 206.6, 0 failing
+   * - hold, fast corner (ps)
+     - 4.8, 0 failing
+     - 4.8, 0 failing
+   * - new path, ``divisor`` to ``result`` (ps)
+     - --
+     - 64.7
+   * - read data bit 8, setup and hold (ps)
+     - --
+     - 37.8 and 43.6
+   * - ``result`` hold (ps)
+     - --
+     - 26.8
+   * - cells added
+     - --
+     - 132
+   * - cells removed
+     - --
+     - 1
+   * - base cells moved
+     - --
+     - 0
+   * - nets whose pins changed, routed again or new
+     - --
+     - 251
+   * - nets whose wire length changed
+     - --
+     - 255
+   * - router violations
+     - 0
+     - 0
+   * - sign-off slack group, worst setup and hold (ps)
+     - not run on this layout
+     - 26.4 and 4.7
+
+The worst new path runs from ``divisor[5]`` through the guard compare and
+the increment into the input gate of ``result[7]``::
+
+   u_solver.u_root.divisor[5]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)   412.5
+   u_solver.u_root.eco_rounding193/Y (XNOR2x2_ASAP7_75t_L)        853.0
+   _120561_/Y (AO332x1_ASAP7_75t_L)                               906.9
+   u_solver.u_root.result[7]$_DFFE_PP_/D                          907.0
+   slack (MET)                                                      64.7
+
+Checks
+------
+
+* Equivalence (``make equiv-eco``): the patched netlist against the
+  word-level reference of its own synthesis, 24,734 registers paired,
+  EQUIVALENT in 20.8 s. The ECO's routed netlist against the patched
+  netlist, with ``scan_en`` held at 0, 24,734 registers paired, EQUIVALENT
+  in 4.0 s. As controls, the same layout job failed on the base's routed
+  netlist (``ECO_EQUIV_LAYOUT=build/handoff/dpd_adapt.v``, the ``result``
+  registers differ) and on a copy of the ECO's netlist whose last REVISION
+  gate ``equiv.py mutate --gate NAND2 --swap NOR2`` had turned into a NOR2
+  (only ``u_control.access_rdata[8]`` differs).
+* Changed registers (``make eco-changes``): the sweep left 0 points
+  undecided and named the 25 registers above, which are exactly those whose
+  data input ``flow/eco.tcl`` changed (``build/eco/registers.txt``). With
+  ``access_rdata[8]`` taken off that list the target fails. The plain search
+  of the checker, run once by hand on the same two netlists, named only the
+  24 ``result`` registers.
+* Root unit testbench (``make eco-bench``): the patched unit with
+  ``+rounded=1`` ran 7,682 operations with 0 mismatches. The unpatched unit
+  against the same expectations gave 1,904 mismatches, as it must.
+* Scan shift (``make check-scan`` on the ECO's DEF): ``SCAN PASS chains 32
+  cycles 2355 longest 785``, 24,426 registers on chains. The chains are
+  those of the base, since the ECO adds no flop.
+* The base stages' input digests are unchanged by these edits.
+
+Sign-off
+--------
+
+``signoff/dpd_adapt_eco.toml`` holds the base's settings with the files of
+the rounded revision (the patched netlist, the ECO's DEF and GDS, and a
+design description that names the patched copy of the RTL), a [frozen]
+table that starts from the base's final DEF, and a goal of at most 300 for
+``cells_added + cells_moved``. The top testbench picks its expectations from
+ID.REVISION, so the bench needs no setting of its own. The slack, frozen
+and goals groups ran with ``-j 2``::
+
+   ERROR frozen       0 of 1 items passed, 136 s
+           error run: yosys exited with 1: .../frozen/start.v:710291: ERROR: Cannot add cell `\scan_en_l0_0'
+           because a signal with the same name was already created at .../frozen/start.v:99593.7-99593.19!
+   PASS  slack        36 of 36 items passed, 780 s
+   ERROR goals        0 of 3 items passed, 0 s
+           error lane_cycles_per_sample: this run measured no figure bench_cycles_per_sample
+           error die_area_um2: this run measured no figure die_area_um2
+           error eco_cells: this run measured no figure cells_added
+   figures: period_ns=0.714 setup_slack_ns=0.026383 hold_slack_ns=0.004731
+   SIGNOFF FAIL dpd_adapt_eco (not signed off): 1 passed; failed: frozen, goals
+
+Setup is worst at SS in the multiplier of the MAC (26.4 ps) and hold at FF
+on a scan shift path in the scratch registers (4.7 ps), both away from the
+ECO's cells. The rounded revision is not signed off.
+
+The name clash below was then removed at its cause: the tree's buffers are
+now named ``scan_en_buffer_l<level>_<index>`` and keep the net names
+(commit ``ac5d178``). The rebuilt base equals the one above apart from
+those names (the DEFs compare equal once the names are mapped), and ``make
+eco`` on it gave the same counts and slacks.
+
+Not run or not passed
+---------------------
+
+* The [frozen] check cannot run on this design. Sign-off writes a netlist
+  of the start DEF and reads it with Yosys, which refuses it because the
+  scan enable tree (``flow/scan_enable.tcl``) gives each buffer and its
+  output net one name (``scan_en_l0_0``). The ECO keeps those names, and
+  sign-off's own netlist of the ECO's DEF holds the same pair. The goal on
+  ``cells_added + cells_moved`` fails with it, since those figures come from
+  that check. Our own comparison gives 132 added, 1 removed and 0 moved.
+  The entry ``_119676_`` under ``frozen.except`` is the removed inverter by
+  its DEF name, not yet seen against the check's own print.
+* No sign-off group that reads the final netlist ran here. The last whole
+  sign-off recorded in ``runs/signoff.rst`` ran before the scan enable tree
+  was added, so whether the same Yosys error stops those checks on the base
+  and on the rounded revision is not known.
+* The goals of the locked limits (``lane_cycles_per_sample`` and
+  ``die_area_um2``) have no figures in a run of these three groups alone.
+* Only the slack, frozen and goals groups of sign-off ran. DRC, LVS, power,
+  drop, equivalence and the benches of sign-off were not run on the rounded
+  revision.
+* The nets counted as rerouted are those whose pins changed, and those
+  whose total wire length changed. A net whose wires moved at the same
+  length is not counted.
+* ``flow/eco.tcl`` is written for this base. It finds the pins that read
+  ``partial_result`` by walking back from the result register's data pins,
+  and it stops if bit 8 of the read data is not driven by an inverter of
+  its own. The equivalence check would catch a wrong rewiring, but a new
+  base needs both looked at again.
+* Hold at the fast corner is 4.8 ps here, as before the ECO, and 4.7 ps at
+  sign-off (into the SI pin of a scratch register), below the flow's 5 ps
+  margin. The ECO's cells are not on that path.

@@ -60,8 +60,9 @@ Open:
   integration notes.
 - The block holds 30 RAM macros, not 34: the lane count was set to the value
   whose placed instance count comes nearest 80,000, which is two lanes.
-- The rounding ECO of the reciprocal was trialled on the placed database
-  (`runs/ecotrial.rst`) but not yet taken through a routed ECO and sign-off.
+- The rounding ECO of the reciprocal is built on the routed layout by
+  `make eco` and proved equal to the patched RTL (`runs/eco.rst`). Its whole
+  sign-off has not been recorded yet.
 
 The block is one flat level, so there is no hierarchy to time flat.
 
@@ -99,6 +100,8 @@ Other targets:
 | `make final layout_checks` | routed, filled layout, GDS and picture in `build/final`, with the clock, cell and floorplan checks of each stage |
 | `make handoff` | DEF, GDS, LEF, Liberty at three corners, netlist, SPEF, SDC and pin order in `build/handoff` |
 | `make eco_trial` | the rounding ECO's logic timed on the placed database |
+| `make eco` | the rounded revision in `build/eco`: patched RTL and its synthesis, and the ECO on the final database with its GDS, netlist and reports |
+| `make equiv-eco eco-changes eco-bench` | equivalence of the rounded revision, the registers that the patch changes, and the root unit testbench on the patched RTL |
 | `make ir-check` | static drop at the stated RAM powers, with the power table of the last `make signoff` (or `IR_POWER_TABLE`) |
 | `make signoff` | the whole sign-off (about 65 minutes with `-j 4`), then the reset, scan and drop checks beside it |
 
@@ -117,7 +120,7 @@ and is redone only when the content of its inputs or settings changes.
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | layout scripts and settings (`config.mk`) |
 | `scripts/` | the project's own checks |
-| `eco/` | the rounding patch and its trial |
+| `eco/` | the rounding patch, the logic that the ECO adds, and the trial |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | records of the runs that decided something |
 | `tools/` | tool include, synthesis script and tool notes |
