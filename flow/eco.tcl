@@ -83,6 +83,18 @@ proc flop {register} {
   return [dict get $flops $register]
 }
 
+# The root loop before the change, remainder to remainder
+set root "$::env(ROOT_INSTANCE)."
+set remainder_clocks {}
+set remainder_data {}
+for {set index 0} {$index < 25} {incr index} {
+  set name [[flop "${root}remainder\[$index\]"] getName]
+  lappend remainder_clocks [get_pins $name/CLK]
+  lappend remainder_data [get_pins $name/D]
+}
+report_checks -path_delay max -from $remainder_clocks -to $remainder_data -fields {slew capacitance fanout} -digits 1 \
+  > $eco/base_root.rpt
+
 proc flop_output {register} {
   set net [[[flop $register] findITerm QN] getNet]
   if {$net eq "NULL"} {
@@ -153,7 +165,6 @@ remove_fillers
 global_route -start_incremental
 
 # ROUNDING
-set root "$::env(ROOT_INSTANCE)."
 set fence [$block findRegion root_fence]
 if {$fence eq "NULL"} {
   error "no fence root_fence around the root unit"
@@ -451,6 +462,8 @@ if {[llength $new_path] == 0} {
 report_checks -path_delay max -from [pins_of [concat $remainder $divisor] CLK] -to [pins_of $result D] \
   -fields {slew capacitance fanout} -digits 1 > $eco/new_path.rpt
 report_checks -path_delay min -to [pins_of $result D] -fields {slew capacitance fanout} -digits 1 > $eco/result_hold.rpt
+report_checks -path_delay max -from [pins_of $remainder CLK] -to [pins_of $remainder D] \
+  -fields {slew capacitance fanout} -digits 1 > $eco/root.rpt
 report_checks -path_delay max -to [get_pins [$target getName]/D] -digits 1 > $eco/revision_path.rpt
 report_checks -path_delay min -to [get_pins [$target getName]/D] -digits 1 > $eco/revision_hold.rpt
 report_design_area > $eco/area.rpt
