@@ -302,7 +302,7 @@ ECO_NETLIST   = $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_ADDED     = $(ECO_BUILD)/added/root_rounding.v $(ECO_BUILD)/added/id_revision.v
 
 .PHONY: eco eco-synth
-eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/design.json
+eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/design.json $(ECO_NETLIST)
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_BUILD)/rtl/patched: eco/rounding.patch $(RTL_FILES)
