@@ -380,6 +380,13 @@ final cycle in reciprocal mode only::
 which rounds ``2^47 / D`` to nearest, halves up. The square root is
 unchanged.
 
+The guard and the increment read only ``R``, ``D`` and ``Q``, which the
+final cycle holds in their registers, and they end in the result register.
+The final cycle is a full cycle from those registers to the result, so the
+rounding adds no flop and no cycle, and ``done`` comes in cycle ``c + 26`` in
+both revisions. The rounded revision also reads ``REVISION = 1`` in the ID
+register.
+
 Register port
 -------------
 
