@@ -184,6 +184,20 @@ $(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
 	IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
+# Standard cells coloured by unit, with the RAMs and the root fence. The
+# final DEF is read as it stands, so that drawing it never remakes a layout
+# stage.
+ROOT_FENCE = root_fence
+
+.PHONY: floorplan-picture
+floorplan-picture: $(BUILD)/final/floorplan.png
+
+$(BUILD)/final/floorplan.png: $(BUILD)/final/$(DESIGN).def scripts/floorplan_picture.py scripts/check_floorplan.py
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $< $(@D)/floorplan.tmp.png --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --fence $(ROOT_FENCE) --width $(IMAGE_WIDTH) > $(@D)/floorplan.log 2>&1 || { cat $(@D)/floorplan.log; exit 1; }
+	cat $(@D)/floorplan.log
+	mv $(@D)/floorplan.tmp.png $@
+
 $(BUILD)/final/floorplan_check.rpt: $(BUILD)/final/$(DESIGN).odb scripts/check_floorplan.py
 	$(FLOORPLAN_CHECK) $(CHAIN_CHECK) $(BUILD)/final/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@

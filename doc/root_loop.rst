@@ -39,15 +39,26 @@ for the square root and for division.
 Placement
 ---------
 
-The first placement kept the unit together by cell padding alone. Other
-logic then filled the rows between its cells and the unit's local density
-reached 0.598, above the 55% limit, while the loop kept about 156 ps of
-slack at placement. The unit now sits in an exclusive fence at the place
+The first placement kept the unit's cells together by padding alone. Other
+logic then filled the rows between them and the local density reached
+0.598, above the 55% limit, while the loop kept about 156 ps of slack at
+placement. The flow now puts the unit into an exclusive fence at the place
 that a first global placement gives it, and each of its cells keeps its
-padding. The fence's area is three times the unit's cell area
-(``ROOT_FENCE_DENSITY``, 0.33 since commit ``7378ec1``), so that the padded
-cells fit at two lanes. Eleven of the eighteen gates on the final worst
-loop path are SLVT (ten AO21 and one AO32 of the carry tree).
+padding. The fence's area is three times the area of its cells
+(``ROOT_FENCE_DENSITY``, 0.33 since commit ``7378ec1``).
+
+The fence takes its members by name, and in the flat netlist only the
+registers keep the ``u_solver.u_root`` prefix. The fence therefore holds
+the unit's 158 registers and a few buffers, and the placer puts the loop's
+logic in a ring just outside it (619 of the 782 cells that the floorplan
+picture gives the unit, ``make floorplan-picture``). The own floorplan
+check's root density (0.55 at most) is taken over the same named cells, so
+it also covers the registers alone. The loop closes with this placement, but
+a fence that takes the loop's logic by its connections to these registers
+was not tried.
+
+Eleven of the eighteen gates on the final worst loop path are SLVT (ten
+AO21 and one AO32 of the carry tree).
 
 Slack by stage
 --------------
