@@ -490,10 +490,11 @@ ci: model-check bench-root signoff-function all final layout_checks signoff-earl
     check-reset check-scan eco equiv-eco eco-changes eco-bench
 
 # SIGN-OFF
-# The whole sign-off of both revisions side by side, the base on the final
-# layout and the rounded one on the ECO's, then the project's own checks on
-# each. Every run and check goes on when an earlier one fails, and the target
-# fails if any did.
+# The whole sign-off of both revisions, the base on the final layout and the
+# rounded one on the ECO's, then the project's own checks on each. The two
+# runs go one after the other: side by side on 48 GB, the router's rule check
+# of one run was killed for want of memory. Every run and check goes on when
+# an earlier one fails, and the target fails if any did.
 SIGNOFF_DIR        = $(BUILD)/signoff/full
 SIGNOFF_FLAGS      = --record
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
@@ -505,14 +506,9 @@ ECO_CHECKS         = RESET_NETLIST=$(ECO_NETLIST) RESET_RTL='$(ECO_RTL_FILES)' R
 
 .PHONY: signoff
 signoff: final layout_checks eco
-	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) \
-	  > $(BUILD)/signoff/eco_full.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	cat $(BUILD)/signoff/full.log $(BUILD)/signoff/eco_full.log; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; done; \
 	exit $$status
