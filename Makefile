@@ -544,61 +544,88 @@ ir-check: $(IR_LAYOUT).odb scripts/ir_inputs.py scripts/ir_check.tcl
 	grep '^IR ' $(IR_DIR)/ir.log
 
 # HAND-OFF VIEWS
-# Views of the final layout for the chip level. Each corner's timing model is
-# written in a session of its own, because with several corners loaded every
-# model takes the slow corner's clock-to-output. The models are written from a
-# copy of the functional constraints without set_driving_cell, whose driver
-# would otherwise add its delay to every arc.
-HANDOFF_DIR          = $(BUILD)/handoff
+# Views of each revision's routed layout for the chip level: the base from
+# the final stage in $(BUILD)/handoff, the rounded one from the ECO in
+# $(ECO_BUILD)/handoff. HANDOFF_REVISION picks one, and make handoff builds
+# both. Each corner's timing model is written in a session of its own,
+# because with several corners loaded every model takes the slow corner's
+# clock-to-output. The models are written from a copy of the functional
+# constraints without set_driving_cell, whose driver would otherwise add its
+# delay to every arc.
+HANDOFF_REVISIONS    = base eco
+HANDOFF_REVISION    ?= base
+HANDOFF_STAGE_base   = final
+HANDOFF_STAGE_eco    = eco
+HANDOFF_DIR_base     = $(BUILD)/handoff
+HANDOFF_DIR_eco      = $(ECO_BUILD)/handoff
+HANDOFF_STAGE        = $(HANDOFF_STAGE_$(HANDOFF_REVISION))
+HANDOFF_DIR          = $(HANDOFF_DIR_$(HANDOFF_REVISION))
+HANDOFF_LAYOUT       = $(BUILD)/$(HANDOFF_STAGE)/$(DESIGN)
 HANDOFF_WORK         = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS      = slow typical fast
 # the corners that the flow extracts and times
 HANDOFF_SPEF_CORNERS = slow fast
+HANDOFF_MODES        = func shift
+# one stand-alone SDC for each mode at each corner that the flow times
+HANDOFF_SDC_FILES    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(mode)_$(corner).sdc))
 # the RAMs keep their one view here too
 TYPICAL_LIB_FILES    = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 export TYPICAL_LIB_FILES
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(DESIGN).def $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+ifeq ($(HANDOFF_STAGE),)
+$(error HANDOFF_REVISION must be one of: $(HANDOFF_REVISIONS))
+endif
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
                   $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(DESIGN)_$(corner).spef) \
-                  func.sdc shift.sdc pin_order.csv)
+                  $(HANDOFF_SDC_FILES) pin_order.csv)
 PHYSICAL_CELLS = (FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+
 
-# Every view must be there and hold data, and the netlist no fill, decap or tap cell.
+# The chip level reads the SDC alone, so it may neither source a file, nor
+# name a folder of this machine, nor call sign-off's helper.
+define check_standalone
+	if grep -n -F -e source -e /opt/ -e /work/ -e /var/ -e ::env -e at_mean_arrival $(1); then \
+	  echo "$(1): hand-off constraints that do not stand alone"; exit 1; fi
+endef
+
+# Every view must be there and hold data, the netlist no fill, decap or tap
+# cell, and each SDC must stand alone.
 define check_handoff
 	missing=; for view in $(HANDOFF_VIEWS); do [ -s $$view ] || missing="$$missing $$view"; done; \
 	  if [ -n "$$missing" ]; then echo "missing or empty views:$$missing"; exit 1; fi
 	if grep -m 3 -E '^\s*$(PHYSICAL_CELLS)\s' $(HANDOFF_DIR)/$(DESIGN).v; then \
 	  echo "$(HANDOFF_DIR)/$(DESIGN).v: physical cells in the netlist"; exit 1; fi
+	$(call check_standalone,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC_FILES)))
 	ls -l $(HANDOFF_VIEWS)
 endef
 
-.PHONY: handoff check-handoff
-handoff: final $(HANDOFF_VIEWS)
+.PHONY: handoff handoff-views check-handoff
+handoff:
+	for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory handoff-views HANDOFF_REVISION=$$revision || exit 1; done
+
+handoff-views: $(HANDOFF_VIEWS)
 	$(check_handoff)
 
 check-handoff:
 	$(check_handoff)
 
-$(HANDOFF_DIR)/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
-	mkdir -p $(@D)
-	cp $(BUILD)/final/$(DESIGN).def $@
-
-$(HANDOFF_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+$(HANDOFF_DIR)/$(DESIGN).odb: $(HANDOFF_LAYOUT).odb
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/func.sdc: $(SDC_FILE)
+$(HANDOFF_DIR)/$(DESIGN).def: $(HANDOFF_LAYOUT).odb
+	mkdir -p $(@D)
+	cp $(HANDOFF_LAYOUT).def $@
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_LAYOUT).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/shift.sdc: $(SHIFT_SDC_FILE)
+$(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_LAYOUT).odb scripts/pin_order.py
 	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/pin_order.csv: $(BUILD)/final/$(DESIGN).odb scripts/pin_order.py
-	mkdir -p $(@D)
-	python3 scripts/pin_order.py $(BUILD)/final/$(DESIGN).def > $@.tmp
+	python3 scripts/pin_order.py $(HANDOFF_LAYOUT).def > $@.tmp
 	mv $@.tmp $@
 
 $(HANDOFF_WORK)/func_views.sdc: $(SDC_FILE)
@@ -607,14 +634,80 @@ $(HANDOFF_WORK)/func_views.sdc: $(SDC_FILE)
 	if grep -n set_driving_cell $@.tmp; then echo "$@: set_driving_cell left in"; exit 1; fi
 	mv $@.tmp $@
 
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/handoff.tcl
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(HANDOFF_LAYOUT).odb flow/setup.tcl flow/handoff.tcl
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_VIEW=abstract $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/abstract.log) || \
-	  { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+	HANDOFF_VIEW=abstract HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/abstract.log) || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
 # The typical corner is not extracted for the chip level, so its session keeps its SPEF in the work folder.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).odb $(HANDOFF_WORK)/func_views.sdc \
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_LAYOUT).odb $(HANDOFF_WORK)/func_views.sdc \
                                                                 flow/setup.tcl flow/handoff.tcl
-	HANDOFF_VIEW=$* SDC_FILE=$(HANDOFF_WORK)/func_views.sdc \
+	HANDOFF_VIEW=$* HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) SDC_FILE=$(HANDOFF_WORK)/func_views.sdc \
 	  HANDOFF_SPEF=$(if $(filter $*,$(HANDOFF_SPEF_CORNERS)),$(HANDOFF_DIR),$(HANDOFF_WORK))/$(DESIGN)_$*.spef \
 	  $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/$*.log) || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
+
+# STAND-ALONE SDC
+# Each mode's constraints are read on the routed layout with scan_en held by
+# case analysis, as in sign-off, and written out once for each corner, with
+# every port delay as a number from the clock edge at the block's clock port.
+# The session also records the worst slacks that the layout tool gives them.
+MODE_SDC_func  = $(SDC_FILE)
+MODE_SDC_shift = $(SHIFT_SDC_FILE)
+
+$(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_DIR)/func_fast.sdc: $(SDC_FILE)
+$(HANDOFF_DIR)/shift_slow.sdc $(HANDOFF_DIR)/shift_fast.sdc: $(SHIFT_SDC_FILE)
+$(HANDOFF_DIR)/%_slow.sdc $(HANDOFF_DIR)/%_fast.sdc: $(HANDOFF_LAYOUT).odb flow/setup.tcl flow/handoff_sdc.tcl
+	mkdir -p $(HANDOFF_WORK)
+	HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_MODE=$* HANDOFF_WORK=$(HANDOFF_WORK) SDC_FILE=$(MODE_SDC_$*) SIGNOFF_MODE=$* \
+	  HANDOFF_SDC_PREFIX=$(HANDOFF_DIR)/$* HANDOFF_FLOW_SLACK=$(HANDOFF_WORK)/flow_$*.rpt \
+	  $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log) || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	for corner in $(HANDOFF_SPEF_CORNERS); do \
+	  $(call check_standalone,$(HANDOFF_DIR)/$*_$$corner.sdc.tmp); \
+	  mv $(HANDOFF_DIR)/$*_$$corner.sdc.tmp $(HANDOFF_DIR)/$*_$$corner.sdc; done
+
+# SDC READ-BACK
+# A clean timing session reads the hand-off netlist, the kit's Liberty at
+# both corners, the hand-off SPEF and one stand-alone SDC. Its worst slacks
+# must equal, within READBACK_TOLERANCE, those of the same session on the
+# project constraints with scan_en held as in sign-off. The layout tool's
+# figures are listed beside them and not compared, since the two timers
+# differ by a few ps on the same constraints. READBACK_SDC_DIR can point at
+# other SDC files of the same names, and READBACK_DIR keeps their results
+# apart.
+READBACK_SDC_DIR  ?= $(HANDOFF_DIR)
+READBACK_DIR      ?= $(HANDOFF_WORK)/readback
+READBACK_TOLERANCE = 1.0
+READBACK_THREADS   = 4
+READBACK_INPUTS    = $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_slow.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef \
+                     flow/handoff_readback.tcl
+
+# $(call readback,mode,sdc,slack table,log[,corner])
+readback = HANDOFF_MODE=$(1) READBACK_SDC=$(2) READBACK_SLACK=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \
+           $(if $(5),READBACK_CORNER=$(5)) \
+           HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+           sta -no_init -no_splash -threads $(READBACK_THREADS) -exit flow/handoff_readback.tcl > $(4) 2>&1 || \
+           { tail -20 $(4); exit 1; }
+
+$(HANDOFF_WORK)/reference_func.rpt: $(SDC_FILE)
+$(HANDOFF_WORK)/reference_shift.rpt: $(SHIFT_SDC_FILE)
+$(HANDOFF_WORK)/reference_%.rpt: $(READBACK_INPUTS)
+	mkdir -p $(@D)
+	SIGNOFF_MODE=$* READBACK_PROJECT=1 $(call readback,$*,$(MODE_SDC_$*),$@.tmp,$(HANDOFF_WORK)/reference_$*.log)
+	mv $@.tmp $@
+
+.PHONY: check-handoff-sdc handoff-sdc-readback
+check-handoff-sdc:
+	status=0; for revision in $(HANDOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory handoff-sdc-readback HANDOFF_REVISION=$$revision || status=1; done; \
+	exit $$status
+
+handoff-sdc-readback: $(HANDOFF_VIEWS) $(READBACK_INPUTS) scripts/compare_slack.py \
+                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/reference_$(mode).rpt)
+	rm -rf $(READBACK_DIR) && mkdir -p $(READBACK_DIR)
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_SPEF_CORNERS); do \
+	  $(call readback,$$mode,$(READBACK_SDC_DIR)/$${mode}_$$corner.sdc,$(READBACK_DIR)/$${mode}_$$corner.rpt,$(READBACK_DIR)/$${mode}_$$corner.log,$$corner); \
+	done; done
+	python3 scripts/compare_slack.py --revision $(HANDOFF_REVISION) --tolerance $(READBACK_TOLERANCE) \
+	  --flow $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/flow_$(mode).rpt) \
+	  --reference $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/reference_$(mode).rpt) \
+	  --handoff $(addprefix $(READBACK_DIR)/,$(HANDOFF_SDC_FILES:.sdc=.rpt)) | tee $(READBACK_DIR)/compare.rpt

@@ -5,6 +5,34 @@ The engine is one flat block, and the transceiver places eight copies of the
 same database, one per transmit chain. These notes give what the chip level
 needs to place, power, clock and test each copy.
 
+Revisions
+---------
+
+Two revisions of the block share one floorplan, power grid, clock tree and
+pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID register
+     - Reciprocal in the solver
+     - Database
+   * - base
+     - ``REVISION = 0``
+     - truncated, ``floor(2^47 / D)``
+     - ``make final``, in ``build/final``
+   * - rounded
+     - ``REVISION = 1``
+     - rounded to nearest, halves up, saturating at ``2^24 - 1``
+     - ``make eco``, in ``build/eco``
+
+The rounded revision is a functional ECO on the base's routed database. It
+adds 132 cells and removes one, moves no base cell, and leaves the ports,
+pins, outline, clock tree and power grid as they are. Its RTL is the base RTL
+with ``eco/rounding.patch`` applied to a copy. Software tells the two apart
+by the ID register, and the latency of every operation is the same in both.
+
 Outline and pins
 ----------------
 
@@ -69,6 +97,39 @@ them against each other. Port budgets count from the mean arrival of each
 clock at the registers of its domain, so the chip level times its side of
 every port against the block's Liberty view, which includes that latency.
 
+The trees of the final layout, from the clock pin to the registers and RAM
+clock pins of each domain (``build/final/clock_check.rpt``, the layout of
+commit ``ac5d178``). The rounded revision has the same trees, which its
+sign-off holds frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion at SS, earliest and latest (ps)
+     - Skew at SS (ps)
+     - Insertion at FF, earliest and latest (ps)
+     - Skew at FF (ps)
+   * - ``clk_core``
+     - 22,008 registers, 50 RAM pins
+     - 272.2, 299.5
+     - 27.3
+     - 181.0, 200.1
+     - 19.1
+   * - ``clk_sample``
+     - 2,329 registers
+     - 196.5, 203.1
+     - 6.6
+     - 120.1, 133.0
+     - 12.9
+   * - ``clk_cfg``
+     - 139 registers
+     - 141.4, 144.4
+     - 3.0
+     - 92.4, 95.7
+     - 3.3
+
 Each reset is asynchronous at its pin and is synchronized inside, with a
 minimum assertion of 64 ns with all three clocks running.
 
@@ -87,8 +148,26 @@ inversion is written by the flow into the scan stage's build folder.
 Hand-off views
 --------------
 
-``make handoff`` writes the routed DEF, the merged GDS, the LEF abstract, the
-Liberty views at the slow, typical and fast corners, the final netlist, the
-SPEF of each corner, the SDC of both modes and the pin order into
-``build/handoff``. None of them is committed; each rebuilds from the
-repository.
+``make handoff`` writes the views of both revisions, the base into
+``build/handoff`` and the rounded revision into ``build/eco/handoff``. Each
+folder holds the routed database, the routed DEF, the merged GDS, the LEF
+abstract, the Liberty views at the slow, typical and fast corners, the final
+netlist, the SPEF of the slow and fast corners, the stand-alone SDC of each
+mode at each of those two corners (``func_slow.sdc``, ``func_fast.sdc``,
+``shift_slow.sdc``, ``shift_fast.sdc``) and the pin order. None of them is
+committed, and each rebuilds from the repository.
+
+The chip level should time the block with the hand-off SDC of the mode and
+corner at hand, or with the Liberty view of that corner, never with the
+project constraints in ``constraints/``, which need the sign-off command's
+helper. The hand-off SDC holds the clocks, uncertainty, derates, loads,
+driving cells and exceptions of the project constraints, with ``scan_en``
+held at 0 in functional mode and at 1 in shift mode. Every port delay is a
+number counted from the clock edge at the block's clock pin, so it includes
+the clock tree's arrival at the register nearest the mean arrival of its
+domain, late for -max and early for -min. That arrival differs between
+corners (314 ps late at the core clock's reference register at the slow
+corner, 207 ps at the fast one), which is why each corner has a file of its
+own. Read back in a clean timing session with the hand-off netlist and SPEF,
+each file gives the worst slacks of the project constraints within 0.02 ps
+(``runs/handoff.rst``).

@@ -4,8 +4,8 @@ if {$view ne "abstract"} {
 }
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_design final
-set handoff $build/handoff
+load_design $::env(HANDOFF_STAGE)
+set handoff $::env(HANDOFF_DIR)
 
 if {$view eq "abstract"} {
   # ABSTRACT

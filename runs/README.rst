@@ -221,6 +221,14 @@ worst hold slack.
      - --
      - 0
      - --
+   * - ``handoff.rst``, hand-off views of both revisions
+     - views and SDC read-back, every worst slack within 0.02 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Areas marked synthesized include the macros (18,113.5 um2 at four and six
 lanes, 16,990.0 um2 at two). Placed areas are all cells and macros after

@@ -1,0 +1,47 @@
+set corners {slow fast}
+set mode $::env(HANDOFF_MODE)
+
+# VIEWS
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(DESIGN)
+
+# The project constraints count the port budgets from the tree only where
+# the tree is flagged as built. The hand-off constraints need no such flag.
+if {[info exists ::env(READBACK_PROJECT)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(READBACK_SDC)
+foreach corner $corners {
+  read_spef -corner $corner $::env(HANDOFF_DIR)/$::env(DESIGN)_$corner.spef
+}
+
+# WORST SLACK
+# A hand-off SDC holds one corner's port delays, so only that corner is read.
+set reported $corners
+if {[info exists ::env(READBACK_CORNER)]} {
+  set reported $::env(READBACK_CORNER)
+}
+set out [open $::env(READBACK_SLACK) w]
+puts $out [format "%-6s %-6s %-6s %10s" mode corner check worst_ps]
+foreach corner $reported {
+  foreach {check delay} {setup max hold min} {
+    set worst ""
+    foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "no timed paths at the $corner corner"
+    }
+    puts $out [format "%-6s %-6s %-6s %10.2f" $mode $corner $check $worst]
+  }
+}
+close $out

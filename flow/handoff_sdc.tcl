@@ -1,0 +1,107 @@
+set corners {slow fast}
+source flow/setup.tcl
+set ::clock_tree_built 1
+load_design $::env(HANDOFF_STAGE)
+set mode $::env(HANDOFF_MODE)
+set work $::env(HANDOFF_WORK)
+file mkdir $work
+
+# PARASITICS
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $work/$mode.spef
+foreach corner $corners {
+  read_spef -corner $corner $work/$mode.spef
+}
+
+# Rising arrival of the clock at a pin, early and late, at one corner.
+proc clock_arrival {pin corner} {
+  global arrivals
+  if {[info exists arrivals($pin,$corner)]} {
+    return $arrivals($pin,$corner)
+  }
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising clock arrival at $pin at the $corner corner"
+  }
+  set arrivals($pin,$corner) [list $early $late]
+}
+
+# FLOW SLACK
+# Worst setup and hold slack at each corner with the project constraints.
+set out [open $::env(HANDOFF_FLOW_SLACK) w]
+puts $out [format "%-6s %-6s %-6s %10s" mode corner check worst_ps]
+foreach corner $corners {
+  foreach {check delay} {setup max hold min} {
+    set worst ""
+    foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      error "no timed paths at the $corner corner"
+    }
+    puts $out [format "%-6s %-6s %-6s %10.2f" $mode $corner $check $worst]
+  }
+}
+close $out
+
+# PORT DELAYS AS NUMBERS
+# OpenSTA counts a port delay with a reference pin from the clock's rising
+# arrival at that register, late for -max and early for -min. That arrival
+# differs between corners by up to 50 ps, so no one number serves both, and
+# each corner gets a file of its own with its own numbers.
+write_sdc -no_timestamp $work/${mode}_as_read.sdc
+set table [open $work/${mode}_port_delays.tsv w]
+puts $table [join [concat port direction delay budget_ps reference_pin [lmap corner $corners {string cat ${corner}_ps}]] \t]
+foreach corner $corners {
+  set lines($corner) {}
+}
+set converted 0
+set channel [open $work/${mode}_as_read.sdc]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^set_(input|output)_delay} $line]} {
+    foreach corner $corners {
+      lappend lines($corner) $line
+    }
+    continue
+  }
+  if {![regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+          $line -> command direction budget options pin port]} {
+    error "port delay without a reference pin or with several ports: $line"
+  }
+  if {[regexp {(^| )-(rise|fall|clock_fall|reference_pin)( |$)} $options]} {
+    error "port delay by edge, which is not converted: $line"
+  }
+  if {![regexp {(^| )-(max|min)( |$)} $options -> -> delay]} {
+    error "port delay without -max or -min: $line"
+  }
+
+  set sign [expr {$direction eq "input" ? 1 : -1}]
+  set values {}
+  foreach corner $corners {
+    set arrival [lindex [clock_arrival $pin $corner] [expr {$delay eq "max" ? 1 : 0}]]
+    set value [expr {$budget + $sign * $arrival}]
+    lappend values [format %.2f $value]
+    lappend lines($corner) [format "%s %.4f %s \[get_ports {%s}\]" $command $value $options $port]
+  }
+  puts $table [join [concat [list $port $direction $delay $budget $pin] $values] \t]
+  incr converted
+}
+close $channel
+close $table
+if {$converted == 0} {
+  error "no port delay in the constraints of mode $mode"
+}
+
+foreach corner $corners {
+  set out [open $::env(HANDOFF_SDC_PREFIX)_$corner.sdc.tmp w]
+  puts $out "set_units -time ps -capacitance fF"
+  puts $out [join $lines($corner) "\n"]
+  close $out
+}
+puts "mode $mode: $converted port delays written as numbers for each of $corners"

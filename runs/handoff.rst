@@ -1,0 +1,356 @@
+Hand-off views of both revisions
+================================
+
+The chip level takes ``dpd_adapt`` as a hard block, in two revisions: the
+base from the final stage (``build/final``) and the rounded revision from
+the ECO (``build/eco``). ``make handoff`` now builds the same views of each,
+the base into ``build/handoff`` and the rounded revision into
+``build/eco/handoff``. One set of rules serves both, with
+``HANDOFF_REVISION`` (``base`` or ``eco``) naming the layout, and
+``make handoff`` runs them in turn. The views only read the layouts, so no
+stage's input digest changed.
+
+Stand-alone constraints
+-----------------------
+
+The project constraints cannot go to the chip level as they are. They source
+sign-off's helper and count every port delay from the clock's arrival at a
+reference register, the one nearest the mean arrival of its domain, which
+the helper picks once the tree is built.
+
+``flow/handoff_sdc.tcl`` now writes the hand-off SDC of each mode. It reads
+the project constraints on the routed database as sign-off does, with
+``SIGNOFF_MODE`` set, so that ``scan_en`` is held at 0 in ``func.sdc`` and
+at 1 in ``shift.sdc``. It times both corners on extracted wires and lets the
+timer write the constraints back (``write_sdc``). Each reference pin is then
+replaced by the clock's arrival at that register, added to an input delay
+and taken from an output delay, late for -max and early for -min, as
+OpenSTA counts it. Clocks, uncertainty, derates, loads, driving cells,
+exceptions and the case analysis stay as the timer wrote them, and the clocks
+are propagated. The rule that writes the file, and ``make check-handoff``,
+fail if it holds ``source``, ``/opt/``, ``/work/``, ``/var/``, ``::env`` or
+``at_mean_arrival``.
+
+The arrival at the reference registers of the base (ps, early and late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference register
+     - Slow corner
+     - Fast corner
+   * - ``clk_core``
+     - ``u_solver.u_column.g_entry[25].value[0]``
+     - 267.74, 314.14
+     - 176.90, 206.80
+   * - ``clk_sample``
+     - ``u_capture.u_writer.g_entry[0].data[182]``
+     - 184.68, 214.90
+     - 115.23, 133.47
+   * - ``clk_cfg``
+     - ``u_registers_cfg.held_address[11]``
+     - 133.56, 155.24
+     - 88.49, 102.77
+
+The rounded revision has the same registers, within 0.01 ps. The arrival
+differs between corners by up to 107 ps, so each mode gets one file per
+corner that the flow times (``func_slow.sdc``, ``func_fast.sdc``,
+``shift_slow.sdc``, ``shift_fast.sdc``), each with that corner's numbers.
+For example, ``coef_ready`` gets -max 600.14 ps (286 plus the slow corner's
+late arrival) and -min 267.74 ps in ``func_slow.sdc``. The session also
+writes each port's numbers at both corners into
+``work/MODE_port_delays.tsv`` of the hand-off folder.
+
+A first version wrote one file per mode, with each number taken at the
+corner that left the chip level the narrower window. It failed the read-back
+by 41.32 ps on shift setup at the fast corner in both revisions: the worst
+path there ends at ``reg_rdata[24]`` at both corners, and its -max delay
+needs 4844.76 ps at the slow corner and 4897.23 ps at the fast one. That is
+why the files are per corner.
+
+Views
+-----
+
+Sizes in bytes, and lines for the text views, from ``ls -l`` and ``wc -l``
+after ``make handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base
+     - Rounded revision
+   * - ``dpd_adapt.odb``
+     - 275,512,278
+     - 281,699,428
+   * - ``dpd_adapt.def``
+     - 152,495,274 (2,865,341 lines)
+     - 152,622,174 (2,868,141 lines)
+   * - ``dpd_adapt.gds``
+     - 160,589,700
+     - 160,749,634
+   * - ``dpd_adapt.lef``
+     - 1,497,797 (37,763 lines)
+     - 1,500,747 (37,831 lines)
+   * - ``dpd_adapt.v``
+     - 13,227,855 (498,464 lines)
+     - 13,258,395 (499,106 lines)
+   * - ``dpd_adapt_slow.lib``
+     - 1,250,648 (30,696 lines)
+     - 1,250,587 (30,696 lines)
+   * - ``dpd_adapt_typical.lib``
+     - 1,246,533 (30,920 lines)
+     - 1,246,532 (30,920 lines)
+   * - ``dpd_adapt_fast.lib``
+     - 1,251,441 (31,023 lines)
+     - 1,251,472 (31,023 lines)
+   * - ``dpd_adapt_slow.spef``
+     - 117,956,144 (4,361,390 lines)
+     - 118,072,313 (4,365,867 lines)
+   * - ``dpd_adapt_fast.spef``
+     - 117,956,188 (4,361,392 lines)
+     - 118,072,357 (4,365,869 lines)
+   * - ``func_slow.sdc``, ``func_fast.sdc``
+     - 185,159 and 184,992 (1,780 lines each)
+     - the same
+   * - ``shift_slow.sdc``, ``shift_fast.sdc``
+     - 185,241 and 185,156 (1,779 lines each)
+     - the same
+   * - ``pin_order.csv``
+     - 17,920 (464 lines)
+     - 17,920 (464 lines)
+
+The files of the two revisions differ only in the numbers of the core
+clock's ports, by less than 0.01 ps.
+
+SDC read-back
+-------------
+
+``make check-handoff-sdc`` reads each hand-off SDC once in a clean OpenSTA
+session (``sta -no_init``) with the hand-off netlist, the kit's Liberty at
+SS and FF with the RAM views, and the hand-off SPEF of each corner, and
+takes the worst slacks of that file's corner. The
+reference is the same session on the project constraints, read as sign-off
+reads them. A worst slack that differs by more than 1 ps fails the target.
+The layout tool's figures on the project constraints (``flow``) are listed
+and not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Mode
+     - Corner
+     - Check
+     - Flow (ps)
+     - Project SDC (ps)
+     - Hand-off SDC (ps)
+     - Difference (ps)
+   * - base
+     - func
+     - slow
+     - setup
+     - 20.07
+     - 21.27
+     - 21.27
+     - 0.00
+   * - base
+     - func
+     - slow
+     - hold
+     - 23.74
+     - 23.75
+     - 23.75
+     - 0.00
+   * - base
+     - func
+     - fast
+     - setup
+     - 206.56
+     - 209.88
+     - 209.89
+     - 0.01
+   * - base
+     - func
+     - fast
+     - hold
+     - 4.79
+     - 4.79
+     - 4.79
+     - 0.00
+   * - base
+     - shift
+     - slow
+     - setup
+     - 4457.35
+     - 4466.43
+     - 4466.41
+     - -0.02
+   * - base
+     - shift
+     - slow
+     - hold
+     - 23.74
+     - 26.92
+     - 26.92
+     - 0.00
+   * - base
+     - shift
+     - fast
+     - setup
+     - 4577.30
+     - 4584.11
+     - 4584.10
+     - -0.01
+   * - base
+     - shift
+     - fast
+     - hold
+     - 4.79
+     - 7.13
+     - 7.13
+     - 0.00
+   * - rounded
+     - func
+     - slow
+     - setup
+     - 20.07
+     - 21.27
+     - 21.27
+     - 0.00
+   * - rounded
+     - func
+     - slow
+     - hold
+     - 23.74
+     - 23.75
+     - 23.75
+     - 0.00
+   * - rounded
+     - func
+     - fast
+     - setup
+     - 206.56
+     - 209.89
+     - 209.90
+     - 0.01
+   * - rounded
+     - func
+     - fast
+     - hold
+     - 4.79
+     - 4.79
+     - 4.79
+     - 0.00
+   * - rounded
+     - shift
+     - slow
+     - setup
+     - 4457.35
+     - 4466.43
+     - 4466.41
+     - -0.02
+   * - rounded
+     - shift
+     - slow
+     - hold
+     - 23.74
+     - 26.71
+     - 26.71
+     - 0.00
+   * - rounded
+     - shift
+     - fast
+     - setup
+     - 4577.30
+     - 4584.11
+     - 4584.10
+     - -0.01
+   * - rounded
+     - shift
+     - fast
+     - hold
+     - 4.79
+     - 7.25
+     - 7.25
+     - 0.00
+
+All sixteen figures agree within 0.02 ps, and ``make check-handoff-sdc``
+passes on both revisions (run on the layout of commit ``ac5d178`` and its
+ECO)::
+
+   base: all 8 worst slacks within 1.0 ps
+   eco: all 8 worst slacks within 1.0 ps
+
+Bad input
+---------
+
+We ran the read-back of the base's functional mode once, with the first
+version's one file per mode, on a copy of ``func.sdc`` whose -min delay on ``reg_wdata[14]`` was lowered by 20 ps
+(133.5577 to 113.5577), and then deleted the copy::
+
+   make handoff-sdc-readback HANDOFF_REVISION=base HANDOFF_MODES=func \
+     READBACK_SDC_DIR=/tmp/hx/bad READBACK_DIR=/tmp/hx/bad/out
+
+   base      func   slow   hold       23.74       23.75       16.04    -7.71
+   FAIL func slow hold differs by -7.71 ps
+   base: 1 of 4 worst slacks off by more than 1.0 ps
+
+The stand-alone check was seen to fail once too, on the first version's
+files. With a line
+``set core_arrival [at_mean_arrival clk_core]`` appended to the base's
+``shift.sdc``, ``make check-handoff HANDOFF_REVISION=base`` stopped with::
+
+   build/handoff/shift.sdc:1780:set core_arrival [at_mean_arrival clk_core]
+   build/handoff/func.sdc build/handoff/shift.sdc: hand-off constraints that do not stand alone
+
+The file was then restored from its copy (``cmp`` equal), and the check
+passed on both revisions.
+
+Commands
+--------
+
+::
+
+   make final eco                 # before: settles the dates of a fresh checkout
+   make handoff                   # 3 min 18 s for both revisions, 8 threads
+   make check-handoff-sdc         # 12 min with the reference sessions, 8 after, 4 threads
+   make check-handoff HANDOFF_REVISION=base
+   make check-handoff HANDOFF_REVISION=eco
+   make final eco                 # after: runs no layout or synthesis
+
+The first ``make final eco`` on the fresh checkout ran only date-based
+rules: the size check, both GDS merges, the picture, the synthesis of the
+ECO's added logic and the patched RTL copy. The ECO's digest did not change,
+so its layout did not run again. The second ran nothing but the test for the
+final database.
+
+What failed or was not run
+--------------------------
+
+* The layout tool and OpenSTA differ on the same constraints by up to 9.1 ps
+  (the Flow and Project SDC columns), which is why the read-back compares
+  OpenSTA with OpenSTA. For ``reg_rdata[24]`` at the slow corner in shift
+  mode, the layout tool counts the output delay from the reference
+  register's early arrival (133.56 ps) with 12.61 ps of clock reconvergence
+  credit, and OpenSTA from its late arrival (155.24 ps). The other
+  differences were not traced.
+* The flow's figures here hold ``scan_en`` by case analysis, as sign-off
+  does, so slow setup in functional mode reads 20.07 ps against 21.3 ps in
+  ``build/eco/slack.rpt``, whose session leaves ``scan_en`` free.
+* The read-back compares worst slacks only. Port paths at the corner that
+  did not set their number read more slack than with the project
+  constraints (up to about 107 ps on ``clk_core``), and no path-by-path
+  comparison was run.
+* The typical corner was not read back, and the Liberty views were not
+  compared with the SDC.
+* The timer writes ``set_driving_cell`` with the slow library's name
+  (``asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``), as the project constraints
+  resolve the cell, and each RAM derate twice, because the RAMs' one view is
+  read for both corners. A chip-level tool without that library name loaded
+  would reject the driving cell lines.
+* Sign-off was not run on the hand-off views, and ``make ci`` does not run
+  ``make check-handoff-sdc``.
+* The Liberty rule still warns that its typical session does not update the
+  typical SPEF target, which it keeps in the work folder. That was so before.
