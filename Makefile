@@ -423,6 +423,7 @@ SIM_SEED         ?= 1
 RESET_DIR         = $(BUILD)/check_reset
 RESET_NETLIST    ?= $(SYNTH_NETLIST)
 RESET_RTL        ?= $(RTL_FILES)
+RESET_PLUSARGS   ?=
 SCAN_DIR          = $(BUILD)/check_scan
 SCAN_DEF         ?= $(BUILD)/final/$(DESIGN).def
 SCAN_DESCRIPTION ?= $(BUILD)/place/scan_chains.tsv
@@ -434,12 +435,13 @@ bench_passed = grep '^$(2)' $(1) || { tail -30 $(1); echo "$(1): no $(2) line"; 
 check-reset: $(RESET_NETLIST) tb/reset/tb_reset_check.sv scripts/cell_models.py
 	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
 	printf '%s\n' $(abspath $(RESET_RTL) $(wildcard sim/*.sv) tb/reset/tb_reset_check.sv) > $(RESET_DIR)/rtl.f
-	$(call simulate,$(RESET_DIR)/rtl.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/rtl.log) || { tail -30 $(RESET_DIR)/rtl.log; exit 1; }
+	$(call simulate,$(RESET_DIR)/rtl.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/rtl.log,$(RESET_PLUSARGS)) || \
+	  { tail -30 $(RESET_DIR)/rtl.log; exit 1; }
 	$(call bench_passed,$(RESET_DIR)/rtl.log,RESET PASS)
 	python3 scripts/cell_models.py $(CELL_MODELS) --flavors '$(VT_LIST)' --out $(RESET_DIR)/cells.v
 	printf '%s\n' $(abspath $(CELL_MODELS) $(RESET_DIR)/cells.v $(RAM_MODELS) $(RESET_NETLIST) tb/reset/tb_reset_check.sv) \
 	  > $(RESET_DIR)/netlist.f
-	$(call simulate_netlist,$(RESET_DIR)/netlist.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/netlist.log) || \
+	$(call simulate_netlist,$(RESET_DIR)/netlist.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/netlist.log,$(RESET_PLUSARGS)) || \
 	  { tail -30 $(RESET_DIR)/netlist.log; exit 1; }
 	$(call bench_passed,$(RESET_DIR)/netlist.log,RESET PASS)
 
@@ -500,6 +502,7 @@ SIGNOFF_FLAGS      = --record
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_DIR    = $(BUILD)/signoff/eco_full
 ECO_CHECKS         = RESET_NETLIST=$(ECO_NETLIST) RESET_RTL='$(ECO_RTL_FILES)' RESET_DIR=$(ECO_BUILD)/check_reset \
+                     RESET_PLUSARGS=+revision=1 \
                      SCAN_DEF=$(ECO_BUILD)/$(DESIGN).def SCAN_DIR=$(ECO_BUILD)/check_scan \
                      IR_CONFIG=$(ECO_SIGNOFF_CONFIG) IR_LAYOUT=$(ECO_BUILD)/$(DESIGN) IR_DIR=$(ECO_BUILD)/ir \
                      IR_POWER_TABLE=$(ECO_SIGNOFF_DIR)/power/instances.tsv

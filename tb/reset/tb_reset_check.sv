@@ -17,13 +17,23 @@ module tb_reset_check;
   localparam logic [15:0] ADDRESS_ERROR   = 16'h0003;
   localparam logic [15:0] ADDRESS_LENGTH  = 16'h0005;
 
-  localparam logic [31:0] ID_VALUE     = 32'hD9DA_0002;
+  localparam logic [31:0] ID_BASE      = 32'hD9DA_0002;  // two lanes, REVISION in bits 15:8
   localparam logic [31:0] SAMPLE_RESET = 32'h10;
   localparam logic [31:0] CORE_RESET   = 32'h20;
   localparam logic [31:0] ERROR_ALL    = 32'h7F;
   localparam logic [31:0] LENGTH_RESET = 32'd63;
   localparam logic [31:0] CAPTURE      = 32'd1;
   localparam logic [31:0] PHASE_MASK   = 32'h7;
+
+  // REVISION
+  // The rounded revision reads REVISION = 1 in the ID register (+revision=1).
+  int          revision = 0;
+  logic [31:0] id_value;
+
+  initial begin
+    void'($value$plusargs("revision=%d", revision));
+    id_value = ID_BASE | (32'(revision) << 8);
+  end
 
   // DUT
   logic         clk_core     = 1'b0;
@@ -241,7 +251,7 @@ module tb_reset_check;
 
     // After the power-up reset the sample reset may also have been seen in
     // the core, so ERROR is checked as CORE_RESET with or without SAMPLE_RESET.
-    expect_register(ADDRESS_ID, "ID", ID_VALUE);
+    expect_register(ADDRESS_ID, "ID", id_value);
     expect_register(ADDRESS_STATUS, "STATUS", '0);
     begin
       logic [31:0] error;
