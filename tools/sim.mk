@@ -8,3 +8,7 @@ simulate = $(SIMULATE) -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1
 
 # A netlist runs with the kit's cell models, their specify blocks left out.
 simulate_netlist = $(SIMULATE) -nospecify -f $(1) --top $(2) --seed $(3) $(5) > $(4) 2>&1
+
+# $(call sim_define,name) defines a macro, $(call sim_include,folder) adds a folder for `include
+sim_define  = -D$(1)
+sim_include = +incdir+$(1)
