@@ -457,6 +457,100 @@ check-scan: $(SCAN_DEF) scripts/scan_chains.py scripts/cell_models.py tb/scan/tb
 	  { tail -30 $(SCAN_DIR)/sim.log; exit 1; }
 	$(call bench_passed,$(SCAN_DIR)/sim.log,SCAN PASS)
 
+# CYCLE-EXACT COMPARE
+# Every root and reciprocal operation of one revision (REVISION=base or
+# rounded) is checked against that revision's expectations: by the root unit
+# testbench on the unit's RTL, and by the root monitor of the top testbench in
+# its runs that solve, on the RTL and on the routed netlist. The netlist is
+# flat, so the unit cannot be cut out and run alone at gate level. The routed
+# netlists and the patched copy of the RTL are read as they stand and never
+# made here. The controls run the unit testbench, and one top run on the RTL
+# and on the netlist, against the other revision's expectations, where they
+# must fail on mismatches. Every run goes on when an earlier one fails, and
+# the target fails if any did.
+REVISION            ?= base
+COMPARE_DIR          = $(BUILD)/compare/$(REVISION)
+COMPARE_SUMMARY      = $(COMPARE_DIR)/summary.txt
+# runs of the top testbench that start the root unit
+COMPARE_RUNS        ?= workload chain pivot refuse abort resets coef_port
+COMPARE_GATE_RUNS   ?= $(COMPARE_RUNS)
+COMPARE_CONTROL_RUN ?= pivot
+COMPARE_OPTIONS      = $(call sim_define,ROOT_MONITOR) $(call sim_include,$(abspath tb))
+
+ifeq ($(REVISION),rounded)
+COMPARE_RTL      = $(ECO_RTL_FILES)
+COMPARE_NETLIST  = $(ECO_BUILD)/$(DESIGN).v
+COMPARE_DATABASE = $(ECO_BUILD)/$(DESIGN).odb
+COMPARE_ROUNDED  = 1
+else
+COMPARE_RTL      = $(RTL_FILES)
+COMPARE_NETLIST  = $(HANDOFF_DIR)/$(DESIGN).v
+COMPARE_DATABASE = $(BUILD)/final/$(DESIGN).odb
+COMPARE_ROUNDED  = 0
+endif
+COMPARE_UNIT  = $(filter %/root_reciprocal.sv,$(COMPARE_RTL))
+COMPARE_OTHER = $(if $(filter 1,$(COMPARE_ROUNDED)),0,1)
+
+# the resets run takes seed 7, as its sign-off entry does
+compare_seed = case $$run in resets) seed=7 ;; *) seed=$(SIM_SEED) ;; esac
+
+# $(call compare_counts,log,label,extra options)
+compare_counts = python3 scripts/root_counts.py $(1) --label "$(2)" --status $$status --seconds $$((SECONDS - start)) $(3) \
+  | tee -a $(COMPARE_SUMMARY) || \
+  touch $(COMPARE_DIR)/failed
+
+.PHONY: compare
+compare: tb/tb_dpd_adapt.sv tb/root_monitor.svh tb/tb_root_reciprocal.sv scripts/bench_root.sh scripts/root_counts.py scripts/root_probes.py \
+         scripts/cell_models.py
+	case '$(REVISION)' in base|rounded) ;; *) echo "compare: REVISION must be base or rounded, not $(REVISION)"; exit 1 ;; esac
+	test -n '$(strip $(COMPARE_RUNS))' && test -n '$(strip $(COMPARE_GATE_RUNS))' || { echo "compare: no runs listed"; exit 1; }
+	test -s $(COMPARE_NETLIST) || { echo "compare: no routed netlist $(COMPARE_NETLIST)"; exit 1; }
+	if [ $(COMPARE_DATABASE) -nt $(COMPARE_NETLIST) ]; then \
+	  echo "compare: $(COMPARE_NETLIST) is older than $(COMPARE_DATABASE)"; exit 1; fi
+	rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)
+	$(if $(filter rounded,$(REVISION)),mkdir -p $(COMPARE_DIR)/patch/rtl && cp $(RTL_FILES) $(COMPARE_DIR)/patch/rtl/ && \
+	  patch -d $(COMPARE_DIR)/patch -p1 --quiet < eco/rounding.patch && diff -r -x patched $(COMPARE_DIR)/patch/rtl $(ECO_BUILD)/rtl)
+	date -u '+start %F %T' > $(COMPARE_DIR)/times.txt
+
+# root unit
+	start=$$SECONDS; status=0; ROOT_RTL=$(abspath $(COMPARE_UNIT)) scripts/bench_root.sh $(COMPARE_DIR)/unit +rounded=$(COMPARE_ROUNDED) \
+	  > $(COMPARE_DIR)/unit.out 2>&1 || status=$$?; \
+	  $(call compare_counts,$(COMPARE_DIR)/unit/bench_root.log,$(REVISION) unit rtl)
+	start=$$SECONDS; status=0; ROOT_RTL=$(abspath $(COMPARE_UNIT)) scripts/bench_root.sh $(COMPARE_DIR)/unit_control +rounded=$(COMPARE_OTHER) \
+	  > $(COMPARE_DIR)/unit_control.out 2>&1 || status=$$?; \
+	  $(call compare_counts,$(COMPARE_DIR)/unit_control/bench_root.log,$(REVISION) unit rtl control,--control)
+	date -u '+unit %F %T' >> $(COMPARE_DIR)/times.txt
+
+# top runs on the RTL
+	printf '%s\n' $(abspath $(COMPARE_RTL) $(wildcard sim/*.sv) tb/tb_dpd_adapt.sv) > $(COMPARE_DIR)/rtl.f
+	for run in $(COMPARE_RUNS); do $(compare_seed); start=$$SECONDS; status=0; \
+	  $(call simulate,$(COMPARE_DIR)/rtl.f,tb_dpd_adapt,$$seed,$(COMPARE_DIR)/rtl_$$run.log,$(COMPARE_OPTIONS) +test=$$run) || status=$$?; \
+	  $(call compare_counts,$(COMPARE_DIR)/rtl_$$run.log,$(REVISION) rtl $$run); done
+	run=$(COMPARE_CONTROL_RUN); $(compare_seed); start=$$SECONDS; status=0; \
+	  $(call simulate,$(COMPARE_DIR)/rtl.f,tb_dpd_adapt,$$seed,$(COMPARE_DIR)/rtl_control.log,$(COMPARE_OPTIONS) +test=$$run \
+	  +expect_revision=$(COMPARE_OTHER)) || status=$$?; \
+	  $(call compare_counts,$(COMPARE_DIR)/rtl_control.log,$(REVISION) rtl $$run control,--control)
+	date -u '+rtl %F %T' >> $(COMPARE_DIR)/times.txt
+
+# top runs on the routed netlist
+	python3 scripts/cell_models.py $(CELL_MODELS) --flavors '$(VT_LIST)' --out $(COMPARE_DIR)/cells.v
+	python3 scripts/root_probes.py $(COMPARE_NETLIST) --top $(DESIGN) --out $(COMPARE_DIR)/netlist.v
+	printf '%s\n' $(abspath $(CELL_MODELS) $(COMPARE_DIR)/cells.v $(RAM_MODELS) $(COMPARE_DIR)/netlist.v tb/tb_dpd_adapt.sv) \
+	  > $(COMPARE_DIR)/netlist.f
+	for run in $(COMPARE_GATE_RUNS); do $(compare_seed); start=$$SECONDS; status=0; \
+	  $(call simulate_netlist,$(COMPARE_DIR)/netlist.f,tb_dpd_adapt,$$seed,$(COMPARE_DIR)/netlist_$$run.log,$(COMPARE_OPTIONS) \
+	  $(call sim_define,GATE_LEVEL) +test=$$run) || status=$$?; \
+	  $(call compare_counts,$(COMPARE_DIR)/netlist_$$run.log,$(REVISION) netlist $$run); done
+	run=$(COMPARE_CONTROL_RUN); $(compare_seed); start=$$SECONDS; status=0; \
+	  $(call simulate_netlist,$(COMPARE_DIR)/netlist.f,tb_dpd_adapt,$$seed,$(COMPARE_DIR)/netlist_control.log,$(COMPARE_OPTIONS) \
+	  $(call sim_define,GATE_LEVEL) +test=$$run +expect_revision=$(COMPARE_OTHER)) || status=$$?; \
+	  $(call compare_counts,$(COMPARE_DIR)/netlist_control.log,$(REVISION) netlist $$run control,--control)
+	date -u '+netlist %F %T' >> $(COMPARE_DIR)/times.txt
+
+	cat $(COMPARE_DIR)/times.txt
+	if [ -e $(COMPARE_DIR)/failed ]; then echo "compare: $(REVISION) failed, see $(COMPARE_SUMMARY)"; exit 1; fi
+	echo "compare: $(REVISION) passed, $$(wc -l < $(COMPARE_SUMMARY)) runs"
+
 # CONTINUOUS INTEGRATION
 # The landing check: the model and the benches, the sign-off groups that need
 # only the sources, the flow at full size to the final layout with its own
@@ -493,7 +587,8 @@ ci: model-check bench-root signoff-function all final layout_checks signoff-earl
 
 # SIGN-OFF
 # The whole sign-off of both revisions, the base on the final layout and the
-# rounded one on the ECO's, then the project's own checks on each. The two
+# rounded one on the ECO's, then the project's own checks and the cycle-exact
+# compare on each. The two
 # runs go one after the other: side by side on 48 GB, the router's rule check
 # of one run was killed for want of memory. Every run and check goes on when
 # an earlier one fails, and the target fails if any did.
@@ -514,6 +609,7 @@ signoff: final layout_checks eco
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; done; \
+	for revision in base rounded; do $(MAKE) --no-print-directory compare REVISION=$$revision || status=1; done; \
 	exit $$status
 
 # DRC WINDOWS

@@ -89,6 +89,10 @@ module tb_dpd_adapt;
   logic [31:0]  scan_in      = '0;
   logic [31:0]  scan_out;
 
+`ifdef GATE_LEVEL
+  logic [113:0] root_probes;        // the monitor's registers, on a port that the netlist copy adds
+`endif
+
   dpd_adapt dut (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
@@ -112,6 +116,10 @@ module tb_dpd_adapt;
     .scan_en      (scan_en),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
+`ifdef GATE_LEVEL
+    ,
+    .root_probes  (root_probes)
+`endif
   );
 
   // RUN STATE
@@ -122,6 +130,7 @@ module tb_dpd_adapt;
   bit    monitors_on    = 1'b0;
   int    lanes          = 4;
   int    revision       = 0;
+  int    expect_revision = 0;       // picks the expectation files, ID.REVISION unless +expect_revision is given
   int    entries        = 306;
 
   function automatic void fail(string message);
@@ -604,7 +613,7 @@ module tb_dpd_adapt;
     string expect_file;
     case_name = name;
     base = {"tests/cases/", name};
-    expect_file = {base, revision == 1 ? ".expect_rounded.hex" : ".expect.hex"};
+    expect_file = {base, expect_revision == 1 ? ".expect_rounded.hex" : ".expect.hex"};
     foreach (case_cfg[i])
       case_cfg[i] = '1;
     foreach (case_samples[i])
@@ -649,6 +658,10 @@ module tb_dpd_adapt;
     reg_write_word(ADDR_DIAG_LOAD, case_cfg[10]);
   endtask
 
+`ifdef ROOT_MONITOR
+`include "root_monitor.svh"
+`endif
+
   // JOB STEPS
   task automatic capture(input int samples, input int gap_percent, input string what, input int extra_beats = 0);
     logic [31:0] status;
@@ -692,6 +705,9 @@ module tb_dpd_adapt;
     reg_read(ADDR_STATUS, status);
     if ((status & (PHASE_MASK | ST_MATRIX_VALID | ST_COEF_VALID)) != (pivot ? 32'h0 : ST_COEF_VALID))
       fail($sformatf("%s: STATUS 0x%08h after the solve", what, status));
+`ifdef ROOT_MONITOR
+    compare_root_trace(what);
+`endif
   endtask
 
   task automatic check_coefficient_registers(input string what);
@@ -761,6 +777,13 @@ module tb_dpd_adapt;
     if (id[31:16] != 16'hD9DA || id[15:8] > 8'd1 || !(id[7:0] inside {8'd2, 8'd3, 8'd4, 8'd6}))
       fail($sformatf("ID 0x%08h", id));
     revision = int'(id[15:8]);
+    if (!$value$plusargs("expect_revision=%d", expect_revision))
+      expect_revision = revision;
+    if (expect_revision != revision)
+      $display("EXPECT REVISION %0d on a design with ID.REVISION %0d", expect_revision, revision);
+`ifdef ROOT_MONITOR
+    read_root_trace();
+`endif
     lanes    = id[7:0] inside {8'd2, 8'd3, 8'd4, 8'd6} ? int'(id[7:0]) : 4;
     entries  = MATRIX_ENTRIES / lanes;
     expect_register(ADDR_STATUS, 32'h0, "STATUS after power-up");
@@ -1736,6 +1759,9 @@ module tb_dpd_adapt;
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk_cfg);
+`ifdef ROOT_MONITOR
+    report_root_operations();
+`endif
     if (error_count == 0)
       $display("BENCH PASS");
     else

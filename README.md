@@ -40,6 +40,7 @@ the last whole sign-off run wrote.
 | Core clock tree at SS | skew 30 ps, insertion 300 ps | 17.9 ps, 288.7 ps over registers and RAM pins | flow, `clock_check.rpt` |
 | Static IR drop | 2% per rail at the stated RAM powers | 1.90% VDD, 1.93% VSS at the stated RAM powers (own check); sign-off reads 6.27% and 6.90% with the RAM views' own power added | `make ir-check`, whole sign-off |
 | Root unit compare | zero mismatches | 7,682 operations, 0 mismatches | `make bench-root` |
+| Cycle-exact compare of every root and reciprocal operation | zero mismatches on each revision | 0 mismatches in each revision: 7,682 operations in the unit testbench, 1,000 in seven top runs on the RTL and the same 1,000 on the routed netlist | `make compare REVISION=base`, `make compare REVISION=rounded`, `runs/compare.rst` |
 | Equivalence | netlists equal to the RTL | synthesized = RTL, routed = synthesized | `make equiv` |
 | Scan | chains inside one domain, at most 1,000 flops | 32 chains, 28 x 784-785, 3 x 776-777, 1 x 139 | `make check-scan` |
 
@@ -103,6 +104,7 @@ Other targets:
 | `make eco_trial` | the rounding ECO's logic timed on the placed database |
 | `make eco` | the rounded revision in `build/eco`: patched RTL and its synthesis, and the ECO on the final database with its GDS, netlist and reports |
 | `make equiv-eco eco-changes eco-bench` | equivalence of the rounded revision, the registers that the patch changes, and the root unit testbench on the patched RTL |
+| `make compare REVISION=base` (or `rounded`) | the cycle-exact compare of the root unit's operations on the revision's RTL and routed netlist, with controls against the other revision's expectations, in `build/compare` |
 | `make ir-check` | static drop at the stated RAM powers, with the power table of the last `make signoff` (or `IR_POWER_TABLE`) |
 | `make signoff` | the whole sign-off (about 65 minutes with `-j 4`), then the reset, scan and drop checks beside it |
 
