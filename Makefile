@@ -588,9 +588,8 @@ ci: model-check bench-root signoff-function all final layout_checks signoff-earl
 # SIGN-OFF
 # The whole sign-off of both revisions, the base on the final layout and the
 # rounded one on the ECO's, then the project's own checks and the cycle-exact
-# compare on each. The two
-# runs go one after the other: side by side on 48 GB, the router's rule check
-# of one run was killed for want of memory. Every run and check goes on when
+# compare on each. The two runs go one after the other: side by side on
+# 48 GB, the router's rule check of one run was killed for want of memory. Every run and check goes on when
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_DIR        = $(BUILD)/signoff/full
 SIGNOFF_FLAGS      = --record
