@@ -254,6 +254,11 @@ threads, budget 180 s:
        difference, and given the exit-2 report above
      - both exit 1
 
+After the scan enable buffers were renamed (commit ``ac5d178``), ``make
+equiv equiv-negative`` ran again on the rebuilt layout: words 17.6 s, rtl
+21.7 s, layout 2.3 s (24,734 registers paired), and the changed netlist
+differed at 16 points in 15.1 s.
+
 Earlier runs, at commit 2cdc790 and before, with the behaviour-matched job
 alone and a 300 s budget: an AO332 made an OA332 before
 ``u_solver.u_root.result[3]`` gave exit 2 after 4 min 40 s, and no proof
