@@ -602,7 +602,8 @@ ECO_CHECKS         = RESET_NETLIST=$(ECO_NETLIST) RESET_RTL='$(ECO_RTL_FILES)' R
                      IR_POWER_TABLE=$(ECO_SIGNOFF_DIR)/power/instances.tsv
 
 .PHONY: signoff
-signoff: final layout_checks eco
+# the compare reads the base's routed netlist, which the hand-off rules write
+signoff: final layout_checks eco $(BUILD)/handoff/$(DESIGN).v
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
