@@ -36,7 +36,7 @@ by the ID register, and the latency of every operation is the same in both.
 Outline and pins
 ----------------
 
-The die is 271.728 x 183.600 um. Signal pins are on M4 (west and east edges)
+The die is 271.782 x 183.600 um. Signal pins are on M4 (west and east edges)
 and M5 (north and south edges), grouped by edge as the data flows:
 
 .. list-table::
@@ -84,8 +84,9 @@ on about three times the assumed RAM power and reads over the limit, so the
 block is not signed off on static IR drop. The item stays open as a tool row
 in ``signoff/pending``. The project's own check (``make ir-check``) stands in
 for it. It runs the same static analysis with each RAM at the stated power
-and every other instance at the power of sign-off's own power run. The runs
-record (``runs/signoff.rst``) gives both results. The RAM views of the kit are typical
+and every other instance at the power of sign-off's own power run. On the
+final layouts of both revisions it reads 1.35% on VDD and 1.48% on VSS,
+where sign-off reads 3.67% and 5.43% (``runs/signoff.rst``). The RAM views of the kit are typical
 only, so every timing and power figure that rests on them is an estimate.
 
 Clocks and resets

@@ -205,6 +205,38 @@ worst hold slack.
      - 0
      - 0
      - 33,907 (0.71)
+   * - ``signoff.rst``, final base layout, first attempt (commit ``a939086``)
+     - whole sign-off, stopped: scan_en buffers and nets shared names
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+   * - ``signoff.rst``, final base layout (commit ``212620b``)
+     - whole sign-off, IR drop open (own check passes)
+     - 26.4
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - 33,965 (0.708)
+   * - ``signoff.rst``, rounded revision (commit ``aec1eea``)
+     - whole sign-off, IR drop open (own check passes)
+     - 26.4
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - 33,977 (0.709)
+   * - ``drc_windows.rst``, four seeds on the final base layout
+     - drc group, 286 of 532 windows judged together
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
    * - ``checks.rst``
      - own checks on bad inputs
      - --
@@ -232,6 +264,7 @@ worst hold slack.
 
 Areas marked synthesized include the macros (18,113.5 um2 at four and six
 lanes, 16,990.0 um2 at two). Placed areas are all cells and macros after
-placement and repair, taps included, except in ``route_l2.rst``, where they
-are cells and macros without taps and fill, with the utilization of the core
-that they give.
+placement and repair, taps included, except in ``route_l2.rst`` and in the
+rows of the final base layout and the rounded revision, where they are cells
+and macros without taps and fill, with the utilization of the core that they
+give.

@@ -143,11 +143,128 @@ layout_checks`` on that commit. Every item passed except static IR drop, which
 The margin of the own check is 0.07 points, and it rests on the workload's
 activity and on the stated RAM powers.
 
+Final layouts of both revisions
+-------------------------------
+
+The flow from commit ``ac5d178`` on builds the final base layout (M8 of
+1.5 um every 5 um, the planned ``scan_en`` tree, synthesis with open values
+fixed as read), and ``make eco`` builds the rounded revision from it. Both
+whole runs read a clean checkout whose ``build/`` linked to an empty folder,
+with an empty ``HOME``, and wrote ``runs/signoff.csv``.
+
+Two earlier attempts on these layouts did not finish:
+
+* The first (commit ``a939086``) stopped on the names of the ``scan_en``
+  tree. Each buffer and its output net shared a name (``scan_en_l0_0``),
+  which a Verilog netlist forbids: the gate-level read failed, and the
+  parasitics check found 556 nets without parasitics. The tree now names
+  its buffers ``scan_en_buffer_l<level>_<index>`` (commit ``ac5d178``). The
+  rebuilt layout equals the old one apart from those names.
+* The second ran both revisions side by side. The base run's router rule
+  check (an 11.5 GB process) was killed for want of memory, and a clean
+  build had not made the patched netlist that the rounded run reads. ``make
+  eco`` now makes it (commit ``aec1eea``), and ``make signoff`` runs the two
+  revisions one after the other (commit ``212620b``).
+
+The rounded revision then ran at commit ``aec1eea`` and the base at commit
+``212620b``, started by hand with the commands of ``make signoff``, one
+overlapping the other by about 20 minutes. Neither commit changed a file
+that the base layout or the base sign-off reads.
+
+Base, commit ``212620b``, 64 minutes::
+
+   PASS  slack        36 of 36 items passed, 895 s
+   PASS  equiv        6 of 6 items passed, 876 s
+   PASS  routing      6 of 6 items passed, 2355 s
+   PASS  gatesim      24 of 24 items passed, 3292 s
+   PASS  drc          3 of 3 items passed, 3719 s
+           note: the deck ran on 107 of the die's 532 windows; --seed draws others
+           note: 104210 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 3875 s
+   OPEN  ir           0 of 2 items passed, 2324 s
+           fail drop/VDD: 3.6699 % (at most 2), 25.7 mV at clkbuf_leaf_111_clk_core (161.136, 179.55)
+           fail drop/VSS: 5.4329 % (at most 2), 38 mV at u_lane[1].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72)
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... die_area_um2=49899 ... power_mw=281.33 period_ns=0.714 setup_slack_ns=0.026383 hold_slack_ns=0.004731 ...
+   SIGNOFF OPEN dpd_adapt (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Rounded revision, commit ``aec1eea``, 74 minutes::
+
+   PASS  frozen       9 of 9 items passed, 441 s
+           note: placement: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed, 631 s
+   PASS  slack        36 of 36 items passed, 1685 s
+   PASS  rtl          7 of 7 items passed, 2450 s
+   OPEN  ir           0 of 2 items passed, 2840 s
+           fail drop/VDD: 3.6699 % (at most 2), 25.7 mV at clkbuf_leaf_111_clk_core (161.136, 179.55)
+           fail drop/VSS: 5.4329 % (at most 2), 38 mV at u_lane[1].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72)
+   PASS  routing      6 of 6 items passed, 2941 s
+   PASS  gatesim      24 of 24 items passed, 3970 s
+   PASS  drc          3 of 3 items passed, 4246 s
+   PASS  mutants      2 of 2 items passed, 4410 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... die_area_um2=49899 ... power_mw=281.33 ... setup_slack_ns=0.026383 hold_slack_ns=0.004731 ... eco_cells=132
+   SIGNOFF OPEN dpd_adapt_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+The [frozen] check of the rounded revision gives 132 cells added, 1
+removed, 0 resized, 0 moved and 258 nets rerouted, with the clock tree,
+ports, pins, pin order, outline and the M8 and M9 grid unchanged. Its
+worst setup and hold are those of the base, on paths away from the ECO's
+cells.
+
+The project's own checks, run afterwards in the same checkout::
+
+   base     RESET PASS 2904 output samples, 1420 ns        (RTL and synthesized netlist)
+   base     SCAN PASS chains 32 cycles 2355 longest 785
+   base     IR VDD worst drop 9.4 mV, 1.35 % of 0.70 V, limit 2.0 %: pass
+   base     IR VSS worst drop 10.3 mV, 1.48 % of 0.70 V, limit 2.0 %: pass
+   rounded  RESET PASS 2904 output samples, 1420 ns        (with +revision=1)
+   rounded  SCAN PASS chains 32 cycles 2355 longest 785
+   rounded  IR VDD worst drop 9.4 mV, 1.35 % of 0.70 V, limit 2.0 %: pass
+   rounded  IR VSS worst drop 10.3 mV, 1.48 % of 0.70 V, limit 2.0 %: pass
+
+The rounded revision's reset check first failed on the ID value alone
+(``0xd9da0102`` read, ``0xd9da0002`` expected), since the check took
+REVISION = 0 as given. It now takes ``+revision=1`` (commit ``6f00ba5``).
+The cycle-exact compare of both revisions is in ``runs/compare.rst``.
+
+The M8 straps every 5 um brought sign-off's drop from 6.27% and 6.90% to
+3.67% and 5.43%, and the own check from 1.90% and 1.93% to 1.35% and 1.48%.
+The worst VSS point of sign-off's analysis sits on an accumulator RAM of the
+south row, as before, and the worst VDD point has moved to a clock buffer
+on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+     - Sign-off drop VDD / VSS
+     - Own check VDD / VSS
+   * - third (M8, M9 2.0 um every 10 um)
+     - +23.6
+     - +5.8
+     - 6.27% / 6.90%
+     - 1.90% / 1.93%
+   * - base, final (M8 1.5 um every 5 um)
+     - +26.4
+     - +4.7
+     - 3.67% / 5.43%
+     - 1.35% / 1.48%
+   * - rounded revision
+     - +26.4
+     - +4.7
+     - 3.67% / 5.43%
+     - 1.35% / 1.48%
+
 What was not checked
 --------------------
 
 * The deck ran on a draw of 107 of 532 windows in each run, and 13 rules
-  that the kit's own blocks break are not judged.
+  that the kit's own blocks break are not judged. Four more draws on the
+  final base layout bring the windows judged to 286 of 532
+  (``runs/drc_windows.rst``).
 * The RAMs have no layout, so DRC and LVS take them as their LEF pins, and
   their timing and power views are typical only.
 * Mutant 3 of the draw survives and is equivalent (``tb/README.rst``).

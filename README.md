@@ -10,60 +10,82 @@ root-and-reciprocal unit, and pushes 48 complex coefficients to the actuator
 on its east edge. It is one flat block in ASAP7 with a core clock of 714 ps
 (1.4 GHz), and eight copies of its database are placed on the transceiver.
 
-![Routed layout](doc/layout.png)
+![Floorplan by unit](doc/floorplan.png)
 
-The picture is the final layout of the run in `runs/signoff.rst`, drawn by
-`make final` (`flow/image.tcl`, supply straps hidden) and copied to `doc/`.
-The snapshot RAMs stand in two tiers on the west side, the lanes'
-accumulator RAMs along the north and south edges, the coefficient RAMs on the
-east edge, and the root unit in its fence in the north-east quarter.
+The picture is the final base layout, with the standard cells coloured by
+unit, the RAMs and the root unit's fence, drawn by `make floorplan-picture`
+(`scripts/floorplan_picture.py`) and copied to `doc/`. Fill, taps and the
+clock and scan-enable tree buffers are left out. Only registers keep their
+unit's name in the flat netlist, so every other cell takes the unit of its
+labelled neighbours. The snapshot RAMs stand in two tiers on the west side,
+the lanes' accumulator RAMs along the north and south edges and the
+coefficient RAMs on the east edge. The fence holds the root unit's
+registers, and its logic is placed around it (`doc/root_loop.rst`).
+
+## Revisions
+
+The base revision truncates the reciprocal in the solver's root unit. The
+rounded revision rounds it to nearest and reads REVISION = 1 in the ID
+register. It is built by a functional ECO on the base's routed database
+(`make eco`), which adds 132 cells, removes one and moves none, and leaves
+floorplan, power grid, clock tree and pins as they are (`runs/eco.rst`).
 
 ## Targets and results
 
-Figures come from the layout and the third whole sign-off run of commit
-`e2c1e7b` (`runs/signoff.rst`) and the other runs that the last column names.
-Runs records are in `runs/`, and `runs/signoff.csv` holds the figures that
-the last whole sign-off run wrote.
+The base figures come from the whole sign-off of the layout of commit
+`212620b` and the rounded revision's from the whole sign-off of its ECO at
+commit `aec1eea` (`runs/signoff.rst`; both layouts are those that the flow
+builds from commit `ac5d178` on), and from the other runs that the last
+column names. `runs/signoff.csv` holds the figures that these two runs
+wrote.
 
-| Item | Target | Result | Run |
-| --- | --- | --- | --- |
-| Core clock, setup at SS | 714 ps, 3% uncertainty, 5% derates | +23.6 ps worst setup slack over every clock, mode and corner | whole sign-off, `runs/signoff.rst` |
-| Hold at FF | 8 ps uncertainty | +5.8 ps worst hold slack | whole sign-off |
-| Sample and configuration clocks | 2.0345 ns and 4.0 ns | met at every corner and mode | whole sign-off |
-| Root loop at SS | inside the core period | +74.2 ps slack on the remainder loop | flow, `build/final/root.rpt` |
-| Placed instances | about 80,000 | 77,651 at placement, 94,056 routed (tree and hold buffers) | flow, `runs/lanes.rst` |
-| RAM macros | 34 at four lanes | 30 at two lanes (8 snapshot, 20 accumulator, 2 coefficient) | `runs/lanes.rst` |
-| Throughput | 1,224 / lanes cycles per sample | 612 at two lanes | bench, `test=workload` |
-| Outline | 3:2 at 66% starting utilization | 271.728 x 183.600 um, 0.656 after the scan swap, 0.706 final | flow, `cells_check.rpt` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, M8 and M9 power only | whole sign-off, routing |
-| Vt mix | SLVT at most 32% of instances | 12.2% | flow, `cells_check.rpt` |
-| Core clock tree at SS | skew 30 ps, insertion 300 ps | 17.9 ps, 288.7 ps over registers and RAM pins | flow, `clock_check.rpt` |
-| Static IR drop | 2% per rail at the stated RAM powers | 1.90% VDD, 1.93% VSS at the stated RAM powers (own check); sign-off reads 6.27% and 6.90% with the RAM views' own power added | `make ir-check`, whole sign-off |
-| Root unit compare | zero mismatches | 7,682 operations, 0 mismatches | `make bench-root` |
-| Cycle-exact compare of every root and reciprocal operation | zero mismatches on each revision | 0 mismatches in each revision: 7,682 operations in the unit testbench, 1,000 in seven top runs on the RTL and the same 1,000 on the routed netlist | `make compare REVISION=base`, `make compare REVISION=rounded`, `runs/compare.rst` |
-| Equivalence | netlists equal to the RTL | synthesized = RTL, routed = synthesized | `make equiv` |
-| Scan | chains inside one domain, at most 1,000 flops | 32 chains, 28 x 784-785, 3 x 776-777, 1 x 139 | `make check-scan` |
+| Item | Target | Base | Rounded | Run |
+| --- | --- | --- | --- | --- |
+| Core clock, setup | 714 ps, 3% uncertainty, 5% derates, SS | +26.4 ps | +26.4 ps | whole sign-off, worst over every clock, mode and corner |
+| Hold | 8 ps uncertainty, FF | +4.7 ps | +4.7 ps | whole sign-off |
+| Sample and configuration clocks | 2.0345 ns and 4.0 ns | met | met | whole sign-off |
+| Root loop at SS | inside the core period | +55.0 ps | +44.1 ps | `build/final/root.rpt`, `build/eco/root.rpt`, `doc/root_loop.rst` |
+| Rounding path at SS | inside the core period | -- | +64.7 ps | `build/eco/new_path.rpt` |
+| ECO size | cells added and moved at most 300 | -- | 132 added, 0 moved, 1 removed | whole sign-off goal `eco_cells`, `[frozen]` items |
+| Placed instances | about 80,000 | 76,703 at placement, 94,579 routed (tree and hold buffers) | 94,710 routed | flow, `cells_check.rpt` |
+| RAM macros | 34 at four lanes | 30 at two lanes (8 snapshot, 20 accumulator, 2 coefficient) | the same | `runs/lanes.rst` |
+| Throughput | 1,224 / lanes cycles per sample | 612 at two lanes | 612 | bench `test=workload`, goal `lane_cycles_per_sample` |
+| Outline | die at most 49,900 um2 | 271.782 x 183.600 um, 49,899 um2, one site wider than before the synthesis change of commit `da1a789` | the same | goal `die_area_um2` |
+| Utilization | 66% at the start | 0.708 final | 0.709 | flow, `cells_check.rpt` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, M8 and M9 power only | the same | whole sign-off, routing |
+| Vt mix | SLVT at most 32% of instances | 12.4% | 12.4% | flow, `cells_check.rpt` |
+| Core clock tree at SS | skew 30 ps, insertion 340 ps (own target) | 27.3 ps, 299.5 ps over registers and RAM pins | frozen, the same | flow, `clock_check.rpt` |
+| Static IR drop | 2% per rail at the stated RAM powers | 1.35% VDD, 1.48% VSS (own check); sign-off reads 3.67% and 5.43% | 1.35% VDD, 1.48% VSS (own check); sign-off reads 3.67% and 5.43% | `make ir-check`, whole sign-off |
+| Cycle-exact compare | zero mismatches | 7,682 unit operations and 1,000 in seven top runs on RTL and routed netlist, 0 mismatches | the same counts, 0 mismatches | `make compare`, `runs/compare.rst` |
+| Equivalence | netlists equal to the RTL | synthesized = RTL, routed = synthesized | the same, against the patched RTL | `make equiv`, `make equiv-eco`, whole sign-off |
+| Scan | chains inside one domain, at most 1,000 flops | 32 chains, longest 785, shift simulation passes | the same chains | `make check-scan` |
+| DRC windows judged | more than half the die | 286 of 532 windows (53.8%) in five draws, no marker in a judged rule | -- | `runs/drc_windows.rst` |
 
 ## Status
 
 Closed: the RTL, its testbench and reference model; constraints for the
 functional and shift modes; the flow from synthesis to a routed, filled
-layout with GDS at full size; every sign-off group except the one listed
-below; scan, reset, equivalence and hand-off views.
+layout with GDS at full size; the rounding ECO on that layout; every
+sign-off group of both revisions except the one listed below; scan, reset,
+equivalence, the cycle-exact compare and the hand-off views of both
+revisions.
 
 Open:
 
-- Static IR drop as sign-off reports it (`signoff/pending`). Sign-off adds
-  the RAM powers of the requirements to the power that the kit's RAM views
-  state themselves, so it computes the drop at about three times the RAM
-  power that the 2% limit assumes. The project's own check (`make ir-check`)
-  stands in for it, at the stated RAM powers. See `runs/signoff.rst` and the
-  integration notes.
+- Static IR drop as sign-off reports it (`signoff/pending`, one row for each
+  revision). Sign-off adds the RAM powers of the requirements to the power
+  that the kit's RAM views state themselves, so it computes the drop at
+  about three times the RAM power that the 2% limit assumes, and has no
+  setting to change that. The project's own check (`make ir-check`) stands
+  in for it, at the stated RAM powers, and passes. The design is therefore
+  not signed off: both revisions end SIGNOFF OPEN on this item alone. See
+  `runs/signoff.rst` and the integration notes.
 - The block holds 30 RAM macros, not 34: the lane count was set to the value
   whose placed instance count comes nearest 80,000, which is two lanes.
-- The rounding ECO of the reciprocal is built on the routed layout by
-  `make eco` and proved equal to the patched RTL (`runs/eco.rst`). Its whole
-  sign-off has not been recorded yet.
+- The root unit's fence takes its members by name, so it holds the unit's
+  registers and not its logic (`doc/root_loop.rst`).
+- Release 1.0 has not been made: it needs one more `make signoff` from a
+  clean checkout of the release candidate.
 
 The block is one flat level, so there is no hierarchy to time flat.
 
@@ -91,8 +113,13 @@ It runs the reference model's checks and the root unit's testbench, the
 sign-off groups on the sources (lock, design, bench, coverage, mutants), the
 flow to the final layout with its own checks, sign-off's early check on the
 placed design, sign-off's slack check on the routed layout, equivalence of
-both netlists, and the reset and scan simulations. From a clean checkout it
-took 33 minutes on 15 cores, with another run sharing them.
+both netlists with the one-gate negative case, the reset and scan
+simulations, and the rounding ECO with its equivalence, changed registers and
+root unit testbench (about two minutes more). Before the ECO was added it
+took 33 minutes from a clean checkout on 15 cores, with another run sharing
+them. The cycle-exact compare (about ten minutes for both revisions) and the
+hand-off read-back run outside CI, in `make signoff` and
+`make check-handoff-sdc`.
 
 Other targets:
 
@@ -106,7 +133,8 @@ Other targets:
 | `make equiv-eco eco-changes eco-bench` | equivalence of the rounded revision, the registers that the patch changes, and the root unit testbench on the patched RTL |
 | `make compare REVISION=base` (or `rounded`) | the cycle-exact compare of the root unit's operations on the revision's RTL and routed netlist, with controls against the other revision's expectations, in `build/compare` |
 | `make ir-check` | static drop at the stated RAM powers, with the power table of the last `make signoff` (or `IR_POWER_TABLE`) |
-| `make signoff` | the whole sign-off (about 65 minutes with `-j 4`), then the reset, scan and drop checks beside it |
+| `make signoff` | the whole sign-off of the base and then of the rounded revision (each 65 to 75 minutes with `-j 4`), then the reset, scan and drop checks and the cycle-exact compare of each |
+| `make floorplan-picture` | the floorplan picture coloured by unit, in `build/final/floorplan.png` |
 
 `build/` may be a link to a scratch folder. Every stage saves its database
 and is redone only when the content of its inputs or settings changes.
