@@ -62,7 +62,7 @@ Commands
    make check-scan SCAN_DEF=build/eco/dpd_adapt.def SCAN_DIR=build/eco/check_scan
    signoff validate signoff/dpd_adapt_eco.toml
    signoff run signoff/dpd_adapt_eco.toml -D build=$PWD/build --only slack,frozen,goals -j 2 \
-     --out /var/cache/dpd_eco_build/signoff/eco_partial
+     --out <own folder>
 
 The layout stage took 22 s with 8 threads (detailed routing 2.2 s).
 
@@ -119,8 +119,11 @@ name in ``build/eco/instances.rpt``.
    * - router violations
      - 0
      - 0
-   * - sign-off slack group, worst setup and hold (ps)
-     - not run on this layout
+   * - root loop, ``remainder`` to ``remainder`` (ps)
+     - 55.0
+     - 44.1
+   * - whole sign-off, worst setup and hold (ps)
+     - 26.4 and 4.7
      - 26.4 and 4.7
 
 The worst new path runs from ``divisor[5]`` through the guard compare and
@@ -166,54 +169,43 @@ the rounded revision (the patched netlist, the ECO's DEF and GDS, and a
 design description that names the patched copy of the RTL), a [frozen]
 table that starts from the base's final DEF, and a goal of at most 300 for
 ``cells_added + cells_moved``. The top testbench picks its expectations from
-ID.REVISION, so the bench needs no setting of its own. The slack, frozen
-and goals groups ran with ``-j 2``::
+ID.REVISION, so the bench needs no setting of its own.
 
-   ERROR frozen       0 of 1 items passed, 136 s
-           error run: yosys exited with 1: .../frozen/start.v:710291: ERROR: Cannot add cell `\scan_en_l0_0'
-           because a signal with the same name was already created at .../frozen/start.v:99593.7-99593.19!
-   PASS  slack        36 of 36 items passed, 780 s
-   ERROR goals        0 of 3 items passed, 0 s
-           error lane_cycles_per_sample: this run measured no figure bench_cycles_per_sample
-           error die_area_um2: this run measured no figure die_area_um2
-           error eco_cells: this run measured no figure cells_added
-   figures: period_ns=0.714 setup_slack_ns=0.026383 hold_slack_ns=0.004731
-   SIGNOFF FAIL dpd_adapt_eco (not signed off): 1 passed; failed: frozen, goals
+A first partial run (slack, frozen and goals, on the layout before the scan
+enable buffers were renamed) could not run the [frozen] check: sign-off's
+netlist of the start DEF held a buffer and a net of one name
+(``scan_en_l0_0``), which Yosys refused, and the goal on the ECO's cells
+had no figure without it. The tree now names its buffers
+``scan_en_buffer_l<level>_<index>`` (commit ``ac5d178``). The rebuilt base
+equals the old one apart from those names, and ``make eco`` on it gave the
+same counts and slacks.
 
-Setup is worst at SS in the multiplier of the MAC (26.4 ps) and hold at FF
-on a scan shift path in the scratch registers (4.7 ps), both away from the
-ECO's cells. The rounded revision is not signed off.
+The whole sign-off of the rounded revision then ran at commit ``aec1eea``
+(``runs/signoff.rst``)::
 
-The name clash below was then removed at its cause: the tree's buffers are
-now named ``scan_en_buffer_l<level>_<index>`` and keep the net names
-(commit ``ac5d178``). The rebuilt base equals the one above apart from
-those names (the DEFs compare equal once the names are mapped), and ``make
-eco`` on it gave the same counts and slacks.
+   PASS  frozen       9 of 9 items passed, 441 s
+           note: placement: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed, 631 s
+   PASS  slack        36 of 36 items passed, 1685 s
+   OPEN  ir           0 of 2 items passed, 2840 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... setup_slack_ns=0.026383 hold_slack_ns=0.004731 ... eco_cells=132
+   SIGNOFF OPEN dpd_adapt_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's own comparison with the start gives 132 cells added, 1 removed,
+0 resized, 0 moved and 258 nets rerouted, and ``_119676_`` under
+``frozen.except`` matched the removed inverter. Setup is worst at SS in the
+multiplier of the MAC (26.4 ps) and hold at FF on a scan shift path in the
+scratch registers (4.7 ps), both away from the ECO's cells. The drop item is
+open as for the base, as a tool row in ``signoff/pending``, and the own
+check reads 1.35% on VDD and 1.48% on VSS.
 
 Not run or not passed
 ---------------------
 
-* The [frozen] check cannot run on this design. Sign-off writes a netlist
-  of the start DEF and reads it with Yosys, which refuses it because the
-  scan enable tree (``flow/scan_enable.tcl``) gives each buffer and its
-  output net one name (``scan_en_l0_0``). The ECO keeps those names, and
-  sign-off's own netlist of the ECO's DEF holds the same pair. The goal on
-  ``cells_added + cells_moved`` fails with it, since those figures come from
-  that check. Our own comparison gives 132 added, 1 removed and 0 moved.
-  The entry ``_119676_`` under ``frozen.except`` is the removed inverter by
-  its DEF name, not yet seen against the check's own print.
-* No sign-off group that reads the final netlist ran here. The last whole
-  sign-off recorded in ``runs/signoff.rst`` ran before the scan enable tree
-  was added, so whether the same Yosys error stops those checks on the base
-  and on the rounded revision is not known.
-* The goals of the locked limits (``lane_cycles_per_sample`` and
-  ``die_area_um2``) have no figures in a run of these three groups alone.
-* Only the slack, frozen and goals groups of sign-off ran. DRC, LVS, power,
-  drop, equivalence and the benches of sign-off were not run on the rounded
-  revision.
-* The nets counted as rerouted are those whose pins changed, and those
-  whose total wire length changed. A net whose wires moved at the same
-  length is not counted.
+* The nets counted here as rerouted are those whose pins changed (251), and
+  sign-off counts 258. A net whose wires moved at the same length is not
+  in the stage's own count of changed wire lengths (255).
 * ``flow/eco.tcl`` is written for this base. It finds the pins that read
   ``partial_result`` by walking back from the result register's data pins,
   and it stops if bit 8 of the read data is not driven by an inverter of
@@ -222,3 +214,5 @@ Not run or not passed
 * Hold at the fast corner is 4.8 ps here, as before the ECO, and 4.7 ps at
   sign-off (into the SI pin of a scratch register), below the flow's 5 ps
   margin. The ECO's cells are not on that path.
+* Only the default draw of DRC windows (107 of 532) judged the rounded
+  revision's layout.
