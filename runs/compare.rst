@@ -56,9 +56,11 @@ Results
 -------
 
 Both revisions passed with zero mismatches at both levels. The counts come
-from the last ``make compare`` of each revision on this worktree's build, and
-they were the same in three earlier runs of each, made while the monitor was
-still being written.
+from the last ``make compare`` of each revision on a build of the final
+layouts, and they were the same in three earlier runs of each, made while
+the monitor was still being written. Both targets passed again, with the
+same counts and control mismatches, in the clean checkout of the whole
+sign-off (commit ``c8b7abb``, ``runs/signoff.rst``).
 
 .. list-table::
    :header-rows: 1
