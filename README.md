@@ -115,9 +115,8 @@ flow to the final layout with its own checks, sign-off's early check on the
 placed design, sign-off's slack check on the routed layout, equivalence of
 both netlists with the one-gate negative case, the reset and scan
 simulations, and the rounding ECO with its equivalence, changed registers and
-root unit testbench (about two minutes more). Before the ECO was added it
-took 33 minutes from a clean checkout on 15 cores, with another run sharing
-them. The cycle-exact compare (about ten minutes for both revisions) and the
+root unit testbench. From a clean checkout of commit `cf71e36` it took 38
+minutes on 15 cores, with little else running. The cycle-exact compare (about ten minutes for both revisions) and the
 hand-off read-back run outside CI, in `make signoff` and
 `make check-handoff-sdc`.
 
