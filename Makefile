@@ -354,7 +354,7 @@ $(ECO_BUILD)/added/%.v: eco/%.sv eco/%.sdc tools/synth_eco.tcl
 # LAYOUT
 # The signed-off database enters by its digest alone, so that no call of
 # this target can remake a base stage.
-ECO_INPUTS = $(BUILD)/final/$(DESIGN).odb $(ECO_ADDED) $(SDC_FILE) flow/setup.tcl flow/eco.tcl
+ECO_INPUTS = $(BUILD)/final/$(DESIGN).odb $(ECO_ADDED) $(SDC_FILE) flow/setup.tcl flow/worst_slack.tcl flow/eco.tcl
 
 $(ECO_BUILD)/inputs.sha: $(ECO_ADDED) FORCE
 	test -s $(BUILD)/final/$(DESIGN).odb || { echo "no final database $(BUILD)/final/$(DESIGN).odb"; exit 1; }
@@ -755,7 +755,7 @@ MODE_SDC_shift = $(SHIFT_SDC_FILE)
 
 $(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_DIR)/func_fast.sdc: $(SDC_FILE)
 $(HANDOFF_DIR)/shift_slow.sdc $(HANDOFF_DIR)/shift_fast.sdc: $(SHIFT_SDC_FILE)
-$(HANDOFF_DIR)/%_slow.sdc $(HANDOFF_DIR)/%_fast.sdc: $(HANDOFF_LAYOUT).odb flow/setup.tcl flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/%_slow.sdc $(HANDOFF_DIR)/%_fast.sdc: $(HANDOFF_LAYOUT).odb flow/setup.tcl flow/worst_slack.tcl flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
 	HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_MODE=$* HANDOFF_WORK=$(HANDOFF_WORK) SDC_FILE=$(MODE_SDC_$*) SIGNOFF_MODE=$* \
 	  HANDOFF_SDC_PREFIX=$(HANDOFF_DIR)/$* HANDOFF_FLOW_SLACK=$(HANDOFF_WORK)/flow_$*.rpt \
@@ -778,7 +778,7 @@ READBACK_DIR      ?= $(HANDOFF_WORK)/readback
 READBACK_TOLERANCE = 1.0
 READBACK_THREADS   = 4
 READBACK_INPUTS    = $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_slow.spef $(HANDOFF_DIR)/$(DESIGN)_fast.spef \
-                     flow/handoff_readback.tcl
+                     flow/worst_slack.tcl flow/handoff_readback.tcl
 
 # $(call readback,mode,sdc,slack table,log[,corner])
 readback = HANDOFF_MODE=$(1) READBACK_SDC=$(2) READBACK_SLACK=$(3) HANDOFF_DIR=$(HANDOFF_DIR) \

@@ -1,5 +1,6 @@
 set corners {slow fast}
 source flow/setup.tcl
+source flow/worst_slack.tcl
 set ::clock_tree_built 1
 load_design final
 set eco $build/eco
@@ -15,16 +16,7 @@ proc report_slack {file} {
   puts $out [format "%-6s %-6s %10s %12s %10s" corner check worst_ps tns_ps failing]
   foreach corner $corners {
     foreach {check delay} {setup max hold min} {
-      set worst ""
-      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
-        set slack [get_property $path slack]
-        if {$worst eq "" || $slack < $worst} {
-          set worst $slack
-        }
-      }
-      if {$worst eq ""} {
-        error "no timed paths at the $corner corner"
-      }
+      set worst [worst_slack $corner $delay]
       set tns 0.0
       set failing [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1000000 \
                      -endpoint_path_count 1 -slack_max 0]

@@ -1,5 +1,6 @@
 set corners {slow fast}
 set mode $::env(HANDOFF_MODE)
+source flow/worst_slack.tcl
 
 # VIEWS
 define_corners {*}$corners
@@ -31,16 +32,7 @@ set out [open $::env(READBACK_SLACK) w]
 puts $out [format "%-6s %-6s %-6s %10s" mode corner check worst_ps]
 foreach corner $reported {
   foreach {check delay} {setup max hold min} {
-    set worst ""
-    foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    if {$worst eq ""} {
-      error "no timed paths at the $corner corner"
-    }
+    set worst [worst_slack $corner $delay]
     puts $out [format "%-6s %-6s %-6s %10.2f" $mode $corner $check $worst]
   }
 }

@@ -1,5 +1,6 @@
 set corners {slow fast}
 source flow/setup.tcl
+source flow/worst_slack.tcl
 set ::clock_tree_built 1
 load_design $::env(HANDOFF_STAGE)
 set mode $::env(HANDOFF_MODE)
@@ -32,16 +33,7 @@ set out [open $::env(HANDOFF_FLOW_SLACK) w]
 puts $out [format "%-6s %-6s %-6s %10s" mode corner check worst_ps]
 foreach corner $corners {
   foreach {check delay} {setup max hold min} {
-    set worst ""
-    foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    if {$worst eq ""} {
-      error "no timed paths at the $corner corner"
-    }
+    set worst [worst_slack $corner $delay]
     puts $out [format "%-6s %-6s %-6s %10.2f" $mode $corner $check $worst]
   }
 }
