@@ -28,12 +28,4 @@ set reported $corners
 if {[info exists ::env(READBACK_CORNER)]} {
   set reported $::env(READBACK_CORNER)
 }
-set out [open $::env(READBACK_SLACK) w]
-puts $out [format "%-6s %-6s %-6s %10s" mode corner check worst_ps]
-foreach corner $reported {
-  foreach {check delay} {setup max hold min} {
-    set worst [worst_slack $corner $delay]
-    puts $out [format "%-6s %-6s %-6s %10.2f" $mode $corner $check $worst]
-  }
-}
-close $out
+write_slack_table $::env(READBACK_SLACK) $mode $reported

@@ -29,15 +29,7 @@ proc clock_arrival {pin corner} {
 
 # FLOW SLACK
 # Worst setup and hold slack at each corner with the project constraints.
-set out [open $::env(HANDOFF_FLOW_SLACK) w]
-puts $out [format "%-6s %-6s %-6s %10s" mode corner check worst_ps]
-foreach corner $corners {
-  foreach {check delay} {setup max hold min} {
-    set worst [worst_slack $corner $delay]
-    puts $out [format "%-6s %-6s %-6s %10.2f" $mode $corner $check $worst]
-  }
-}
-close $out
+write_slack_table $::env(HANDOFF_FLOW_SLACK) $mode $corners
 
 # PORT DELAYS AS NUMBERS
 # OpenSTA counts a port delay with a reference pin from the clock's rising

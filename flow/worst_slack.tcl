@@ -12,3 +12,15 @@ proc worst_slack {corner delay} {
   }
   return $worst
 }
+
+# Table of worst setup and hold slack for one mode, a row per corner and check
+proc write_slack_table {file mode corners} {
+  set out [open $file w]
+  puts $out [format "%-6s %-6s %-6s %10s" mode corner check worst_ps]
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      puts $out [format "%-6s %-6s %-6s %10.2f" $mode $corner $check [worst_slack $corner $delay]]
+    }
+  }
+  close $out
+}
