@@ -172,3 +172,21 @@ corner, 207 ps at the fast one), which is why each corner has a file of its
 own. Read back in a clean timing session with the hand-off netlist and SPEF,
 each file gives the worst slacks of the project constraints within 0.02 ps
 (``runs/handoff.rst``).
+
+Hold margin
+-----------
+
+The block's worst hold slack is +4.7 ps, at the fast corner in the
+functional mode, on a scan-in path between two neighbouring registers of the
+solver's scratch store (``g_entry[11].value[8]`` to the scan input of
+``g_entry[9].value[8]``), in the whole sign-off of both revisions
+(``runs/signoff.rst``). That is below the 5 ps margin that the flow's hold
+repair aims at, and it leaves the chip level little room: flat timing of a
+block inside a chip can read internal hold a few picoseconds worse than the
+block alone, where the chip's own clock distribution, extraction or derates
+differ from the block's. Time the block flat with the hand-off netlist and
+SPEF at the fast corner before tape-out, rather than from its Liberty view
+alone. Each Liberty view was written in a timing session that held only its
+own corner, and from the functional constraints without ``set_driving_cell``,
+so the fast view carries the fast corner's clock-to-output and no driver
+delay of the clock port.
