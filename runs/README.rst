@@ -229,6 +229,14 @@ worst hold slack.
      - 0
      - 0
      - 33,977 (0.709)
+   * - ``signoff.rst``, release 1.0 (commit ``1a92ea4``), both revisions
+     - make signoff in one piece from a clean clone, IR drop open (own check passes), compare 0 mismatches
+     - 26.4
+     - 0
+     - 4.7
+     - 0
+     - 0
+     - 33,965 (0.708) and 33,977 (0.709)
    * - ``drc_windows.rst``, four seeds on the final base layout
      - drc group, 286 of 532 windows judged together
      - --

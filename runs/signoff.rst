@@ -258,6 +258,82 @@ on the north edge.
      - 3.67% / 5.43%
      - 1.35% / 1.48%
 
+Release 1.0: make signoff in one piece, commit ``1a92ea4``
+---------------------------------------------------------
+
+``make signoff`` ran end to end on a clean clone of commit ``1a92ea4``,
+with ``build/`` linked to an empty folder, an empty ``HOME`` and four
+threads for OpenMP and BLAS. It synthesized and laid out both revisions
+from the committed files, ran the whole sign-off of the base and then of the
+rounded revision, then the reset, scan and drop checks of each and the
+cycle-exact compare of each, and exited 0 after 2 hours 22 minutes (flow and
+ECO about 10 minutes, the base's sign-off 62 and the rounded revision's 61,
+own checks and compare about 10).
+
+The rebuilt final DEF, ECO DEF and synthesized netlist are byte for byte
+those of the build that the earlier runs of this record read (same MD5), and
+both runs wrote ``runs/signoff.csv`` with every figure unchanged.
+
+Base, excerpt of the report::
+
+   PASS  equiv        6 of 6 items passed, 200 s
+   PASS  lvs          7 of 7 items passed, 346 s
+   PASS  slack        36 of 36 items passed, 850 s
+   PASS  rtl          7 of 7 items passed, 1738 s
+   PASS  bench        17 of 17 items passed, 1804 s
+   PASS  clocks       22 of 22 items passed, 1859 s
+   OPEN  ir           0 of 2 items passed, 2340 s
+           fail drop/VDD: 3.6699 % (at most 2), 25.7 mV at clkbuf_leaf_111_clk_core (161.136, 179.55)
+           fail drop/VSS: 5.4329 % (at most 2), 38 mV at u_lane[1].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72)
+   PASS  routing      6 of 6 items passed, 2538 s
+   PASS  gatesim      24 of 24 items passed, 2993 s
+   PASS  drc          3 of 3 items passed, 3548 s
+   PASS  mutants      2 of 2 items passed, 3726 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... synth_cells=71132 die_area_um2=49899 ... power_mw=281.33 period_ns=0.714 setup_slack_ns=0.026383 hold_slack_ns=0.004731 ...
+   SIGNOFF OPEN dpd_adapt (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Rounded revision, excerpt of the report::
+
+   PASS  frozen       9 of 9 items passed, 349 s
+           note: placement: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed, 498 s
+   PASS  rtl          7 of 7 items passed, 730 s
+   PASS  slack        36 of 36 items passed, 900 s
+   PASS  bench        17 of 17 items passed, 927 s
+   PASS  routing      6 of 6 items passed, 2244 s
+   OPEN  ir           0 of 2 items passed, 2332 s
+           fail drop/VDD: 3.6699 % (at most 2), 25.7 mV at clkbuf_leaf_111_clk_core (161.136, 179.55)
+           fail drop/VSS: 5.4329 % (at most 2), 38 mV at u_lane[1].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72)
+   PASS  gatesim      24 of 24 items passed, 3124 s
+   PASS  drc          3 of 3 items passed, 3505 s
+   PASS  mutants      2 of 2 items passed, 3639 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... synth_cells=71078 die_area_um2=49899 ... power_mw=281.33 ... setup_slack_ns=0.026383 hold_slack_ns=0.004731 ... eco_cells=132
+   SIGNOFF OPEN dpd_adapt_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+The [frozen] items of the rounded revision (ports, pins, pin order, outline,
+clock tree, placement, M8, M9, and the except list) each read 0 changes, and
+the ECO's own report reads 132 cells added, 1 removed, 0 moved, 0 router
+violations and +64.7 ps on the new path (root loop +44.1 ps). The own checks
+and the compare in the same run::
+
+   base     RESET PASS 2904 output samples, 1420 ns        (RTL and synthesized netlist)
+   base     SCAN PASS chains 32 cycles 2355 longest 785
+   base     IR VDD worst drop 9.4 mV, 1.35 % of 0.70 V, limit 2.0 %: pass
+   base     IR VSS worst drop 10.3 mV, 1.48 % of 0.70 V, limit 2.0 %: pass
+   rounded  RESET PASS 2904 output samples, 1420 ns        (with +revision=1)
+   rounded  SCAN PASS chains 32 cycles 2355 longest 785
+   rounded  IR VDD worst drop 9.4 mV, 1.35 % of 0.70 V, limit 2.0 %: pass
+   rounded  IR VSS worst drop 10.3 mV, 1.48 % of 0.70 V, limit 2.0 %: pass
+   compare: base passed, 18 runs      (unit 7,682 operations, top 1,000 on RTL and netlist, 0 mismatches; controls 1,904 and 53)
+   compare: rounded passed, 18 runs   (the same counts, 0 mismatches; controls 1,904 and 53)
+
+Every figure of the README's targets table that these runs give was read
+against them and is unchanged. Before this run, the ir item alone was run
+again on the final base layout with sign-off 1.6d (``--only ir``); it read
+3.67% and 5.43% again, at the same 281 mW, so the tool row stays.
+
 What was not checked
 --------------------
 

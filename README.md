@@ -32,11 +32,12 @@ floorplan, power grid, clock tree and pins as they are (`runs/eco.rst`).
 
 ## Targets and results
 
-The base figures come from the whole sign-off of the layout of commit
-`212620b` and the rounded revision's from the whole sign-off of its ECO at
-commit `aec1eea` (`runs/signoff.rst`; both layouts are those that the flow
-builds from commit `ac5d178` on), and from the other runs that the last
-column names. `runs/signoff.csv` holds the figures that these two runs
+The figures come from release 1.0: one `make signoff` from a clean clone of
+commit `1a92ea4`, which rebuilt both revisions and ran the whole sign-off of
+each, the own checks and the compare (`runs/signoff.rst`), and from the other
+runs that the last column names. The earlier whole sign-offs of commits
+`212620b` (base) and `aec1eea` (rounded) read the same layouts and gave the
+same figures. `runs/signoff.csv` holds the figures that the sign-off runs
 wrote.
 
 | Item | Target | Base | Rounded | Run |
@@ -84,10 +85,27 @@ Open:
   whose placed instance count comes nearest 80,000, which is two lanes.
 - The root unit's fence takes its members by name, so it holds the unit's
   registers and not its logic (`doc/root_loop.rst`).
-- Release 1.0 has not been made: it needs one more `make signoff` from a
-  clean checkout of the release candidate.
+- Worst hold is +4.7 ps at the fast corner, on a scan-in path inside the
+  block, below the flow's 5 ps aim (`doc/integration.rst`).
 
 The block is one flat level, so there is no hierarchy to time flat.
+
+## Release 1.0
+
+Release 1.0 is commit `1a92ea4`. On a clean clone of it, with `build/`
+linked to an empty folder and an empty `HOME`, `make signoff` rebuilt both
+revisions from the committed files and exited 0 after 2 hours 22 minutes:
+
+- base: SIGNOFF OPEN, 27 checks passed, open: ir (the tool row) only;
+- rounded: SIGNOFF OPEN, 28 checks passed, open: ir (the tool row) only,
+  every [frozen] item at 0 changes and goal `eco_cells` at 132;
+- reset, scan and drop checks pass on both revisions, and the cycle-exact
+  compare finds 0 mismatches on both.
+
+The rebuilt layouts equal, byte for byte, those of the earlier recorded
+runs, and every figure of the targets table above is unchanged. Later
+commits change only documents and records. The design is not signed off:
+the static IR drop item stays open as a tool row (see Status).
 
 ## RTL freeze
 
@@ -132,7 +150,7 @@ Other targets:
 | `make equiv-eco eco-changes eco-bench` | equivalence of the rounded revision, the registers that the patch changes, and the root unit testbench on the patched RTL |
 | `make compare REVISION=base` (or `rounded`) | the cycle-exact compare of the root unit's operations on the revision's RTL and routed netlist, with controls against the other revision's expectations, in `build/compare` |
 | `make ir-check` | static drop at the stated RAM powers, with the power table of the last `make signoff` (or `IR_POWER_TABLE`) |
-| `make signoff` | the whole sign-off of the base and then of the rounded revision (each 65 to 75 minutes with `-j 4`), then the reset, scan and drop checks and the cycle-exact compare of each |
+| `make signoff` | both revisions rebuilt as needed, the whole sign-off of the base and then of the rounded revision (about an hour each with `-j 4`), then the reset, scan and drop checks and the cycle-exact compare of each; 2 hours 22 minutes from a clean clone for release 1.0 |
 | `make floorplan-picture` | the floorplan picture coloured by unit, in `build/final/floorplan.png` |
 
 `build/` may be a link to a scratch folder. Every stage saves its database
