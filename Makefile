@@ -614,12 +614,16 @@ signoff: final layout_checks eco $(BUILD)/handoff/$(DESIGN).v
 
 # DRC WINDOWS
 # Sign-off's DRC runs on a draw of the die's 10 um windows; this counts the
-# windows that the runs in DRC_RUNS drew, alone and together.
-DRC_RUNS ?= $(SIGNOFF_DIR)
+# windows that the runs in DRC_RUNS drew, alone and together. DRC_DEF names
+# the layout, and DRC_CELLS a report whose 'added NAME' lines name cells
+# (the ECO's instances.rpt) whose windows are counted too.
+DRC_RUNS  ?= $(SIGNOFF_DIR)
+DRC_DEF   ?= $(BUILD)/final/$(DESIGN).def
+DRC_CELLS ?=
 
 .PHONY: drc-windows
-drc-windows: $(BUILD)/final/$(DESIGN).def scripts/drc_windows.py
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(BUILD)/final/$(DESIGN).def
+drc-windows: $(DRC_DEF) scripts/drc_windows.py
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(DRC_DEF) $(if $(DRC_CELLS),--cells $(DRC_CELLS))
 
 # STATIC DROP AT THE STATED RAM POWERS
 # Each RAM draws the power that the requirements state, in place of its

@@ -245,6 +245,14 @@ worst hold slack.
      - --
      - 0
      - --
+   * - ``drc_windows.rst``, ten seeds on the rounded revision
+     - drc group, 351 of 532 windows judged together, all 8 ECO windows
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
    * - ``checks.rst``
      - own checks on bad inputs
      - --

@@ -64,6 +64,98 @@ Not checked
 * The 13 rules that the kit's own blocks break are not judged, as in every
   sign-off run.
 * The RAMs have no layout, so the deck sees them as their LEF pins.
-* The rounded revision's layout was judged only in the default draw of its
-  whole sign-off (PASS, 104,210 stock markers). Its 132 new cells lie inside
-  or beside the root unit's fence.
+* On the rounded revision, 181 windows (34.0%) were never drawn (below).
+  A window is counted for an ECO cell by the cell's placed origin; a
+  rerouted net that leaves its cell's window may cross windows that no draw
+  took. The router's own rule check of the whole die, in sign-off's routing
+  group, passed on both layouts.
+
+DRC windows on the rounded revision
+===================================
+
+The rounded revision's layout (the ECO of commit ``1a92ea4``, rebuilt in
+the release run of ``runs/signoff.rst``) was first judged only in the default
+draw of its whole sign-off. Ten further seeds ran on it with the drc group
+alone, three or four at a time with three cores each (18 to 21 minutes a
+seed)::
+
+   signoff run signoff/dpd_adapt_eco.toml -D build=$PWD/build --only drc --seed N -j 3 --out <own folder>
+   make drc-windows DRC_RUNS="<whole run> <seed 1> ... <seed 10>" \
+        DRC_DEF=build/eco/dpd_adapt.def DRC_CELLS=build/eco/instances.rpt
+
+``DRC_CELLS`` names the ECO's instance report, whose ``added`` lines give
+the 132 cells that the ECO placed; the script then also counts the windows
+that hold them (by each cell's placed origin in the DEF) and how many of
+those the runs drew. It stops with an error when a named cell is not placed
+in the DEF, or when the report names no cell (both seen on purpose once, on
+a copy of the report with a made-up name and on one with no ``added``
+line).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Stock markers, not judged
+     - Windows together
+     - ECO windows drawn (of 8), cells in them (of 132)
+   * - whole sign-off, default draw
+     - PASS, 3 of 3 items
+     - 104,210
+     - 107 (20.1%)
+     - 3, 11
+   * - seed 1
+     - PASS
+     - 106,218
+     - 177 (33.3%)
+     - 4, 28
+   * - seed 2
+     - PASS
+     - 100,454
+     - 229 (43.0%)
+     - 4, 28
+   * - seed 3
+     - PASS
+     - 101,302
+     - 263 (49.4%)
+     - 5, 126
+   * - seed 4
+     - PASS
+     - 100,547
+     - 287 (53.9%)
+     - 5, 126
+   * - seed 5
+     - PASS
+     - 104,774
+     - 301 (56.6%)
+     - 7, 131
+   * - seed 6
+     - PASS
+     - 103,224
+     - 314 (59.0%)
+     - 7, 131
+   * - seed 7
+     - PASS
+     - 100,490 (in 14 stock rules)
+     - 327 (61.5%)
+     - 7, 131
+   * - seed 8
+     - PASS
+     - 103,090
+     - 336 (63.2%)
+     - 8, 132
+   * - seed 9
+     - PASS
+     - 102,363
+     - 347 (65.2%)
+     - 8, 132
+   * - seed 10
+     - PASS
+     - 103,625 (in 14 stock rules)
+     - 351 (66.0%)
+     - 8, 132
+
+The eleven runs together judged 351 of the 532 windows (66.0%), among them
+all eight windows that hold the ECO's cells, and no judged rule had a marker
+in any run. Seeds 7 and 10 drew a window in which a fourteenth rule of the
+stock list has markers; sign-off does not judge those rules in any run.

@@ -41,11 +41,35 @@ def die_size(def_file):
     return x1 - x0, y1 - y0
 
 
+def cell_windows(def_file, names, tile_x, tile_y, columns, rows):
+    """The window of each named instance's placed origin, from the DEF."""
+    text = Path(def_file).read_text(errors="replace")
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"{def_file}: no COMPONENTS section")
+    found = {}
+    for component in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                         component, re.S)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        if name in names:
+            x, y = int(match.group(2)) / units, int(match.group(3)) / units
+            found[name] = (min(int(x // tile_x), columns - 1), min(int(y // tile_y), rows - 1))
+    missing = sorted(set(names) - set(found))
+    if missing:
+        sys.exit(f"{def_file}: {len(missing)} named cells not placed in the DEF, first {missing[0]}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders with drc/window*.gds")
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die size")
     parser.add_argument("--window", type=float, default=10.0, help="nominal window size in um")
+    parser.add_argument("--cells", help="a file whose lines 'added NAME' name cells whose windows are counted")
     args = parser.parse_args()
 
     width, height = die_size(args.def_file)
@@ -69,6 +93,17 @@ def main():
         union |= drawn
         print(f"{run}: {len(drawn)} windows, {len(union)} of {total} together ({100 * len(union) / total:.1f}%)")
     print(f"covered {len(union)} of {total} windows, {100 * len(union) / total:.1f}% of the die")
+    if args.cells:
+        names = [line.split()[1] for line in Path(args.cells).read_text().splitlines()
+                 if line.startswith("added ")]
+        if not names:
+            sys.exit(f"{args.cells}: no 'added NAME' line")
+        windows = cell_windows(args.def_file, set(names), tile_x, tile_y, columns, rows)
+        cell_set = set(windows.values())
+        judged = cell_set & union
+        cells_judged = sum(1 for window in windows.values() if window in union)
+        print(f"named cells: {len(names)} in {len(cell_set)} windows; {len(judged)} of those windows drawn, "
+              f"holding {cells_judged} of the {len(names)} cells")
 
 
 if __name__ == "__main__":

@@ -60,7 +60,7 @@ wrote.
 | Cycle-exact compare | zero mismatches | 7,682 unit operations and 1,000 in seven top runs on RTL and routed netlist, 0 mismatches | the same counts, 0 mismatches | `make compare`, `runs/compare.rst` |
 | Equivalence | netlists equal to the RTL | synthesized = RTL, routed = synthesized | the same, against the patched RTL | `make equiv`, `make equiv-eco`, whole sign-off |
 | Scan | chains inside one domain, at most 1,000 flops | 32 chains, longest 785, shift simulation passes | the same chains | `make check-scan` |
-| DRC windows judged | more than half the die | 286 of 532 windows (53.8%) in five draws, no marker in a judged rule | -- | `runs/drc_windows.rst` |
+| DRC windows judged | more than half the die | 286 of 532 windows (53.8%) in five draws, no marker in a judged rule | 351 of 532 (66.0%) in eleven draws, among them all 8 windows that hold the ECO's cells, no marker in a judged rule | `runs/drc_windows.rst`, `make drc-windows` |
 
 ## Status
 
@@ -104,7 +104,9 @@ revisions from the committed files and exited 0 after 2 hours 22 minutes:
 
 The rebuilt layouts equal, byte for byte, those of the earlier recorded
 runs, and every figure of the targets table above is unchanged. Later
-commits change only documents and records. The design is not signed off:
+commits change documents and records, and add a cell count to the DRC
+windows script (`make drc-windows`), which neither the build nor `make ci`
+nor `make signoff` runs. The design is not signed off:
 the static IR drop item stays open as a tool row (see Status).
 
 ## RTL freeze
@@ -133,8 +135,9 @@ flow to the final layout with its own checks, sign-off's early check on the
 placed design, sign-off's slack check on the routed layout, equivalence of
 both netlists with the one-gate negative case, the reset and scan
 simulations, and the rounding ECO with its equivalence, changed registers and
-root unit testbench. From a clean checkout of commit `cf71e36` it took 38
-minutes on 15 cores, with little else running. The cycle-exact compare (about ten minutes for both revisions) and the
+root unit testbench. From a clean checkout of commit `5a5430f` it took 26
+minutes on 15 cores, beside two DRC runs of three cores each (38 minutes at
+commit `cf71e36`, with little else running, and 32 at `2fbeaaa`). The cycle-exact compare (about ten minutes for both revisions) and the
 hand-off read-back run outside CI, in `make signoff` and
 `make check-handoff-sdc`.
 
