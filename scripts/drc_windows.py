@@ -31,20 +31,25 @@ def window_center(path, tile_x, tile_y):
     return center
 
 
-def die_size(def_file):
+def def_units(def_file):
     text = Path(def_file).read_text(errors="replace")[:200000]
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     area = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     if not units or not area:
         sys.exit(f"{def_file}: no UNITS or DIEAREA")
-    x0, y0, x1, y1 = (int(value) / int(units.group(1)) for value in area.groups())
+    return int(units.group(1)), area
+
+
+def die_size(def_file):
+    units, area = def_units(def_file)
+    x0, y0, x1, y1 = (int(value) / units for value in area.groups())
     return x1 - x0, y1 - y0
 
 
 def cell_windows(def_file, names, tile_x, tile_y, columns, rows):
     """The window of each named instance's placed origin, from the DEF."""
+    units, _ = def_units(def_file)
     text = Path(def_file).read_text(errors="replace")
-    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
         sys.exit(f"{def_file}: no COMPONENTS section")
