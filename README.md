@@ -106,8 +106,8 @@ The rebuilt layouts equal, byte for byte, those of the earlier recorded
 runs, and every figure of the targets table above is unchanged. Later
 commits change documents and records, and add a cell count to the DRC
 windows script (`make drc-windows`), which neither the build nor `make ci`
-nor `make signoff` runs. The design is not signed off:
-the static IR drop item stays open as a tool row (see Status).
+nor `make signoff` runs. The design is not signed off: the static IR drop
+item stays open as a tool row (see Status).
 
 ## RTL freeze
 
@@ -137,9 +137,9 @@ both netlists with the one-gate negative case, the reset and scan
 simulations, and the rounding ECO with its equivalence, changed registers and
 root unit testbench. From a clean checkout of commit `5a5430f` it took 26
 minutes on 15 cores, beside two DRC runs of three cores each (38 minutes at
-commit `cf71e36`, with little else running, and 32 at `2fbeaaa`). The cycle-exact compare (about ten minutes for both revisions) and the
-hand-off read-back run outside CI, in `make signoff` and
-`make check-handoff-sdc`.
+commit `cf71e36`, with little else running, and 32 at `2fbeaaa`). The
+cycle-exact compare (about ten minutes for both revisions) and the hand-off
+read-back run outside CI, in `make signoff` and `make check-handoff-sdc`.
 
 Other targets:
 
