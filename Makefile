@@ -577,7 +577,7 @@ signoff-early: $(BUILD)/place/$(DESIGN).odb
 	  --out $(BUILD)/signoff/early
 
 # Slack at every corner and mode on the routed layout, where a miss fails
-# unless signoff/pending lists it.
+# unless tb/pending lists it.
 signoff-slack: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only slack -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/slack

@@ -82,7 +82,7 @@ adds these figures to the power that the kit's RAM views state themselves
 that puts the stated figures in their place. Its drop figure therefore rests
 on about three times the assumed RAM power and reads over the limit, so the
 block is not signed off on static IR drop. The item stays open as a tool row
-in ``signoff/pending``. The project's own check (``make ir-check``) stands in
+in ``tb/pending``. The project's own check (``make ir-check``) stands in
 for it. It runs the same static analysis with each RAM at the stated power
 and every other instance at the power of sign-off's own power run. On the
 final layouts of both revisions it reads 1.35% on VDD and 1.48% on VSS,

@@ -197,7 +197,7 @@ Sign-off's own comparison with the start gives 132 cells added, 1 removed,
 ``frozen.except`` matched the removed inverter. Setup is worst at SS in the
 multiplier of the MAC (26.4 ps) and hold at FF on a scan shift path in the
 scratch registers (4.7 ps), both away from the ECO's cells. The drop item is
-open as for the base, as a tool row in ``signoff/pending``, and the own
+open as for the base, as a tool row in ``tb/pending``, and the own
 check reads 1.35% on VDD and 1.48% on VSS.
 
 Not run or not passed

@@ -73,7 +73,7 @@ revisions.
 
 Open:
 
-- Static IR drop as sign-off reports it (`signoff/pending`, one row for each
+- Static IR drop as sign-off reports it (`tb/pending`, one row for each
   revision). Sign-off adds the RAM powers of the requirements to the power
   that the kit's RAM views state themselves, so it computes the drop at
   about three times the RAM power that the 2% limit assumes, and has no
