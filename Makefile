@@ -17,6 +17,7 @@ export DESIGN LANES THREADS BUILD PLATFORM_DIR SDC_FILE RTL_FILES SLOW_LIB_FILES
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE SCAN_CELL MACRO_HALO MACRO_PIN_LAYER SNAPSHOT_TIERS FIFO_STRIP \
        SNAPSHOT_CHANNEL LANE_CHANNEL PIN_WINDOW TAP_CELL TAP_DISTANCE PIN_LAYER_HOR PIN_LAYER_VER \
        PINS_WEST PINS_EAST PINS_SOUTH PINS_NORTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export DIE_AREA CORE_AREA UTILIZATION_TOLERANCE
 export FAST_LIB_FILES CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS HOLD_MARGIN \
        ROUTE_TIME_LIMIT FILL_CELLS
 export PDN_M5_WIDTH PDN_M5_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH \
@@ -29,6 +30,7 @@ COMMON_SETTINGS    = DESIGN LANES THREADS TOOL_VERSION
 SYNTH_SETTINGS     = $(COMMON_SETTINGS) SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS SYNTH_EFFORT
 LAYOUT_SETTINGS    = $(COMMON_SETTINGS) SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS PLATFORM_DIR
 FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) LANE_PATTERN CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE SCAN_CELL \
+                     DIE_AREA CORE_AREA UTILIZATION_TOLERANCE \
                      MACRO_HALO MACRO_PIN_LAYER SNAPSHOT_TIERS FIFO_STRIP SNAPSHOT_CHANNEL LANE_CHANNEL PIN_WINDOW TAP_CELL \
                      TAP_DISTANCE PIN_LAYER_HOR PIN_LAYER_VER PINS_WEST PINS_EAST PINS_SOUTH PINS_NORTH
 SCAN_SETTINGS      = $(LAYOUT_SETTINGS)
@@ -140,7 +142,8 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) 
                   --west '$(PINS_WEST)' --east '$(PINS_EAST)' --south '$(PINS_SOUTH)' --north '$(PINS_NORTH)'
 
 $(BUILD)/scan/floorplan_check.rpt: $(BUILD)/scan/$(DESIGN).odb scripts/check_floorplan.py
-	$(FLOORPLAN_CHECK) --utilization $(CORE_UTILIZATION) --scan $(BUILD)/scan/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
+	$(FLOORPLAN_CHECK) --utilization $(CORE_UTILIZATION) --utilization-tolerance $(UTILIZATION_TOLERANCE) \
+	  --scan $(BUILD)/scan/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 CHAIN_CHECK = --scan --chains $(BUILD)/place/scan_chains.tsv --chain-counts '$(SCAN_CHAINS)' \
@@ -174,26 +177,44 @@ $(BUILD)/%/cells_check.rpt: $(BUILD)/%/$(DESIGN).odb scripts/check_cells.py scri
 	mv $@.tmp $@
 
 # FINAL LAYOUT
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/final/$(DESIGN).def $@.tmp --tech $(KLAYOUT_TECH) \
+# The GDS and the pictures follow the content of the final DEF, their script
+# and settings, as the stages do, so a newer database alone redoes nothing.
+FINAL_DEF      = $(BUILD)/final/$(DESIGN).def
+GDS_INPUTS     = $(FINAL_DEF) flow/gds.py
+GDS_SETTINGS   = DESIGN KLAYOUT_PYTHON KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS GDS_ALLOW_EMPTY
+IMAGE_INPUTS   = $(FINAL_DEF) flow/image.tcl
+IMAGE_SETTINGS = TECH_LEF CELL_LEFS MACRO_LEFS IMAGE_WIDTH
+
+$(BUILD)/final/gds.sha: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call digest,$(GDS_INPUTS),$(GDS_SETTINGS))
+$(BUILD)/final/image.sha: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call digest,$(IMAGE_INPUTS),$(IMAGE_SETTINGS))
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/gds.sha
+	$(KLAYOUT_PYTHON) flow/gds.py $(FINAL_DEF) $@.tmp --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --top $(DESIGN) > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
 	mv $@.tmp $@
 
-$(BUILD)/final/layout.png: $(BUILD)/final/$(DESIGN).odb flow/image.tcl
-	IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
+$(BUILD)/final/layout.png: $(BUILD)/final/image.sha
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail -20 $(@D)/image.log; exit 1; }
 
 # Standard cells coloured by unit, with the RAMs and the root fence. The
 # final DEF is read as it stands, so that drawing it never remakes a layout
 # stage.
 ROOT_FENCE = root_fence
+PICTURE_INPUTS   = $(FINAL_DEF) scripts/floorplan_picture.py scripts/check_floorplan.py
+PICTURE_SETTINGS = KLAYOUT_PYTHON CELL_LEFS MACRO_LEFS ROOT_FENCE IMAGE_WIDTH
 
 .PHONY: floorplan-picture
 floorplan-picture: $(BUILD)/final/floorplan.png
 
-$(BUILD)/final/floorplan.png: $(BUILD)/final/$(DESIGN).def scripts/floorplan_picture.py scripts/check_floorplan.py
-	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $< $(@D)/floorplan.tmp.png --lef $(CELL_LEFS) $(MACRO_LEFS) \
+$(BUILD)/final/picture.sha: $(FINAL_DEF) FORCE
+	$(call digest,$(PICTURE_INPUTS),$(PICTURE_SETTINGS))
+
+$(BUILD)/final/floorplan.png: $(BUILD)/final/picture.sha
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $(FINAL_DEF) $(@D)/floorplan.tmp.png --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --fence $(ROOT_FENCE) --width $(IMAGE_WIDTH) > $(@D)/floorplan.log 2>&1 || { cat $(@D)/floorplan.log; exit 1; }
 	cat $(@D)/floorplan.log
 	mv $(@D)/floorplan.tmp.png $@

@@ -36,7 +36,13 @@ SYNTH_EFFORT = high
 # FLOORPLAN
 # a lane's index in an instance name, such as u_lane[2]
 LANE_PATTERN     = lane\w*\[(\d+)\]
+# Release 1.0's outline, kept whatever synthesis gives, since the chip steps
+# eight copies of the block on a fixed grid
+DIE_AREA         = 0 0 271.782 183.600
+CORE_AREA        = 2.16 2.16 269.622 181.440
 CORE_UTILIZATION = 0.66
+# allowed distance of the starting utilization from CORE_UTILIZATION
+UTILIZATION_TOLERANCE = 0.005
 CORE_ASPECT      = 1.5
 CORE_MARGIN      = 2.16
 SITE             = asap7sc7p5t

@@ -29,25 +29,22 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+lassign $::env(DIE_AREA) die_llx die_lly die_urx die_ury
+lassign $::env(CORE_AREA) core_llx core_lly core_urx core_ury
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
 
 # Every RAM pin lies on an M4 track only while its RAM stands unflipped on
 # the grid that rows and M4 tracks share (2.16 um on this kit). Both core
-# edges, and so every RAM flush with one, are kept on that grid.
+# edges, and so every RAM flush with one, must be on that grid.
 set row_dbu [$site getHeight]
+set site_dbu [$site getWidth]
 set pitch_dbu [[[$db getTech] findLayer $::env(MACRO_PIN_LAYER)] getPitch]
 set common $row_dbu
 while {$common % $pitch_dbu} {
   incr common $row_dbu
 }
 set macro_grid [expr {double($common) / $dbu}]
-set core_height [expr {round($core_height / $macro_grid) * $macro_grid}]
-if {abs($::env(CORE_MARGIN) / $macro_grid - round($::env(CORE_MARGIN) / $macro_grid)) > 1e-6} {
-  error "core margin $::env(CORE_MARGIN) um is off the $macro_grid um grid of rows and M4 tracks"
-}
 
 # The snapshot RAMs stand in tiers flush with the south and north core edges,
 # so the core must hold each tier on the row grid and the halos between them.
@@ -57,29 +54,85 @@ set snapshot_height [expr {double([$snapshot_master getHeight]) / $dbu}]
 set tier_rows [expr {ceil($snapshot_height / $row_height) * $row_height}]
 set least_height [expr {$tiers * $tier_rows + ($tiers - 1) * 2 * $halo}]
 
+# OUTLINE CHECKS
+# The outline was sized once from the netlist at CORE_UTILIZATION and
+# CORE_ASPECT. A netlist that no longer fits it that way stops the flow here
+# and never moves the die, because the chip steps eight copies of the block
+# on a fixed grid. A new outline is a change for the chip as well, and is
+# made in DIE_AREA and CORE_AREA.
+proc to_dbu {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+set failures {}
+set margin $::env(CORE_MARGIN)
+set insets [list [expr {$core_llx - $die_llx}] [expr {$core_lly - $die_lly}] \
+              [expr {$die_urx - $core_urx}] [expr {$die_ury - $core_ury}]]
+foreach side {west south east north} inset $insets {
+  if {[to_dbu $inset] != [to_dbu $margin]} {
+    lappend failures [format "core is %.3f um inside the die on the %s, not %s um" $inset $side $margin]
+  }
+}
+
+set sites [expr {double([to_dbu $core_width]) / $site_dbu}]
+set rows [expr {double([to_dbu $core_height]) / $row_dbu}]
+if {[to_dbu $core_width] % $site_dbu} {
+  lappend failures [format "core width %.3f um is %.2f sites, not a whole number" $core_width $sites]
+}
+if {[to_dbu $core_height] % $row_dbu} {
+  lappend failures [format "core height %.3f um is %.2f rows, not a whole number" $core_height $rows]
+}
+foreach edge {lly ury} {
+  if {[to_dbu [set core_$edge]] % $common} {
+    lappend failures [format "core %s %.3f um is off the %s um grid of rows and M4 tracks" \
+                        $edge [set core_$edge] $macro_grid]
+  }
+}
+
+# Sizing rounded the width up to whole sites and the height to the 2.16 um
+# grid, so 3:2 is held to within one step of each.
+set aspect [expr {$core_width / $core_height}]
+set aspect_slack [expr {($::env(CORE_ASPECT) * $macro_grid + $site_width) / $core_height}]
+set aspect_low [expr {$::env(CORE_ASPECT) - $aspect_slack}]
+set aspect_high [expr {$::env(CORE_ASPECT) + $aspect_slack}]
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+  lappend failures [format "aspect %.4f is outside %.4f to %.4f" $aspect $aspect_low $aspect_high]
+}
+
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization_low [expr {$::env(CORE_UTILIZATION) - $::env(UTILIZATION_TOLERANCE)}]
+set utilization_high [expr {$::env(CORE_UTILIZATION) + $::env(UTILIZATION_TOLERANCE)}]
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+  lappend failures [format "starting utilization %.4f is outside %.4f to %.4f" \
+                      $utilization $utilization_low $utilization_high]
+}
+
+if {$core_height < $least_height} {
+  lappend failures [format "core height %.3f um holds no %d snapshot tiers (%.3f um): the macro arrangement must change" \
+                      $core_height $tiers $least_height]
+}
+
 file mkdir $build/floorplan
 set report [open $build/floorplan/floorplan.rpt w]
 puts $report [format "flops             %d" $flops]
 puts $report [format "cell area         %.1f um2 (flops as %s)" $cell_area $::env(SCAN_CELL)]
 puts $report [format "macro area        %.1f um2" $macro_area]
-puts $report [format "core              %.3f x %.3f um" $core_width $core_height]
-puts $report [format "utilization       %.4f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "die               %.3f x %.3f um" [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}]]
+puts $report [format "core              %.3f x %.3f um, %g sites by %g rows" $core_width $core_height $sites $rows]
+puts $report [format "utilization       %.4f, %.4f to %.4f allowed" $utilization $utilization_low $utilization_high]
+puts $report [format "aspect            %.4f, %.4f to %.4f allowed" $aspect $aspect_low $aspect_high]
 puts $report [format "least height      %.3f um for %d snapshot tiers" $least_height $tiers]
+foreach failure $failures {
+  puts $report "FAIL              $failure"
+}
 close $report
 
-if {$core_height < $least_height} {
-  error [format "core height %.3f um holds no %d snapshot tiers (%.3f um): the macro arrangement must change" \
-           $core_height $tiers $least_height]
+if {[llength $failures]} {
+  error "outline check failed: [join $failures {; }]"
 }
 
-set margin $::env(CORE_MARGIN)
-set core_llx $margin
-set core_lly $margin
-set core_urx [expr {$margin + $core_width}]
-set core_ury [expr {$margin + $core_height}]
-initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 [expr {$core_urx + $margin}] [expr {$core_ury + $margin}]] \
-  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+initialize_floorplan -site $::env(SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # MACROS

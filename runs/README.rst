@@ -277,6 +277,22 @@ worst hold slack.
      - --
      - --
      - --
+   * - ``outline.rst``, release 1.0 netlist in the fixed outline
+     - floorplan and scan flop swap, equal to release 1.0 byte for byte
+     - --
+     - --
+     - not run
+     - not run
+     - not run
+     - 31,465.3 with flops as scan cells (0.656)
+   * - ``outline.rst``, buffers for 2% of the synthesized area added
+     - floorplan, stopped by the outline check
+     - --
+     - --
+     - not run
+     - not run
+     - not run
+     - 32,052.0 with flops as scan cells (0.668)
 
 Areas marked synthesized include the macros (18,113.5 um2 at four and six
 lanes, 16,990.0 um2 at two). Placed areas are all cells and macros after

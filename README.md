@@ -157,7 +157,8 @@ Other targets:
 | `make floorplan-picture` | the floorplan picture coloured by unit, in `build/final/floorplan.png` |
 
 `build/` may be a link to a scratch folder. Every stage saves its database
-and is redone only when the content of its inputs or settings changes.
+and is redone only when the content of its inputs or settings changes. The
+GDS and the pictures of the final layout follow the same rule.
 
 ## Contents
 
