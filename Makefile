@@ -154,6 +154,32 @@ $(BUILD)/place/floorplan_check.rpt: $(BUILD)/place/$(DESIGN).odb scripts/check_f
 	  $(BUILD)/place/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# HOLD REPAIR TABLE
+# Hold buffers of any routed build, classed by the pin that each chain ends on.
+# HOLD_OUT lets the table of a build that may not be written go elsewhere.
+# HOLD_EXTRA_STAGES takes NAME=DEF pairs after the flow's own, such as an ECO.
+HOLD_BUILD        ?= $(BUILD)
+HOLD_OUT          ?= $(HOLD_BUILD)/final
+HOLD_STAGES       ?= cts grt route repair final
+HOLD_EXTRA_STAGES ?=
+HOLD_PREFIX       ?= hold
+HOLD_STAGE_DEFS    = $(foreach stage,$(HOLD_STAGES),$(HOLD_BUILD)/$(stage)/$(DESIGN).def)
+
+.PHONY: hold-table
+hold-table: $(HOLD_OUT)/hold_table.rpt
+
+$(HOLD_OUT)/hold_table.rpt: $(HOLD_BUILD)/final/$(DESIGN).def $(HOLD_BUILD)/final/clocks_func.tsv $(HOLD_STAGE_DEFS) \
+                            scripts/hold_table.py scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/hold_table.py $(HOLD_BUILD)/final/$(DESIGN).def --lef $(CELL_LEFS) --macro-lef $(MACRO_LEFS) \
+	  --macro-lib $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib) --arrivals $(HOLD_BUILD)/final/clocks_func.tsv \
+	  $(foreach stage,$(HOLD_STAGES),--stage $(stage)=$(HOLD_BUILD)/$(stage)/$(DESIGN).def) \
+	  $(foreach stage,$(HOLD_EXTRA_STAGES),--stage $(stage)) --prefix $(HOLD_PREFIX) \
+	  --table $(@D)/hold_table.tsv.tmp --summary $@.tmp > $(@D)/hold_table.log 2>&1 || { cat $(@D)/hold_table.log; exit 1; }
+	mv $(@D)/hold_table.tsv.tmp $(@D)/hold_table.tsv
+	mv $@.tmp $@
+	cat $@
+
 # CLOCK TREES
 # Arrivals at every register and RAM clock pin, for each mode and corner.
 $(BUILD)/%/clocks_func.tsv: $(BUILD)/%/report.sha

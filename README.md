@@ -155,6 +155,7 @@ Other targets:
 | `make ir-check` | static drop at the stated RAM powers, with the power table of the last `make signoff` (or `IR_POWER_TABLE`) |
 | `make signoff` | both revisions rebuilt as needed, the whole sign-off of the base and then of the rounded revision (about an hour each with `-j 4`), then the reset, scan and drop checks and the cycle-exact compare of each; 2 hours 22 minutes from a clean clone for release 1.0 |
 | `make floorplan-picture` | the floorplan picture coloured by unit, in `build/final/floorplan.png` |
+| `make hold-table` (`HOLD_BUILD=` any routed build) | hold-repair buffers classed by the pin that each chain ends on, with clock arrivals of the scan and RAM links, in `final/hold_table.tsv` and `hold_table.rpt` of that build (`HOLD_OUT` moves them) |
 
 `build/` may be a link to a scratch folder. Every stage saves its database
 and is redone only when the content of its inputs or settings changes. The
