@@ -363,7 +363,7 @@ ECO_NETLIST   = $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_ADDED     = $(ECO_BUILD)/added/root_rounding.v $(ECO_BUILD)/added/id_revision.v
 
 .PHONY: eco eco-synth
-eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/design.json $(ECO_NETLIST)
+eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/frozen.toml $(ECO_BUILD)/design.json $(ECO_NETLIST)
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_BUILD)/rtl/patched: eco/rounding.patch $(RTL_FILES)
@@ -407,7 +407,7 @@ $(ECO_BUILD)/inputs.sha: $(ECO_ADDED) FORCE
 	test -s $(BUILD)/final/$(DESIGN).odb || { echo "no final database $(BUILD)/final/$(DESIGN).odb"; exit 1; }
 	$(call digest,$(ECO_INPUTS),$(FINAL_SETTINGS) ROOT_INSTANCE)
 
-$(ECO_BUILD)/$(DESIGN).odb $(ECO_BUILD)/$(DESIGN).v $(ECO_BUILD)/eco.rpt &: $(ECO_BUILD)/inputs.sha
+$(ECO_BUILD)/$(DESIGN).odb $(ECO_BUILD)/$(DESIGN).v $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/frozen.toml &: $(ECO_BUILD)/inputs.sha
 	ECO_ROUNDING=$(ECO_BUILD)/added/root_rounding.v ECO_REVISION=$(ECO_BUILD)/added/id_revision.v \
 	  $(call layout,flow/eco.tcl,$(ECO_BUILD)/eco.log) || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
 	cat $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/base_slack.rpt $(ECO_BUILD)/slack.rpt
@@ -729,7 +729,7 @@ endif
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(DESIGN).odb $(DESIGN).def $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
                   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
                   $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(DESIGN)_$(corner).spef) \
-                  $(HANDOFF_SDC_FILES) pin_order.csv)
+                  $(HANDOFF_SDC_FILES) pin_order.csv scan_chains.tsv)
 PHYSICAL_CELLS = (FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+
 
 # The chip level reads the SDC alone, so it may neither source a file, nor
@@ -776,6 +776,16 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_LAYOUT).gds
 $(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_LAYOUT).odb scripts/pin_order.py
 	mkdir -p $(@D)
 	python3 scripts/pin_order.py $(HANDOFF_LAYOUT).def > $@.tmp
+	mv $@.tmp $@
+
+# SCAN CHAINS
+# Traced from the routed DEF of the revision, never taken from the placement
+# stage's description, since the chains may be reordered after that stage.
+$(HANDOFF_DIR)/scan_chains.tsv: $(HANDOFF_LAYOUT).odb scripts/scan_chains.py
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/scan_chains.py $(HANDOFF_LAYOUT).def --lef $(CELL_LEFS) $(MACRO_LEFS) --chain-counts '$(SCAN_CHAINS)' \
+	  --max-length $(SCAN_MAX_LENGTH) --sync-first '$(SCAN_SYNC_FIRST)' --write-description $@.tmp \
+	  > $(HANDOFF_WORK)/scan_chains.rpt || { cat $(HANDOFF_WORK)/scan_chains.rpt; exit 1; }
 	mv $@.tmp $@
 
 $(HANDOFF_WORK)/func_views.sdc: $(SDC_FILE)

@@ -137,14 +137,97 @@ minimum assertion of 64 ns with all three clocks running.
 Test
 ----
 
-Every flop is a scan flop. The 32 chains stay inside one clock domain (28 on
-``clk_core``, 3 on ``clk_sample``, 1 on ``clk_cfg``), each from
-``scan_in[k]`` to ``scan_out[k]``, and shift at 100 MHz with ``scan_en`` high
-and all three clocks driven by the tester's shift clock. The scan flops of
-the kit have an inverted output, so a chain inverts its data where it holds an
-odd number of flops. The chain description with each flop's position and
-inversion is written by the flow into the scan stage's build folder.
-``scan_en`` must be low in functional operation.
+Every flop is a scan flop of the kit's SDFH family (SDFHx1 to SDFHx3). The
+32 chains stay inside one clock domain (28 on ``clk_core``, 3 on
+``clk_sample``, 1 on ``clk_cfg``), each from ``scan_in[k]`` to
+``scan_out[k]``. The block has no test mode port. ``scan_en`` selects the
+scan input of every flop and also holds every clock gate open, since it
+drives their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Functional operation
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``clk_core``, ``clk_sample``, ``clk_cfg``
+     - the tester's shift clock, 100 MHz at most
+     - their own clocks
+   * - ``rst_core_n``, ``rst_sample_n``, ``rst_cfg_n``
+     - 1
+     - as the reset sequence requires
+
+No flop has an asynchronous reset, and the scan shift simulation (``make
+check-scan``) ran with the three reset ports held at 1. Sign-off times the
+shift mode with every clock at a period of 10 ns (``constraints/shift.sdc``),
+with 40% of that period outside the block at ``scan_in`` and ``scan_out``,
+so the shift clock must not run faster than 100 MHz. The hand-off SDC of the
+shift mode holds the same constraints as numbers. The three clocks have
+their own trees and no chain crosses between them, so the tester may drive
+them from one shift clock.
+
+Scan chain description
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes ``scan_chains.tsv`` into the hand-off folder of
+each revision. The chains are traced from that revision's routed DEF, so
+the file always matches the netlist beside it, and it must not be taken
+from another revision or an older layout, because the chain order can
+change from one layout to the next. The file is tab-separated with one
+header row. Each chain has one row per flop, in shift order from
+``scan_in``, and then one row for its ``scan_out`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``chain``
+     - chain index ``k``
+   * - ``scan_in``, ``scan_out``
+     - the chain's ports, ``scan_in[k]`` and ``scan_out[k]``
+   * - ``clock``
+     - the clock port of every flop on the chain
+   * - ``length``
+     - number of flops on the chain
+   * - ``position``
+     - 0 for the flop next to ``scan_in``, up to ``length - 1``, and
+       ``length`` on the ``scan_out`` row
+   * - ``instance``
+     - the flop's instance name as in the routed DEF, without escapes (in
+       the hand-off netlist it is the same name as an escaped identifier),
+       or the ``scan_out`` port on the last row
+   * - ``cell``
+     - the flop's cell, or ``-`` on the ``scan_out`` row
+   * - ``link_inversion``
+     - 1 where the link from the previous element into this one inverts
+   * - ``parity``
+     - 1 where this flop holds, or ``scan_out`` gives, the complement of
+       the bit that entered at ``scan_in``
+
+The SDFH flops have only an inverted output (QN), which feeds the next
+flop's SI pin. Every link from one flop to the next, and from the last flop
+to ``scan_out``, therefore inverts, and the link from ``scan_in`` to the
+first flop does not. An inverter cell on a link would flip its
+``link_inversion`` as well, but no link of release 1.0 holds one.
+``parity`` is the running sum of ``link_inversion`` modulo 2, so a chain of
+odd length gives its data inverted at ``scan_out``. A bit applied at
+``scan_in[k]`` reaches ``scan_out[k]`` after ``length`` shift clocks,
+inverted where the ``scan_out`` row has parity 1.
+
+``scripts/scan_chains.py`` writes the file. It fails, and writes nothing,
+where a chain cannot be traced from ``scan_out`` back to its ``scan_in``,
+where a ``scan_in`` or ``scan_out`` port is missing, where a register lies
+on no chain or on two, where a chain mixes clocks or exceeds 1,000 flops, or
+where the chains per clock differ from the flow's settings. It then reads
+the file back and compares it with the trace, including the length of each
+chain. Written by ``make handoff`` from the layouts of release 1.0, the
+files of both revisions are identical (lengths 784 and 785 on ``clk_core``,
+776 and 777 on ``clk_sample``, 139 on ``clk_cfg``), since the rounding ECO
+adds no flop.
 
 Hand-off views
 --------------
@@ -155,7 +238,8 @@ folder holds the routed database, the routed DEF, the merged GDS, the LEF
 abstract, the Liberty views at the slow, typical and fast corners, the final
 netlist, the SPEF of the slow and fast corners, the stand-alone SDC of each
 mode at each of those two corners (``func_slow.sdc``, ``func_fast.sdc``,
-``shift_slow.sdc``, ``shift_fast.sdc``) and the pin order. None of them is
+``shift_slow.sdc``, ``shift_fast.sdc``), the pin order and the scan chain
+description. None of them is
 committed, and each rebuilds from the repository.
 
 The chip level should time the block with the hand-off SDC of the mode and

@@ -265,6 +265,7 @@ set inverter [[[$data_pin getNet] getFirstOutput] getInst]
 if {![string match INV* [[$inverter getMaster] getName]] || [llength [[$data_pin getNet] getITerms]] != 2} {
   error "access_rdata\[8\] is not driven by an inverter of its own"
 }
+set revision_inverter [$inverter getName]
 set port_nets [dict create data_n [[$inverter findITerm A] getNet] \
                  valid_n [flop_output u_registers_core.access_valid] \
                  write_n [flop_output u_registers_core.access_write]]
@@ -330,6 +331,23 @@ while {[llength $queue] > 0} {
     }
   }
 }
+
+# FROZEN EXCEPTION
+# Sign-off's ECO configuration includes this file, so the name of the swept
+# inverter follows the base layout. Only that one cell is listed, and any
+# other cell that the sweep takes fails the frozen check.
+if {[$block findInst $revision_inverter] ne "NULL"} {
+  error "the inverter $revision_inverter before access_rdata\[8\] was not swept"
+}
+set frozen_name [string map {\\ ""} $revision_inverter]
+if {![regexp {^[^"\\$[:cntrl:]]+$} $frozen_name]} {
+  error "the name $frozen_name cannot stand in a sign-off configuration"
+}
+set out [open $eco/frozen.toml w]
+puts $out "# Written by flow/eco.tcl: the inverter that drove access_rdata\[8\] in the base, swept by the ECO."
+puts $out "\[frozen\]"
+puts $out "except = \[\"$frozen_name\"\]"
+close $out
 
 # PLACEMENT
 # A new cell starts at the mean place of the cells that it connects to,

@@ -3,6 +3,7 @@ import argparse
 import collections
 import csv
 import fnmatch
+import itertools
 import re
 import sys
 from pathlib import Path
@@ -171,10 +172,12 @@ class Netlist:
 
 
 def trace_chain(netlist, index):
-    """Flops from scan_in[index] to scan_out[index], and the inversions along the way."""
+    """Flops from scan_in[index] to scan_out[index], the inverter cells on each link (scan_in to the
+    first flop, flop to flop, and the last flop to scan_out), and the parity at scan_out."""
     context = f"chain {index}"
     net = netlist.port_net(f"scan_out[{index}]")
     flops = []
+    links = []
     inverters = 0
     seen = set()
     while True:
@@ -185,12 +188,15 @@ def trace_chain(netlist, index):
         if owner == "PIN":
             if pin != f"scan_in[{index}]":
                 raise Fault(f"{context}: scan_out[{index}] traces back to port {pin}")
+            links.append(inverters)
             break
         master, pins = netlist.instances[owner]
         if netlist.is_scan_flop(owner) and pin == "QN":
             if not master.startswith("SDFH"):
                 raise Fault(f"{context}: {owner} is a {master}, not a rising-edge scan flop")
             flops.append(owner)
+            links.append(inverters)
+            inverters = 0
             net = pins.get("SI")
         elif PASS_CELLS.match(master) and len(netlist.masters[master]) == 2:
             if INVERTERS.match(master):
@@ -200,8 +206,11 @@ def trace_chain(netlist, index):
             raise Fault(f"{context}: the path passes through {owner} ({master}, pin {pin})")
         if net is None:
             raise Fault(f"{context}: {owner} has its input open")
+    if not flops:
+        raise Fault(f"{context}: scan_in[{index}] reaches scan_out[{index}] through no flop")
     flops.reverse()
-    return flops, (len(flops) + inverters) % 2
+    links.reverse()
+    return flops, links, (len(flops) + sum(links)) % 2
 
 
 def clock_source(netlist, net, memo):
@@ -302,28 +311,126 @@ def write_verilog(netlist, path):
 
 
 # DESCRIPTION
+Chain = collections.namedtuple("Chain", "flops links parity clock")
+UNTRACED = Chain([], [], 0, "-")
+
+DESCRIPTION_COLUMNS = ["chain", "scan_in", "scan_out", "clock", "length", "position", "instance", "cell",
+                       "link_inversion", "parity"]
+
+
+def description_rows(netlist, chains):
+    """One row for each flop and one for scan_out. link_inversion is 1 where the link into the element
+    inverts (the previous flop's QN and any inverter cells on the way); parity is 1 where the element
+    holds the complement of the bit that entered at scan_in."""
+    for index, chain in enumerate(chains):
+        common = [index, f"scan_in[{index}]", f"scan_out[{index}]", chain.clock, len(chain.flops)]
+        parity = 0
+        for position, (flop, inverters) in enumerate(zip(chain.flops, chain.links)):
+            link = (inverters + (position > 0)) % 2
+            parity ^= link
+            yield common + [position, flop, netlist.instances[flop][0], link, parity]
+        link = (chain.links[-1] + 1) % 2
+        parity ^= link
+        yield common + [len(chain.flops), f"scan_out[{index}]", "-", link, parity]
+
+
+def write_description(netlist, chains, path):
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle, delimiter="\t", lineterminator="\n")
+        writer.writerow(DESCRIPTION_COLUMNS)
+        writer.writerows(description_rows(netlist, chains))
+
+
 def compare_description(path, chains):
+    """Faults of a chain description against the traced chains. Columns that a description lacks
+    (the placement stage's has no length, cell or link_inversion) are passed over."""
     rows = collections.defaultdict(list)
     with open(path, newline="") as handle:
         reader = csv.DictReader(handle, delimiter="\t")
-        for row in reader:
-            rows[int(row["chain"])].append(row)
+        columns = reader.fieldnames or []
+        missing = [name for name in ("chain", "scan_in", "scan_out", "clock", "position", "instance", "parity")
+                   if name not in columns]
+        if missing:
+            return [f"{path}: no column {', '.join(missing)}"]
+        for line, row in enumerate(reader, 2):
+            if None in row or None in row.values():
+                return [f"{path} line {line}: {len(columns)} columns expected"]
+            try:
+                rows[int(row["chain"])].append(row)
+            except ValueError:
+                return [f"{path} line {line}: chain {row['chain']} is not a number"]
     faults = []
-    for index, (flops, parity, clock) in enumerate(chains):
-        listed = sorted(rows.get(index, []), key=lambda row: int(row["position"]))
+    for index, chain in enumerate(chains):
+        listed = rows.get(index, [])
+        if not listed:
+            faults.append(f"chain {index}: the description has no rows for it")
+            continue
+        try:
+            positions = [int(row["position"]) for row in listed]
+            parities = [int(row["parity"]) for row in listed]
+            links = [int(row["link_inversion"]) for row in listed] if "link_inversion" in columns else None
+            lengths = {int(row["length"]) for row in listed} if "length" in columns else None
+        except ValueError as error:
+            faults.append(f"chain {index}: the description holds a field that is not a number ({error})")
+            continue
+        if positions != list(range(len(listed))):
+            faults.append(f"chain {index}: the description's positions do not run 0, 1, 2 ... in order")
+            continue
         names = [row["instance"] for row in listed if not row["instance"].startswith("scan_out")]
-        if names != flops:
-            first = next((n for n, (a, b) in enumerate(zip(names, flops)) if a != b), min(len(names), len(flops)))
-            faults.append(f"chain {index}: the description lists {len(names)} flops, the netlist {len(flops)}, "
+        if names != chain.flops:
+            first = next((n for n, (a, b) in enumerate(zip(names, chain.flops)) if a != b),
+                         min(len(names), len(chain.flops)))
+            faults.append(f"chain {index}: the description lists {len(names)} flops, the netlist {len(chain.flops)}, "
                           f"first difference at position {first}")
-        elif listed and int(listed[-1]["parity"]) != len(flops) % 2:
-            faults.append(f"chain {index}: the description gives parity {listed[-1]['parity']} at scan_out")
-        if listed and listed[0]["clock"] != clock:
-            faults.append(f"chain {index}: the description gives clock {listed[0]['clock']}, the netlist {clock}")
+            continue
+        if listed[-1]["instance"] != f"scan_out[{index}]":
+            faults.append(f"chain {index}: the description ends on {listed[-1]['instance']}, not scan_out[{index}]")
+        elif parities[-1] != chain.parity:
+            faults.append(f"chain {index}: the description gives parity {parities[-1]} at scan_out, "
+                          f"the netlist {chain.parity}")
+        if lengths is not None and lengths != {len(chain.flops)}:
+            faults.append(f"chain {index}: the description gives length {', '.join(map(str, sorted(lengths)))}, "
+                          f"the netlist {len(chain.flops)}")
+        if links is not None:
+            if [total % 2 for total in itertools.accumulate(links)] != parities:
+                faults.append(f"chain {index}: the description's parity does not follow its link inversions")
+        ports = {(row["scan_in"], row["scan_out"]) for row in listed}
+        if ports != {(f"scan_in[{index}]", f"scan_out[{index}]")}:
+            faults.append(f"chain {index}: the description names ports {sorted(ports)}")
+        if {row["clock"] for row in listed} != {chain.clock}:
+            faults.append(f"chain {index}: the description gives clock {listed[0]['clock']}, the netlist {chain.clock}")
     extra = sorted(set(rows) - set(range(len(chains))))
     if extra:
         faults.append(f"the description lists chains {extra} that the netlist does not have")
     return faults
+
+
+# PORTS
+def chain_ports(netlist):
+    """Number of chains, from scan_in[k] and scan_out[k], which must pair up from index 0."""
+    indices = {}
+    for kind, direction in (("scan_in", "INPUT"), ("scan_out", "OUTPUT")):
+        found = set()
+        for port, (port_direction, _) in netlist.ports.items():
+            if port == kind:
+                raise Fault(f"port {port} is not a bus")
+            match = BIT.match(port)
+            if match and match.group(1) == kind:
+                if port_direction != direction:
+                    raise Fault(f"port {port} has direction {port_direction}")
+                found.add(int(match.group(2)))
+        indices[kind] = found
+    if not indices["scan_in"]:
+        raise Fault("the DEF has no scan_in ports")
+    count = max(indices["scan_in"] | indices["scan_out"]) + 1
+    faults = []
+    for kind, found in indices.items():
+        absent = sorted(set(range(count)) - found)
+        if absent:
+            faults.append(f"no port {kind}[{absent[0]}]" + (f" and {len(absent) - 1} more" if len(absent) > 1 else ""))
+    if faults:
+        raise Fault(", ".join(faults))
+    return count
 
 
 def main():
@@ -333,6 +440,8 @@ def main():
     parser.add_argument("--verilog", type=Path, help="write the netlist here")
     parser.add_argument("--table", type=Path, help="write chain, length and parity here for the testbench")
     parser.add_argument("--description", type=Path, help="the flow's chain description to compare with")
+    parser.add_argument("--write-description", type=Path,
+                        help="write the chain description of the DEF here, only if no fault is found")
     parser.add_argument("--chain-counts", default="", help="CLOCK:COUNT pairs in chain order, such as clk_core:28")
     parser.add_argument("--max-length", type=int, default=0)
     parser.add_argument("--sync-first", default="", help="pattern of flops on which no chain may end")
@@ -341,9 +450,7 @@ def main():
     faults = []
     try:
         netlist = Netlist(*read_def(args.def_file), read_lef(args.lef))
-        chain_count = sum(1 for port in netlist.ports if port.startswith("scan_in["))
-        if chain_count == 0:
-            raise Fault("the DEF has no scan_in ports")
+        chain_count = chain_ports(netlist)
 
         # CHAINS
         chains = []
@@ -351,10 +458,10 @@ def main():
         owner = {}
         for index in range(chain_count):
             try:
-                flops, parity = trace_chain(netlist, index)
+                flops, links, parity = trace_chain(netlist, index)
             except Fault as fault:
                 faults.append(str(fault))
-                chains.append(([], 0, "-"))
+                chains.append(UNTRACED)
                 continue
             clocks = set()
             for flop in flops:
@@ -371,7 +478,7 @@ def main():
                 clocks.add(port)
             if len(clocks) > 1:
                 faults.append(f"chain {index}: flops of several clocks ({', '.join(sorted(clocks))})")
-            chains.append((flops, parity, ",".join(sorted(clocks)) or "-"))
+            chains.append(Chain(flops, links, parity, ",".join(sorted(clocks)) or "-"))
 
         # COVERAGE
         registers = [name for name in netlist.instances if netlist.is_register(name)]
@@ -386,15 +493,15 @@ def main():
                 clock, count = pair.split(":")
                 expected += [clock] * int(count)
             if len(expected) != chain_count:
-                faults.append(f"{chain_count} scan_in ports against {len(expected)} chains in the settings")
+                faults.append(f"{chain_count} chains at the ports against {len(expected)} in the settings")
             for index, (clock, chain) in enumerate(zip(expected, chains)):
-                if chain[0] and chain[2] != clock:
-                    faults.append(f"chain {index}: clock {chain[2]}, the settings give {clock}")
-        for index, (flops, parity, clock) in enumerate(chains):
-            if args.max_length and len(flops) > args.max_length:
-                faults.append(f"chain {index}: {len(flops)} flops, more than {args.max_length}")
-            if flops and args.sync_first and fnmatch.fnmatchcase(flops[-1], args.sync_first):
-                faults.append(f"chain {index}: ends on synchronizer stage {flops[-1]}")
+                if chain.flops and chain.clock != clock:
+                    faults.append(f"chain {index}: clock {chain.clock}, the settings give {clock}")
+        for index, chain in enumerate(chains):
+            if args.max_length and len(chain.flops) > args.max_length:
+                faults.append(f"chain {index}: {len(chain.flops)} flops, more than {args.max_length}")
+            if chain.flops and args.sync_first and fnmatch.fnmatchcase(chain.flops[-1], args.sync_first):
+                faults.append(f"chain {index}: ends on synchronizer stage {chain.flops[-1]}")
         if args.description:
             if not args.description.is_file():
                 faults.append(f"chain description {args.description} is missing")
@@ -403,14 +510,25 @@ def main():
 
         # OUTPUTS
         print(f"{'chain':>5}  {'clock':<11} {'flops':>5}  parity  last flop")
-        for index, (flops, parity, clock) in enumerate(chains):
-            print(f"{index:>5}  {clock:<11} {len(flops):>5}  {parity:>6}  {flops[-1] if flops else '-'}")
+        for index, chain in enumerate(chains):
+            print(f"{index:>5}  {chain.clock:<11} {len(chain.flops):>5}  {chain.parity:>6}  "
+                  f"{chain.flops[-1] if chain.flops else '-'}")
         print(f"registers {len(registers)}, on chains {len(owner)}")
         if args.table:
-            args.table.write_text("".join(f"{index} {len(flops)} {parity}\n"
-                                          for index, (flops, parity, clock) in enumerate(chains)))
+            args.table.write_text("".join(f"{index} {len(chain.flops)} {chain.parity}\n"
+                                          for index, chain in enumerate(chains)))
         if args.verilog:
             write_verilog(netlist, args.verilog)
+        # The description is read back and compared with the trace, as check-scan compares the
+        # placement stage's.
+        if args.write_description and not faults:
+            write_description(netlist, chains, args.write_description)
+            readback = compare_description(args.write_description, chains)
+            if readback:
+                args.write_description.unlink()
+                faults += [f"written description: {fault}" for fault in readback]
+            else:
+                print(f"description {args.write_description}: {len(chains)} chains, {len(owner)} flops")
     except Fault as fault:
         faults.append(str(fault))
 

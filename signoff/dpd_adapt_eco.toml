@@ -1,4 +1,4 @@
-include = "signoff/dpd_adapt.limits.toml"
+include = ["signoff/dpd_adapt.limits.toml", "$build/eco/frozen.toml"]
 design = "$build/eco/design.json"
 
 # the build folder, which the flow takes from BUILD
@@ -15,12 +15,13 @@ gds = "$build/eco/dpd_adapt.gds"
 # FROZEN
 # Only the ECO's own cells may be placed anew. The inverter that drove the
 # ID register's bit 8 was swept, because the added logic reads the bit
-# ahead of it.
+# ahead of it. Its name is the one that synthesis gave it in the base, so
+# except is not set here: make eco writes it to $build/eco/frozen.toml,
+# which is included above, and a run without that file cannot start.
 [frozen]
 start = "$build/final/dpd_adapt.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
-except = ["_119676_"]
 reason = "the rounding ECO on the signed-off layout, which may add cells and remove the ones that it leaves without loads"
 
 [[goal]]

@@ -146,7 +146,7 @@ Other targets:
 | Command | Result |
 | --- | --- |
 | `make final layout_checks` | routed, filled layout, GDS and picture in `build/final`, with the clock, cell and floorplan checks of each stage |
-| `make handoff` | database, DEF, GDS, LEF, Liberty at three corners, netlist, SPEF, stand-alone SDC per mode and corner, and pin order of the base in `build/handoff` and of the rounded revision in `build/eco/handoff` |
+| `make handoff` | database, DEF, GDS, LEF, Liberty at three corners, netlist, SPEF, stand-alone SDC per mode and corner, pin order and scan chain description of the base in `build/handoff` and of the rounded revision in `build/eco/handoff` |
 | `make check-handoff-sdc` | each hand-off SDC read back in a clean timing session, against the project constraints in the same session |
 | `make eco_trial` | the rounding ECO's logic timed on the placed database |
 | `make eco` | the rounded revision in `build/eco`: patched RTL and its synthesis, and the ECO on the final database with its GDS, netlist and reports |
