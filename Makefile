@@ -18,7 +18,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SITE SCAN_CELL MACRO_HALO MACRO_
        SNAPSHOT_CHANNEL LANE_CHANNEL PIN_WINDOW TAP_CELL TAP_DISTANCE PIN_LAYER_HOR PIN_LAYER_VER \
        PINS_WEST PINS_EAST PINS_SOUTH PINS_NORTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export DIE_AREA CORE_AREA UTILIZATION_TOLERANCE
-export FAST_LIB_FILES CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS HOLD_MARGIN \
+export FAST_LIB_FILES CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS HOLD_MARGIN HOLD_CELLS SCAN_ORDER_TOLERANCE \
        ROUTE_TIME_LIMIT FILL_CELLS
 export PDN_M5_WIDTH PDN_M5_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH \
        PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9 PDN_ROWS_M5_M8
@@ -41,7 +41,7 @@ PLACE_SETTINGS     = $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLAC
                      SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST SCAN_EN_BUFFER SCAN_EN_LEAF_FANOUT \
                      SCAN_EN_TRUNK_FANOUT
 CTS_SETTINGS       = $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
-                     CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN
+                     CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 ROUTE_SETTINGS     = $(CTS_SETTINGS) ROUTE_TIME_LIMIT ROUTE_TOOL_ARGS
 FINAL_SETTINGS     = $(ROUTE_SETTINGS) FILL_CELLS
 REPORT_SETTINGS    = $(LAYOUT_SETTINGS) ROOT_INSTANCE ROOT_REMAINDER FAST_LIB_FILES CLOCK_WIRE_LAYER
@@ -52,13 +52,15 @@ SCAN_INPUTS      = $(BUILD)/floorplan/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl f
 PDN_INPUTS       = $(BUILD)/scan/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
 CTS_INPUTS       = $(BUILD)/place/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl
-GRT_INPUTS       = $(BUILD)/cts/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/grt.tcl
+ORDER_INPUTS     = $(BUILD)/cts/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/scan_order.tcl
+CTS_REPAIR_INPUTS = $(BUILD)/scan_order/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/cts_repair.tcl
+GRT_INPUTS       = $(BUILD)/cts_repair/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/grt.tcl
 ROUTE_INPUTS     = $(BUILD)/grt/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/route.tcl
 REPAIR_INPUTS    = $(BUILD)/route/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/repair.tcl
 FINAL_INPUTS     = $(BUILD)/repair/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/final.tcl
 REPORT_INPUTS    = $(SDC_FILE) $(SHIFT_SDC_FILE) flow/setup.tcl flow/report.tcl flow/clocks.tcl
 
-.PHONY: all synth floorplan scan pdn place cts grt route repair final reports checks layout_checks clean FORCE
+.PHONY: all synth floorplan scan pdn place cts scan_order cts_repair grt route repair final reports checks layout_checks clean FORCE
 all: reports checks
 
 synth:     $(SYNTH_NETLIST) $(BUILD)/synth/size.rpt
@@ -67,6 +69,8 @@ scan:      $(BUILD)/scan/$(DESIGN).odb
 pdn:       $(BUILD)/pdn/$(DESIGN).odb
 place:     $(BUILD)/place/$(DESIGN).odb
 cts:       $(BUILD)/cts/$(DESIGN).odb
+scan_order: $(BUILD)/scan_order/$(DESIGN).odb
+cts_repair: $(BUILD)/cts_repair/$(DESIGN).odb
 grt:       $(BUILD)/grt/$(DESIGN).odb
 route:     $(BUILD)/route/$(DESIGN).odb
 repair:    $(BUILD)/repair/$(DESIGN).odb
@@ -98,7 +102,12 @@ $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb FORCE
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call digest,$(CTS_INPUTS),$(CTS_SETTINGS))
 
-$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+$(BUILD)/scan_order/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call digest,$(ORDER_INPUTS),$(CTS_SETTINGS) SCAN_CHAINS SCAN_MAX_LENGTH SCAN_SYNC_FIRST SCAN_ORDER_TOLERANCE)
+$(BUILD)/cts_repair/inputs.sha: $(BUILD)/scan_order/$(DESIGN).odb FORCE
+	$(call digest,$(CTS_REPAIR_INPUTS),$(CTS_SETTINGS))
+
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts_repair/$(DESIGN).odb FORCE
 	$(call digest,$(GRT_INPUTS),$(CTS_SETTINGS))
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).odb FORCE
 	$(call digest,$(ROUTE_INPUTS),$(ROUTE_SETTINGS))
@@ -130,6 +139,8 @@ STAGE_SCRIPT_scan      = scan_swap.tcl
 STAGE_SCRIPT_pdn       = pdn.tcl
 STAGE_SCRIPT_place     = place.tcl
 STAGE_SCRIPT_cts       = cts.tcl
+STAGE_SCRIPT_scan_order = scan_order.tcl
+STAGE_SCRIPT_cts_repair = cts_repair.tcl
 STAGE_SCRIPT_grt       = grt.tcl
 STAGE_SCRIPT_route     = route.tcl
 STAGE_SCRIPT_repair    = repair.tcl
@@ -146,11 +157,13 @@ $(BUILD)/scan/floorplan_check.rpt: $(BUILD)/scan/$(DESIGN).odb scripts/check_flo
 	  --scan $(BUILD)/scan/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-CHAIN_CHECK = --scan --chains $(BUILD)/place/scan_chains.tsv --chain-counts '$(SCAN_CHAINS)' \
+# Chains are stitched at placement and ordered anew once the tree is built.
+# $(call chain_check,description)
+chain_check = --scan --chains $(1) --chain-counts '$(SCAN_CHAINS)' \
               --chain-max $(SCAN_MAX_LENGTH) --sync-first '$(SCAN_SYNC_FIRST)'
 
 $(BUILD)/place/floorplan_check.rpt: $(BUILD)/place/$(DESIGN).odb scripts/check_floorplan.py
-	$(FLOORPLAN_CHECK) --root $(ROOT_INSTANCE) --root-density $(ROOT_DENSITY) $(CHAIN_CHECK) \
+	$(FLOORPLAN_CHECK) --root $(ROOT_INSTANCE) --root-density $(ROOT_DENSITY) $(call chain_check,$(BUILD)/place/scan_chains.tsv) \
 	  $(BUILD)/place/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
@@ -160,7 +173,7 @@ $(BUILD)/place/floorplan_check.rpt: $(BUILD)/place/$(DESIGN).odb scripts/check_f
 # HOLD_EXTRA_STAGES takes NAME=DEF pairs after the flow's own, such as an ECO.
 HOLD_BUILD        ?= $(BUILD)
 HOLD_OUT          ?= $(HOLD_BUILD)/final
-HOLD_STAGES       ?= cts grt route repair final
+HOLD_STAGES       ?= cts cts_repair grt route repair final
 HOLD_EXTRA_STAGES ?=
 HOLD_PREFIX       ?= hold
 HOLD_STAGE_DEFS    = $(foreach stage,$(HOLD_STAGES),$(HOLD_BUILD)/$(stage)/$(DESIGN).def)
@@ -246,10 +259,10 @@ $(BUILD)/final/floorplan.png: $(BUILD)/final/picture.sha
 	mv $(@D)/floorplan.tmp.png $@
 
 $(BUILD)/final/floorplan_check.rpt: $(BUILD)/final/$(DESIGN).odb scripts/check_floorplan.py
-	$(FLOORPLAN_CHECK) $(CHAIN_CHECK) $(BUILD)/final/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
+	$(FLOORPLAN_CHECK) $(call chain_check,$(BUILD)/scan_order/scan_chains.tsv) $(BUILD)/final/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-TREE_STAGES = cts grt route repair final
+TREE_STAGES = cts cts_repair grt route repair final
 layout_checks: $(foreach stage,place $(TREE_STAGES),$(BUILD)/$(stage)/cells_check.rpt) \
                $(foreach stage,$(TREE_STAGES),$(BUILD)/$(stage)/clock_check.rpt $(BUILD)/$(stage)/reports.done) \
                $(BUILD)/final/floorplan_check.rpt
@@ -269,7 +282,7 @@ scan-enable-report: $(BUILD)/$(SCAN_ENABLE_STAGE)/$(DESIGN).odb flow/scan_enable
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
-	  $(addprefix $(BUILD)/,$(TREE_STAGES))
+	  $(BUILD)/scan_order $(addprefix $(BUILD)/,$(TREE_STAGES))
 
 FORCE:
 
@@ -473,7 +486,7 @@ RESET_RTL        ?= $(RTL_FILES)
 RESET_PLUSARGS   ?=
 SCAN_DIR          = $(BUILD)/check_scan
 SCAN_DEF         ?= $(BUILD)/final/$(DESIGN).def
-SCAN_DESCRIPTION ?= $(BUILD)/place/scan_chains.tsv
+SCAN_DESCRIPTION ?= $(BUILD)/scan_order/scan_chains.tsv
 
 # $(call bench_passed,log,pass line)
 bench_passed = grep '^$(2)' $(1) || { tail -30 $(1); echo "$(1): no $(2) line"; exit 1; }

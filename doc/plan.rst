@@ -517,8 +517,12 @@ registers. Every flip-flop is a scan flop. Chains stay inside one clock
 domain, hold at most 1,000 flops, are balanced within their domain and never
 end on a synchronizer's first stage. The chain count follows each domain's
 flop count. They
-are stitched by location after global placement. The scan flops of ASAP7
-have only an inverted output, so chains invert.
+are stitched by location after global placement, so that placement sees the
+scan wires, and stitched again once the clock tree is built. The second
+stitch walks each domain down its tree, so that consecutive flops share a
+leaf buffer wherever they can and a link between leaves is captured no later
+than it is launched. Scan links then need almost no hold buffers. The scan
+flops of ASAP7 have only an inverted output, so chains invert.
 
 Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a
 wrapper module. The RAM wrappers carry the project's own behavioural models,

@@ -112,7 +112,9 @@ ROOT_DENSITY         = 0.55
 ROOT_PADDING_DENSITY = 0.5
 ROOT_FENCE_DENSITY   = 0.33
 ROOT_REMAINDER       = remainder*
-SETUP_MARGIN         = 0
+# Setup repair aims 10 ps past zero. Without it the routed layout read
+# +14.3 ps in the flow and +19.6 ps at sign-off, short of the 20 ps aim.
+SETUP_MARGIN         = 10
 
 # CLOCK TREES
 # Trunks route on M5 and M6, and their wires are estimated as M5. The skew
@@ -126,6 +128,13 @@ CTS_MAX_SLEW         = 40
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUFFERS          = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 HOLD_MARGIN          = 5
+# delay cells for hold repair, of the threshold that gives the most delay
+HOLD_CELLS           = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# SCAN ORDER
+# After the tree, each chain is ordered leaf by leaf, latest leaf first. Leaves
+# whose arrivals lie within this window (ps, fast corner) count as equal.
+SCAN_ORDER_TOLERANCE = 3
 
 # DETAILED ROUTE
 # wall time after which detailed routing stops with violations left

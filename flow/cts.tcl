@@ -37,16 +37,4 @@ foreach net [$block getNets] {
 }
 puts "clock trunks with the double-spacing rule: $trunks"
 
-# REPAIR
-# Port budgets count from the mean arrival of the tree, so the constraints
-# are read again with the tree in place.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement
-
 save_stage cts

@@ -96,6 +96,15 @@ proc check_routes {stage} {
   puts "routes checked: no violations, every signal net has wires"
 }
 
+# HOLD REPAIR
+# The delay cells serve hold repair alone. The platform's don't-use list
+# drops them with every xp cell, so they are freed only around it.
+proc repair_hold {} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $::env(HOLD_CELLS)
+}
+
 proc save_stage {stage} {
   global design build
   file mkdir $build/$stage
