@@ -425,7 +425,10 @@ $(ECO_BUILD)/$(DESIGN).odb $(ECO_BUILD)/$(DESIGN).v $(ECO_BUILD)/eco.rpt $(ECO_B
 	  $(call layout,flow/eco.tcl,$(ECO_BUILD)/eco.log) || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
 	cat $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/base_slack.rpt $(ECO_BUILD)/slack.rpt
 
-$(ECO_BUILD)/$(DESIGN).gds: $(ECO_BUILD)/$(DESIGN).odb flow/gds.py
+$(ECO_BUILD)/gds.sha: $(ECO_BUILD)/$(DESIGN).odb FORCE
+	$(call digest,$(ECO_BUILD)/$(DESIGN).def flow/gds.py,$(GDS_SETTINGS))
+
+$(ECO_BUILD)/$(DESIGN).gds: $(ECO_BUILD)/gds.sha
 	$(KLAYOUT_PYTHON) flow/gds.py $(ECO_BUILD)/$(DESIGN).def $@.tmp --tech $(KLAYOUT_TECH) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --top $(DESIGN) > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
