@@ -293,6 +293,62 @@ worst hold slack.
      - not run
      - not run
      - 32,052.0 with flops as scan cells (0.668)
+   * - ``hold_recovery.rst``, hold table of release 1.0
+     - 14,836 hold buffers classed, 12,700 on scan links across leaves
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``hold_recovery.rst``, scan order by leaf alone, placement and tree of 1.0
+     - final layout, 5,630 hold buffers
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - --
+   * - ``hold_recovery.rst``, scan order down the tree, subtrees strictly by arrival
+     - final layout, 1,837 hold buffers, 105 mm of scan links
+     - 11.8
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 32,894.8 (0.686)
+   * - ``hold_recovery.rst``, the same with a 3 ps window
+     - final layout, 2,056 hold buffers, 76 mm of scan links; sign-off slack +19.6 ps, hold +6.2 ps
+     - 14.3
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 32,905.9 (0.686)
+   * - ``hold_recovery.rst``, setup margin 10 ps, commit ``d5d41e0``
+     - final layout, 2,061 hold buffers, 82,032 instances; sign-off slack +28.8 ps, hold +6.5 ps
+     - 22.2
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 32,918.5 (0.687)
+   * - ``frozen_exception.rst``, ECO exception written by the ECO stage
+     - rounded revision of release 1.0 rebuilt, frozen 9 of 9
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``scan_description.rst``, scan chain description in the hand-off
+     - both revisions of release 1.0, traced and read back
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Areas marked synthesized include the macros (18,113.5 um2 at four and six
 lanes, 16,990.0 um2 at two). Placed areas are all cells and macros after

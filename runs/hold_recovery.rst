@@ -228,3 +228,170 @@ and routing. The hold buffers take 1,184 um² in the cell LEF (11,313 ×
 0.0729 um² and 3,523 × 0.1021 um²), 7.0% of the 16,975 um² of standard
 cells. That is 0.025 of core utilization, about half of the rise from 0.656
 after the scan step to 0.708 in the final layout.
+
+Fixes
+-----
+
+The table put 86% of the buffers on scan links across leaves and none on
+links within one leaf, so the fix went to the chain order. All of the
+following went into one run, commit ``d5d41e0``. Its global route ended
+without overflow, with 18.3% of the routing resources in use against 17.3%
+in 1.0 (the longer scan links), and the flow's estimate there read +21.8 ps
+of setup and +7.4 ps of hold before it was routed.
+
+- The chains are stitched a second time after the clock tree, in a stage of
+  their own (``flow/scan_order.tcl``, database ``build/scan_order``). It
+  traces the chains of the placement stage and cuts them loose, removes the
+  link buffers that placement repair left without loads (109), and walks each
+  domain down its tree. A branch's subtrees are taken latest first, so that
+  where a link leaves a subtree it is captured no later than launched, give
+  or take ``SCAN_ORDER_TOLERANCE`` (3 ps). Among the subtrees within that
+  window the nearest comes next, and a leaf's flops follow a nearest
+  neighbour walk. The walk is then cut into the domain's chains with lengths
+  that differ by one flop at most, and the chains go to the domain's scan
+  ports from west to east. Chain count, domains, the 1,000-flop bound and
+  the scan ports stay as they were.
+- Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67`` of the LVT
+  flavor (``HOLD_CELLS``). The flow frees them around ``repair_timing
+  -hold`` alone and bars them again afterwards, so that no other repair
+  takes them.
+- The RAM inputs keep their buffers. Each needs 50 ps of hold plus 13 ps of
+  uncertainty and margin against a clock to QN of about 26 ps at FF, so
+  about 35 ps of delay. The tree balances the RAM clock pins with the
+  registers, inside the 30 ps skew target that covers both. Clocking the
+  RAMs 35 ps ahead of their launching flops would break that target and take
+  the same 35 ps from every write data, address and enable path at SS. With
+  the delay cells, 643 buffers serve 607 RAM pins.
+- The hold uncertainty stays at 8 ps and the repair margin at 5 ps.
+
+A first run with the scan order by leaf alone, before the walk followed the
+tree, had 3,433 links across leaves and 5,630 hold buffers at the final
+stage (its timing reports were not taken, since the next run replaced
+the layout while they ran). Taking subtrees in strict order of arrival brought the buffers to
+1,837 but doubled the scan wire to 105 mm. The 3 ps window gave 2,056
+buffers for 76 mm of scan wire. That run read +19.6 ps of setup at sign-off
+with a repair margin of zero, short of the 20 ps aim, so setup repair now
+aims 10 ps past zero (``SETUP_MARGIN``). These earlier runs kept the
+placement and tree of 1.0 and went on to the routed layout, which takes
+about two minutes from the tree on. The margin changes the placement, and
+with it the tree.
+
+The scan order stage reports each chain's leaves and the links that leave
+a leaf, counted by the tree level at which launch and capture clocks part
+(``build/scan_order/scan_order.rpt``)::
+
+   chain  clock        flops leaves across    up1    up2   up3+  later  wire_um  before_um
+   all                 24426   1983   1952   1395    249    308    965    75653      34485
+
+``make check-scan`` passed on the scan order stage's database and on the
+final layout (32 chains, longest 785 flops, 2,355 shift cycles).
+
+Before and after
+----------------
+
+Release 1.0 against the base of release 1.1 (commit ``ba3d907``, whose
+layout equals that of ``d5d41e0`` byte for byte). Instances, areas,
+utilization and the tree come from the flow's own checks
+(``cells_check.rpt``, ``clock_check.rpt``), the hold buffers from ``make
+hold-table``, the routed wire length from the router's log, and power and
+slack from the whole sign-off of each release (``runs/signoff.rst``). The
+power split comes from ``scripts/power_split.py`` on the instance table of
+sign-off's power step (test ``workload``, func mode, TT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Instances, without fill and taps
+     - 94,579
+     - 82,032
+   * - Hold buffers
+     - 14,836
+     - 2,061
+   * - on scan links within one leaf
+     - 0
+     - 0
+   * - on scan links across leaves
+     - 12,700
+     - 270
+   * - on RAM inputs
+     - 1,090
+     - 643
+   * - on flop D pins
+     - 801
+     - 707
+   * - on other pins (mostly a cell ahead of RAM inputs)
+     - 245
+     - 441
+   * - Scan flops with a buffered scan link
+     - 10,593 (43.4%)
+     - 246 (1.0%)
+   * - Standard cell area
+     - 16,975.0 um2
+     - 15,928.5 um2
+   * - Final utilization (cells and RAMs over the core)
+     - 0.708
+     - 0.687
+   * - SLVT share of instances
+     - 12.4%
+     - 15.9%
+   * - Routed wire length
+     - 690.9 mm
+     - 732.5 mm
+   * - Scan link wire, placement estimate
+     - 34.5 mm (as stitched at placement, on the 1.1 placement)
+     - 75.7 mm
+   * - Sign-off power, total
+     - 281.3 mW
+     - 281.2 mW
+   * - without RAMs, internal
+     - 23.20 mW
+     - 23.00 mW
+   * - without RAMs, switching
+     - 10.31 mW
+     - 10.36 mW
+   * - without RAMs, leakage
+     - 0.459 mW
+     - 0.454 mW
+   * - of which hold buffers
+     - 0.615 mW
+     - 0.367 mW
+   * - Setup, func and shift, SS / TT / FF
+     - +26.4 / +159.9 / +213.9 ps (func), +4,561.6 / +4,604.2 / +4,626.7 ps (shift)
+     - +28.8 / +168.9 / +219.7 ps (func), +4,540.3 / +4,590.1 / +4,617.5 ps (shift)
+   * - Hold, func and shift, SS / TT / FF
+     - +23.8 / +11.4 / +4.7 ps (both modes)
+     - +27.7 / +16.3 / +6.5 ps (both modes)
+   * - Core tree at SS, skew / insertion
+     - 27.3 / 299.5 ps
+     - 22.8 / 304.7 ps
+   * - Core tree at FF, skew / insertion
+     - 19.1 / 200.1 ps
+     - 17.5 / 203.6 ps
+
+Sign-off's total includes 247.4 mW that it adds for the RAMs on top of their
+own views (the static IR drop tool row), and without the RAMs the logic
+takes 34.0 mW in 1.0 and 33.8 mW in 1.1. The saving is one of area,
+instances and room, not of power. The hold buffers drew 0.6 mW in 1.0, and
+the longer scan links add about as much switching power as the buffers
+saved, because every flop output that feeds a scan input toggles in
+functional operation too.
+
+The worst hold path at FF is no longer a scan link. It runs from
+``u_lane[1].u_lane.write_data_re[46]`` to the write data of a RAM
+(+6.5 ps). Setup at SS is worst on a lane product path (+28.8 ps). The
+rise in SLVT share comes from the 10 ps setup margin of the repair.
+
+What was not done
+-----------------
+
+- The 643 buffers on RAM inputs stay, for the reason given under Fixes. No
+  run tried to clock the RAMs early.
+- The scan order window of 3 ps was chosen from three runs, and no other
+  value was tried once the placement changed with the setup margin.
+- Links across leaves that part three or more cells up still carry most of
+  the 270 scan link buffers. Of the 246 repaired links, 113 part three cells
+  above the capture flop and 101 four or more. A cut of the walk into chains
+  that keeps such subtrees apart was not tried.
