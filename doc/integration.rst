@@ -36,7 +36,9 @@ by the ID register, and the latency of every operation is the same in both.
 Outline and pins
 ----------------
 
-The die is 271.782 x 183.600 um. Signal pins are on M4 (west and east edges)
+The die is 271.782 x 183.600 um, with the core 2.16 um inside it on every
+side. Both are fixed numbers of the flow, so a new synthesis never moves
+them. Signal pins are on M4 (west and east edges)
 and M5 (north and south edges), grouped by edge as the data flows:
 
 .. list-table::
@@ -100,7 +102,7 @@ every port against the block's Liberty view, which includes that latency.
 
 The trees of the final layout, from the clock pin to the registers and RAM
 clock pins of each domain (``build/final/clock_check.rpt``, the layout of
-commit ``ac5d178``). The rounded revision has the same trees, which its
+commit ``ba3d907``, release 1.1). The rounded revision has the same trees, which its
 sign-off holds frozen.
 
 .. list-table::
@@ -114,22 +116,22 @@ sign-off holds frozen.
      - Skew at FF (ps)
    * - ``clk_core``
      - 22,008 registers, 50 RAM pins
-     - 272.2, 299.5
-     - 27.3
-     - 181.0, 200.1
-     - 19.1
+     - 282.0, 304.7
+     - 22.8
+     - 186.1, 203.6
+     - 17.5
    * - ``clk_sample``
      - 2,329 registers
-     - 196.5, 203.1
-     - 6.6
-     - 120.1, 133.0
-     - 12.9
+     - 190.3, 198.6
+     - 8.3
+     - 118.8, 127.9
+     - 9.1
    * - ``clk_cfg``
      - 139 registers
-     - 141.4, 144.4
-     - 3.0
-     - 92.4, 95.7
-     - 3.3
+     - 143.4, 146.2
+     - 2.8
+     - 94.0, 97.4
+     - 3.4
 
 Each reset is asynchronous at its pin and is synchronized inside, with a
 minimum assertion of 64 ns with all three clocks running.
@@ -212,7 +214,7 @@ The SDFH flops have only an inverted output (QN), which feeds the next
 flop's SI pin. Every link from one flop to the next, and from the last flop
 to ``scan_out``, therefore inverts, and the link from ``scan_in`` to the
 first flop does not. An inverter cell on a link would flip its
-``link_inversion`` as well, but no link of release 1.0 holds one.
+``link_inversion`` as well, but no link of release 1.1 holds one.
 ``parity`` is the running sum of ``link_inversion`` modulo 2, so a chain of
 odd length gives its data inverted at ``scan_out``. A bit applied at
 ``scan_in[k]`` reaches ``scan_out[k]`` after ``length`` shift clocks,
@@ -224,7 +226,7 @@ where a ``scan_in`` or ``scan_out`` port is missing, where a register lies
 on no chain or on two, where a chain mixes clocks or exceeds 1,000 flops, or
 where the chains per clock differ from the flow's settings. It then reads
 the file back and compares it with the trace, including the length of each
-chain. Written by ``make handoff`` from the layouts of release 1.0, the
+chain. Written by ``make handoff`` from the layouts of release 1.1, the
 files of both revisions are identical (lengths 784 and 785 on ``clk_core``,
 776 and 777 on ``clk_sample``, 139 on ``clk_cfg``), since the rounding ECO
 adds no flop.
@@ -260,17 +262,17 @@ each file gives the worst slacks of the project constraints within 0.02 ps
 Hold margin
 -----------
 
-The block's worst hold slack is +4.7 ps, at the fast corner in the
-functional mode, on a scan-in path between two neighbouring registers of the
-solver's scratch store (``g_entry[11].value[8]`` to the scan input of
-``g_entry[9].value[8]``), in the whole sign-off of both revisions
-(``runs/signoff.rst``). That is below the 5 ps margin that the flow's hold
-repair aims at, and it leaves the chip level little room: flat timing of a
-block inside a chip can read internal hold a few picoseconds worse than the
-block alone, where the chip's own clock distribution, extraction or derates
-differ from the block's. Time the block flat with the hand-off netlist and
-SPEF at the fast corner before tape-out, rather than from its Liberty view
-alone. Each Liberty view was written in a timing session that held only its
-own corner, and from the functional constraints without ``set_driving_cell``,
-so the fast view carries the fast corner's clock-to-output and no driver
-delay of the clock port.
+The block's worst hold slack is +6.5 ps, at the fast corner in the
+functional mode, on a RAM write data input of the second lane
+(``u_lane[1].u_lane.write_data_re[46]`` to ``wdata_in[46]`` of a bank RAM),
+in the whole sign-off of both revisions of release 1.1
+(``runs/signoff.rst``). The flow's hold repair aims at 5 ps. Flat timing of
+a block inside a chip can read internal hold a few picoseconds worse than
+the block alone, where the chip's own clock distribution, extraction or
+derates differ from the block's, so little of that margin is left for the
+chip level. Time the block flat with the hand-off netlist and SPEF at the
+fast corner before tape-out, rather than from its Liberty view alone. Each
+Liberty view was written in a timing session that held only its own corner,
+and from the functional constraints without ``set_driving_cell``, so the
+fast view carries the fast corner's clock-to-output and no driver delay of
+the clock port.

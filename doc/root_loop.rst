@@ -100,9 +100,15 @@ propagated clocks and extracted wires.
    * - rounded revision, final layout, commit ``8e52c8a``
      - ``build/eco/root.rpt``
      - 44.1
+   * - base revision, release 1.1, commit ``ba3d907``
+     - ``build/final/root.rpt``
+     - 59.2
+   * - rounded revision, release 1.1
+     - ``build/eco/root.rpt``
+     - 49.5
 
 The loop loses about 30 ps from placement to routing, which is mostly the
-clock tree. On the final base layout ``remainder[0]`` is clocked 42.1 ps
+clock tree. On the final base layout of release 1.0 ``remainder[0]`` is clocked 42.1 ps
 after ``remainder[23]``, of which 27.2 ps come back as common path
 pessimism, and the worst path runs from bit 0 through the carry tree into
 bit 23::
@@ -118,7 +124,9 @@ The rounded revision puts one more gate on each ``remainder`` and
 ``remainder[0]`` goes from four loads of 3.3 fF to six of 4.7 fF, its clock
 to output from 81.2 to 90.2 ps, and the slack from 55.0 to 44.1 ps. The new
 path from ``divisor`` through the guard and the increment into ``result``
-has 64.7 ps (``runs/eco.rst``).
+has 64.7 ps (``runs/eco.rst``). On the base of release 1.1, whose placement
+and tree are new, the loop has 59.2 ps, the rounded revision 49.5 ps and the
+new path 51.8 ps.
 
 Rounding needs no new flop
 --------------------------
@@ -127,7 +135,8 @@ The guard ``2R >= D`` and the saturating increment are computed in the
 final cycle from the registered ``remainder``, ``divisor`` and
 ``partial_result``, which hold still in that cycle, and go straight into the
 ``result`` register. The final cycle is a full core cycle from registers to
-``result``, so the rounding fits it with 64.7 ps to spare and no stage of
+``result``, so the rounding fits it with 51.8 ps to spare (64.7 ps in
+release 1.0) and no stage of
 its own. The ECO therefore adds no flop, and the clock tree and the scan
 chains of the base stay as they are (the frozen clock tree is one of the
 rounded revision's sign-off items).

@@ -334,13 +334,115 @@ against them and is unchanged. Before this run, the ir item alone was run
 again on the final base layout with sign-off 1.6d (``--only ir``); it read
 3.67% and 5.43% again, at the same 281 mW, so the tool row stays.
 
+Release 1.1: make signoff in one piece, commit ``ba3d907``
+---------------------------------------------------------
+
+The base layout of release 1.1 is new: the scan chains are ordered by the
+clock tree after it is built, hold repair may use the delay cells, and setup
+repair aims 10 ps past zero (``runs/hold_recovery.rst``). ``make signoff``
+ran end to end on a clean clone of commit ``ba3d907``, with ``build/``
+linked to an empty folder, an empty ``HOME`` and four threads for OpenMP
+and BLAS, and exited 0 after 2 hours 20 minutes. Synthesis to the final
+layout took 3 minutes, the ECO, checks and hand-off netlist 5, the base's
+sign-off 60 and the rounded revision's 60, own checks and compare 12. The
+final DEF, ECO DEF and synthesized netlist are byte for byte those of the
+build on which ``make handoff`` and ``make check-handoff-sdc`` ran. This run
+wrote ``runs/signoff.csv``.
+
+Base, excerpt of the report::
+
+   PASS  equiv        6 of 6 items passed, 360 s
+   PASS  lvs          7 of 7 items passed, 405 s
+   PASS  bench        17 of 17 items passed, 670 s
+   PASS  rtl          7 of 7 items passed, 1010 s
+   PASS  slack        36 of 36 items passed, 1257 s
+   PASS  routing      6 of 6 items passed, 2065 s
+   OPEN  ir           0 of 2 items passed, 2383 s
+           fail drop/VDD: 3.6546 % (at most 2), 25.6 mV at clkbuf_leaf_170_clk_core (161.136, 179.55)
+           fail drop/VSS: 5.4267 % (at most 2), 38 mV at u_lane[1].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72)
+   PASS  clocks       22 of 22 items passed, 2513 s
+   PASS  gatesim      24 of 24 items passed, 3210 s
+   PASS  drc          3 of 3 items passed, 3444 s
+   PASS  mutants      2 of 2 items passed, 3604 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... synth_cells=71132 die_area_um2=49899 ... cell_area_um2=15929 wire_length_um=7.3287e+05 power_mw=281.17 period_ns=0.714 setup_slack_ns=0.028774 hold_slack_ns=0.006473 ...
+   SIGNOFF OPEN dpd_adapt (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Rounded revision, excerpt of the report::
+
+   PASS  frozen       9 of 9 items passed, 249 s
+           note: placement: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed, 689 s
+   PASS  slack        36 of 36 items passed, 942 s
+   PASS  rtl          7 of 7 items passed, 1448 s
+   PASS  bench        17 of 17 items passed, 1683 s
+   OPEN  ir           0 of 2 items passed, 1837 s
+           fail drop/VDD: 3.6546 % (at most 2), 25.6 mV at clkbuf_leaf_170_clk_core (161.136, 179.55)
+           fail drop/VSS: 5.4267 % (at most 2), 38 mV at u_lane[1].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72)
+   PASS  routing      6 of 6 items passed, 2223 s
+   PASS  gatesim      24 of 24 items passed, 3062 s
+   PASS  drc          3 of 3 items passed, 3396 s
+   PASS  mutants      2 of 2 items passed, 3584 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... synth_cells=71078 die_area_um2=49899 ... cell_area_um2=15940 power_mw=281.18 ... setup_slack_ns=0.028774 hold_slack_ns=0.006474 ... eco_cells=132
+   SIGNOFF OPEN dpd_adapt_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen exception came from the ECO stage's own file
+(``build/eco/frozen.toml``, ``_119676_``, the same generated name as in
+1.0, since synthesis did not change). Every [frozen] item read 0 changes.
+The ECO's report reads 132 cells added, 1 removed, 0 moved, 0 router
+violations and +51.8 ps on the new path (root loop +49.5 ps, base +59.2 ps).
+The own checks and the compare in the same run::
+
+   base     RESET PASS 2904 output samples, 1420 ns        (RTL and synthesized netlist)
+   base     SCAN PASS chains 32 cycles 2355 longest 785
+   base     IR VDD worst drop 9.3 mV, 1.33 % of 0.70 V, limit 2.0 %: pass
+   base     IR VSS worst drop 9.8 mV, 1.41 % of 0.70 V, limit 2.0 %: pass
+   rounded  RESET PASS 2904 output samples, 1420 ns        (with +revision=1)
+   rounded  SCAN PASS chains 32 cycles 2355 longest 785
+   rounded  IR VDD worst drop 9.3 mV, 1.33 % of 0.70 V, limit 2.0 %: pass
+   rounded  IR VSS worst drop 9.8 mV, 1.41 % of 0.70 V, limit 2.0 %: pass
+   compare: base passed, 18 runs      (unit 7,682 operations, top 1,000 on RTL and netlist, 0 mismatches; controls 1,904 and 53)
+   compare: rounded passed, 18 runs   (the same counts, 0 mismatches; controls 1,904 and 53)
+
+Worst slack at each corner, the same in both modes for hold (from the
+report of each run, ``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup, func, release 1.0
+     - +26.4 ps
+     - +159.9 ps
+     - +213.9 ps
+   * - setup, func, release 1.1
+     - +28.8 ps
+     - +168.9 ps
+     - +219.7 ps
+   * - hold, release 1.0
+     - +23.8 ps
+     - +11.4 ps
+     - +4.7 ps
+   * - hold, release 1.1
+     - +27.7 ps
+     - +16.3 ps
+     - +6.5 ps
+
+The worst FF hold path is now a RAM write data input
+(``u_lane[1].u_lane.write_data_re[46]`` to ``wdata_in[46]``), no longer a
+scan link. The sign-off drop reads 3.65% and 5.43% on this layout, against
+3.67% and 5.43% before, at the same 281 mW, so the tool row stays.
+
 What was not checked
 --------------------
 
-* The deck ran on a draw of 107 of 532 windows in each run, and 13 rules
-  that the kit's own blocks break are not judged. Four more draws on the
-  final base layout bring the windows judged to 286 of 532
-  (``runs/drc_windows.rst``).
+* The deck ran on a draw of 107 of 532 windows in each run, and 12 or 13
+  rules that the kit's own blocks break are not judged. More draws on each
+  base layout and on the rounded revision are in ``runs/drc_windows.rst``.
 * The RAMs have no layout, so DRC and LVS take them as their LEF pins, and
   their timing and power views are typical only.
 * Mutant 3 of the draw survives and is equivalent (``tb/README.rst``).

@@ -32,34 +32,33 @@ floorplan, power grid, clock tree and pins as they are (`runs/eco.rst`).
 
 ## Targets and results
 
-The figures come from release 1.0: one `make signoff` from a clean clone of
-commit `1a92ea4`, which rebuilt both revisions and ran the whole sign-off of
+The figures come from release 1.1: one `make signoff` from a clean clone of
+commit `ba3d907`, which rebuilt both revisions and ran the whole sign-off of
 each, the own checks and the compare (`runs/signoff.rst`), and from the other
-runs that the last column names. The earlier whole sign-offs of commits
-`212620b` (base) and `aec1eea` (rounded) read the same layouts and gave the
-same figures. `runs/signoff.csv` holds the figures that the sign-off runs
-wrote.
+runs that the last column names. `runs/signoff.csv` holds the figures that
+this run wrote. Release 1.0's figures stay in `runs/signoff.rst` and
+`runs/hold_recovery.rst`.
 
 | Item | Target | Base | Rounded | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup | 714 ps, 3% uncertainty, 5% derates, SS | +26.4 ps | +26.4 ps | whole sign-off, worst over every clock, mode and corner |
-| Hold | 8 ps uncertainty, FF | +4.7 ps | +4.7 ps | whole sign-off |
+| Core clock, setup | 714 ps, 3% uncertainty, 5% derates, SS | +28.8 ps | +28.8 ps | whole sign-off, worst over every clock, mode and corner |
+| Hold | 8 ps uncertainty, FF | +6.5 ps | +6.5 ps | whole sign-off |
 | Sample and configuration clocks | 2.0345 ns and 4.0 ns | met | met | whole sign-off |
-| Root loop at SS | inside the core period | +55.0 ps | +44.1 ps | `build/final/root.rpt`, `build/eco/root.rpt`, `doc/root_loop.rst` |
-| Rounding path at SS | inside the core period | -- | +64.7 ps | `build/eco/new_path.rpt` |
+| Root loop at SS | inside the core period | +59.2 ps | +49.5 ps | `build/final/root.rpt`, `build/eco/root.rpt`, `doc/root_loop.rst` |
+| Rounding path at SS | inside the core period | -- | +51.8 ps | `build/eco/new_path.rpt` |
 | ECO size | cells added and moved at most 300 | -- | 132 added, 0 moved, 1 removed | whole sign-off goal `eco_cells`, `[frozen]` items |
-| Placed instances | about 80,000 | 76,703 at placement, 94,579 routed (tree and hold buffers) | 94,710 routed | flow, `cells_check.rpt` |
+| Placed instances | about 80,000, at most 85,000 routed | 76,659 at placement, 82,032 routed (tree and 2,061 hold buffers) | 82,163 routed | flow, `cells_check.rpt` |
 | RAM macros | 34 at four lanes | 30 at two lanes (8 snapshot, 20 accumulator, 2 coefficient) | the same | `runs/lanes.rst` |
 | Throughput | 1,224 / lanes cycles per sample | 612 at two lanes | 612 | bench `test=workload`, goal `lane_cycles_per_sample` |
-| Outline | die at most 49,900 um2 | 271.782 x 183.600 um, 49,899 um2, one site wider than before the synthesis change of commit `da1a789` | the same | goal `die_area_um2` |
-| Utilization | 66% at the start | 0.708 final | 0.709 | flow, `cells_check.rpt` |
+| Outline | die at most 49,900 um2, fixed | 271.782 x 183.600 um, 49,899 um2, fixed in `flow/config.mk` since release 1.1 | the same | goal `die_area_um2`, `runs/outline.rst` |
+| Utilization | 66% at the start | 0.656 at the start, 0.687 final | 0.687 | flow, `floorplan.rpt`, `cells_check.rpt` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, M8 and M9 power only | the same | whole sign-off, routing |
-| Vt mix | SLVT at most 32% of instances | 12.4% | 12.4% | flow, `cells_check.rpt` |
-| Core clock tree at SS | skew 30 ps, insertion 340 ps (own target) | 27.3 ps, 299.5 ps over registers and RAM pins | frozen, the same | flow, `clock_check.rpt` |
-| Static IR drop | 2% per rail at the stated RAM powers | 1.35% VDD, 1.48% VSS (own check); sign-off reads 3.67% and 5.43% | 1.35% VDD, 1.48% VSS (own check); sign-off reads 3.67% and 5.43% | `make ir-check`, whole sign-off |
+| Vt mix | SLVT at most 32% of instances | 15.9% | 15.9% | flow, `cells_check.rpt` |
+| Core clock tree at SS | skew 30 ps, insertion 340 ps (own target) | 22.8 ps, 304.7 ps over registers and RAM pins | frozen, the same | flow, `clock_check.rpt` |
+| Static IR drop | 2% per rail at the stated RAM powers | 1.33% VDD, 1.41% VSS (own check); sign-off reads 3.65% and 5.43% | 1.33% VDD, 1.41% VSS (own check); sign-off reads 3.65% and 5.43% | `make ir-check`, whole sign-off |
 | Cycle-exact compare | zero mismatches | 7,682 unit operations and 1,000 in seven top runs on RTL and routed netlist, 0 mismatches | the same counts, 0 mismatches | `make compare`, `runs/compare.rst` |
 | Equivalence | netlists equal to the RTL | synthesized = RTL, routed = synthesized | the same, against the patched RTL | `make equiv`, `make equiv-eco`, whole sign-off |
-| Scan | chains inside one domain, at most 1,000 flops | 32 chains, longest 785, shift simulation passes | the same chains | `make check-scan` |
+| Scan | chains inside one domain, at most 1,000 flops | 32 chains, longest 785, ordered by the clock tree, shift simulation passes | the same chains | `make check-scan` |
 | DRC windows judged | more than half the die | 286 of 532 windows (53.8%) in five draws, no marker in a judged rule | 351 of 532 (66.0%) in eleven draws, among them all 8 windows that hold the ECO's cells, no marker in a judged rule | `runs/drc_windows.rst`, `make drc-windows` |
 
 ## Status
@@ -85,10 +84,63 @@ Open:
   whose placed instance count comes nearest 80,000, which is two lanes.
 - The root unit's fence takes its members by name, so it holds the unit's
   registers and not its logic (`doc/root_loop.rst`).
-- Worst hold is +4.7 ps at the fast corner, on a scan-in path inside the
-  block, below the flow's 5 ps aim (`doc/integration.rst`).
+- The RAM inputs keep 643 hold buffers, which clocking the RAMs early
+  could save at the cost of the 30 ps skew target and of setup on every
+  path into the RAMs (`runs/hold_recovery.rst`).
+- The pending rows of the IR drop item still quote the figures of the
+  layouts that first showed the fault. Release 1.1 reads 3.65% and 5.43%.
 
 The block is one flat level, so there is no hierarchy to time flat.
+
+## Release 1.1
+
+Release 1.1 is commit `ba3d907`. It takes back the hold buffers of the scan
+links with no RTL change, and fixes the outline. On a clean clone, with
+`build/` linked to an empty folder and an empty `HOME`, `make signoff`
+rebuilt both revisions and exited 0 after 2 hours 20 minutes:
+
+- base: SIGNOFF OPEN, 27 checks passed, open: ir (the tool row) only;
+- rounded: SIGNOFF OPEN, 28 checks passed, open: ir (the tool row) only,
+  every [frozen] item at 0 changes and goal `eco_cells` at 132;
+- reset, scan and drop checks pass on both revisions, and the cycle-exact
+  compare finds 0 mismatches on both.
+
+What changed since release 1.0:
+
+- After the clock tree, a stage of its own (`flow/scan_order.tcl`) stitches
+  the chains again, walking each domain down its tree, so that a link stays
+  within one leaf where it can and is otherwise captured no later than
+  launched. Hold repair may use the kit's delay cells, and setup repair aims
+  10 ps past zero.
+- Die and core are fixed numbers of the flow (`DIE_AREA`, `CORE_AREA`). The
+  floorplan stage checks that a netlist still fits them at 66% within 0.5
+  points and 3:2 on the row and site grid, and stops otherwise.
+- The ECO stage writes the name of the cell that it sweeps, which the
+  rounded revision's sign-off configuration reads, so a new base needs no
+  hand edit. `make handoff` ships a scan chain description of each
+  revision, traced from its routed layout.
+- The pending list moved to `tb/pending`, beside the testbench, which is now
+  locked.
+- The final GDS, the ECO's GDS and the pictures are redone on a change of
+  content, as the stages are.
+
+| Figure | Release 1.0 | Release 1.1 |
+| --- | --- | --- |
+| Routed instances (base) | 94,579 | 82,032 |
+| Hold buffers | 14,836 | 2,061 |
+| on scan links | 12,700 | 270 |
+| Standard cell area | 16,975 um2 | 15,929 um2 |
+| Final utilization | 0.708 | 0.687 |
+| Routed wire length | 690.9 mm | 732.5 mm |
+| Setup at SS (sign-off) | +26.4 ps | +28.8 ps |
+| Hold at FF (sign-off) | +4.7 ps | +6.5 ps |
+| Core tree skew and insertion at SS | 27.3 ps, 299.5 ps | 22.8 ps, 304.7 ps |
+| Power without the RAMs (sign-off, TT) | 34.0 mW | 33.8 mW |
+
+The scan links are longer (76 mm against 35 mm as stitched at placement),
+which is most of the extra wire. `runs/hold_recovery.rst` has the hold
+table before and after and the whole comparison. The design is still not
+signed off: the static IR drop item stays open as a tool row (see Status).
 
 ## Release 1.0
 
@@ -102,12 +154,9 @@ revisions from the committed files and exited 0 after 2 hours 22 minutes:
 - reset, scan and drop checks pass on both revisions, and the cycle-exact
   compare finds 0 mismatches on both.
 
-The rebuilt layouts equal, byte for byte, those of the earlier recorded
-runs, and every figure of the targets table above is unchanged. Later
-commits change documents and records, and add a cell count to the DRC
-windows script (`make drc-windows`), which neither the build nor `make ci`
-nor `make signoff` runs. The design is not signed off: the static IR drop
-item stays open as a tool row (see Status).
+The rebuilt layouts equalled, byte for byte, those of the earlier recorded
+runs, with setup +26.4 ps and hold +4.7 ps at sign-off, 94,579 routed
+instances and a final utilization of 0.708 (`runs/signoff.rst`).
 
 ## RTL freeze
 
@@ -153,7 +202,7 @@ Other targets:
 | `make equiv-eco eco-changes eco-bench` | equivalence of the rounded revision, the registers that the patch changes, and the root unit testbench on the patched RTL |
 | `make compare REVISION=base` (or `rounded`) | the cycle-exact compare of the root unit's operations on the revision's RTL and routed netlist, with controls against the other revision's expectations, in `build/compare` |
 | `make ir-check` | static drop at the stated RAM powers, with the power table of the last `make signoff` (or `IR_POWER_TABLE`) |
-| `make signoff` | both revisions rebuilt as needed, the whole sign-off of the base and then of the rounded revision (about an hour each with `-j 4`), then the reset, scan and drop checks and the cycle-exact compare of each; 2 hours 22 minutes from a clean clone for release 1.0 |
+| `make signoff` | both revisions rebuilt as needed, the whole sign-off of the base and then of the rounded revision (about an hour each with `-j 4`), then the reset, scan and drop checks and the cycle-exact compare of each; 2 hours 20 minutes from a clean clone for release 1.1 (2 hours 22 minutes for 1.0) |
 | `make floorplan-picture` | the floorplan picture coloured by unit, in `build/final/floorplan.png` |
 | `make hold-table` (`HOLD_BUILD=` any routed build) | hold-repair buffers classed by the pin that each chain ends on, with clock arrivals of the scan and RAM links, in `final/hold_table.tsv` and `hold_table.rpt` of that build (`HOLD_OUT` moves them) |
 
@@ -169,11 +218,11 @@ GDS and the pictures of the final layout follow the same rule.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | behavioural models of the RAMs and the clock gate |
 | `model/` | Python reference model; `tests/cases/` holds the cases that it writes |
-| `tb/` | top and root-unit testbenches, reset and scan simulations |
+| `tb/` | top and root-unit testbenches, reset and scan simulations (locked), and the list of open sign-off items (`tb/pending`) |
 | `constraints/` | SDC of the functional and shift modes |
 | `flow/` | layout scripts and settings (`config.mk`) |
 | `scripts/` | the project's own checks |
 | `eco/` | the rounding patch, the logic that the ECO adds, and the trial |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations and locked limits |
 | `runs/` | records of the runs that decided something |
 | `tools/` | tool include, synthesis script and tool notes |
