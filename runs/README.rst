@@ -237,6 +237,22 @@ worst hold slack.
      - 0
      - 0
      - 33,965 (0.708) and 33,977 (0.709)
+   * - ``signoff.rst``, release 1.1 (commit ``ba3d907``), both revisions
+     - make signoff in one piece from a clean clone, IR drop open (own check passes), compare 0 mismatches
+     - 28.8
+     - 0
+     - 6.5
+     - 0
+     - 0
+     - 32,918.5 (0.687) and 32,930.5 (0.687)
+   * - ``handoff.rst``, hand-off views of release 1.1
+     - views, scan chain description and SDC read-back, every worst slack within 0.02 ps
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - ``drc_windows.rst``, four seeds on the final base layout
      - drc group, 286 of 532 windows judged together
      - --

@@ -326,6 +326,33 @@ ECO's added logic and the patched RTL copy. The ECO's digest did not change,
 so its layout did not run again. The second ran nothing but the test for the
 final database.
 
+Release 1.1
+-----------
+
+``make handoff`` and ``make check-handoff-sdc`` ran again on the layouts of
+release 1.1 (commit ``d5d41e0``, whose final DEF, ECO DEF and netlist equal
+those of the release run byte for byte). The hand-off folders of both
+revisions now also hold ``scan_chains.tsv``, traced from each revision's
+routed DEF (``runs/scan_description.rst``). The two files are identical,
+since the ECO adds no flop. The read-back of the base::
+
+   revision  mode   corner check    flow_ps  project_ps  handoff_ps  diff_ps
+   base      func   fast   hold        9.20        9.22        9.22     0.00
+   base      func   fast   setup     217.96      218.25      218.27     0.02
+   base      func   slow   hold       27.95       27.94       27.94     0.00
+   base      func   slow   setup      22.21       23.09       23.09     0.00
+   base      shift  fast   hold        9.20        9.22        9.22     0.00
+   base      shift  fast   setup    4551.15     4557.99     4557.99     0.00
+   base      shift  slow   hold       27.95       27.94       27.94     0.00
+   base      shift  slow   setup    4396.88     4405.95     4405.95     0.00
+   base: all 8 worst slacks within 1.0 ps
+
+The rounded revision read the same within 0.02 ps (``eco: all 8 worst
+slacks within 1.0 ps``). The OpenSTA figures here are the flow's
+constraints on the hand-off netlist and SPEF. They read fast hold at
+9.2 ps, where sign-off reads 6.5 ps. The
+difference was not traced.
+
 What failed or was not run
 --------------------------
 
