@@ -3,6 +3,7 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 load_design cts
 file mkdir $build/scan_order
+source flow/scan_links.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -259,7 +260,6 @@ foreach chain $chains {
 # CHAINS
 # Each domain's walk is cut into its chains, lengths differing by one flop
 # at most. The parts go to the domain's scan ports from west to east.
-set sync_pattern $::env(SCAN_SYNC_FIRST)
 set tolerance $::env(SCAN_ORDER_TOLERANCE)
 set ordered {}
 foreach {port count} [string map {: " "} $::env(SCAN_CHAINS)] {
@@ -286,17 +286,7 @@ foreach {port count} [string map {: " "} $::env(SCAN_CHAINS)] {
   foreach part [lsort -real -index 0 $parts] slot $slots {
     set order [lindex $part 1]
     set index [lindex $slot 1]
-
-    # Where a chain would end on a synchronizer's first stage, the last flop
-    # that is none moves to the end.
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [string match $sync_pattern [string map {\\ ""} [[lindex $order $last] getName]]]} {
-      incr last -1
-    }
-    if {$last < 0} {
-      error "chain $index holds synchronizer first stages only"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    set order [end_off_synchronizer $order "chain $index"]
     lappend ordered [list $index $order]
   }
 }
@@ -334,17 +324,6 @@ while {$changed} {
 puts "scan links: $removed repeaters removed"
 
 # STITCH
-# SDFH has only QN, so each link inverts.
-proc output_net {inst name} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # Links that leave a leaf are counted by how many tree levels above the
 # capture leaf the two clock paths part.
 proc parting {launch capture} {

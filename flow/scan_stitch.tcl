@@ -1,3 +1,4 @@
+source flow/scan_links.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -89,7 +90,6 @@ proc band_order {flops band direction} {
 }
 
 set band [expr {round($::env(SCAN_BAND) * $dbu)}]
-set sync_pattern $::env(SCAN_SYNC_FIRST)
 set chains {}
 foreach {port count} [string map {: " "} $::env(SCAN_CHAINS)] {
   if {![dict exists $domain_flops $port]} {
@@ -116,17 +116,7 @@ foreach {port count} [string map {: " "} $::env(SCAN_CHAINS)] {
     set order [concat [band_order [lrange $part 0 [expr {$split - 1}]] $band -decreasing] \
                  [band_order [lrange $part $split end] $band -increasing]]
     set order [lmap flop $order {lindex $flop 0}]
-
-    # Where a chain would end on a synchronizer's first stage, the last flop
-    # that is none moves to the end.
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [string match $sync_pattern [string map {\\ ""} [[lindex $order $last] getName]]]} {
-      incr last -1
-    }
-    if {$last < 0} {
-      error "a chain of $port holds synchronizer first stages only"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    set order [end_off_synchronizer $order "a chain of $port"]
     lappend chains [list $port $order]
   }
 }
@@ -142,17 +132,8 @@ if {$scan_ports != [llength $chains]} {
 }
 
 # STITCH
-# Every SDFH has only QN, so each link inverts. The scan_out port keeps the
-# buffer that synthesis gave it, now fed from the last flop.
-proc output_net {inst name} {
-  set iterm [$inst findITerm QN]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $iterm connect $net
-  }
-  return $net
-}
+# The scan_out port keeps the buffer that synthesis gave it, now fed from the
+# last flop.
 
 file mkdir $build/place
 set description [open $build/place/scan_chains.tsv w]
