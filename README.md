@@ -184,9 +184,10 @@ flow to the final layout with its own checks, sign-off's early check on the
 placed design, sign-off's slack check on the routed layout, equivalence of
 both netlists with the one-gate negative case, the reset and scan
 simulations, and the rounding ECO with its equivalence, changed registers and
-root unit testbench. From a clean checkout of commit `5a5430f` it took 26
-minutes on 15 cores, beside two DRC runs of three cores each (38 minutes at
-commit `cf71e36`, with little else running, and 32 at `2fbeaaa`). The
+root unit testbench. From a clean checkout of commit `c5c3539` it took 30
+minutes on 15 cores, beside two DRC runs of three cores each, and rebuilt
+the final layout of release 1.1 byte for byte (26 minutes at `5a5430f`, the
+flow of release 1.0, under the same load). The
 cycle-exact compare (about ten minutes for both revisions) and the hand-off
 read-back run outside CI, in `make signoff` and `make check-handoff-sdc`.
 
