@@ -269,6 +269,22 @@ worst hold slack.
      - --
      - 0
      - --
+   * - ``drc_windows.rst``, four seeds on the base of release 1.1
+     - drc group, 288 of 532 windows judged together
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+   * - ``drc_windows.rst``, nine seeds on the rounded revision of release 1.1
+     - drc group, 344 of 532 windows judged together, all 8 ECO windows
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
    * - ``checks.rst``
      - own checks on bad inputs
      - --

@@ -159,3 +159,115 @@ The eleven runs together judged 351 of the 532 windows (66.0%), among them
 all eight windows that hold the ECO's cells, and no judged rule had a marker
 in any run. Seeds 7 and 10 drew a window in which a fourteenth rule of the
 stock list has markers; sign-off does not judge those rules in any run.
+
+DRC windows of release 1.1
+==========================
+
+Release 1.1 has a new base layout, and its rounded revision has the ECO's
+cells in new places, so both were drawn again. The whole sign-off of the
+release run (``runs/signoff.rst``) gave the default draw of each. Four seeds
+ran on the base and nine on the rounded revision, with the drc group alone
+and three cores each, four or five at a time (19 to 22 minutes a seed), on
+the layouts of commit ``d5d41e0``, which equal those of the release run byte
+for byte.
+
+Base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Stock markers, not judged (13 rules unless noted)
+     - Windows together
+   * - whole sign-off, default draw
+     - PASS, 3 of 3 items
+     - 103,254 (12 rules)
+     - 107 (20.1%)
+   * - seed 1
+     - PASS, 3 of 3 items
+     - 104,872
+     - 178 (33.5%)
+   * - seed 2
+     - PASS, 3 of 3 items
+     - 98,801
+     - 230 (43.2%)
+   * - seed 3
+     - PASS, 3 of 3 items
+     - 101,391
+     - 264 (49.6%)
+   * - seed 4
+     - PASS, 3 of 3 items
+     - 100,466
+     - 288 (54.1%)
+
+Rounded revision, with the ECO's 132 cells taken from ``build/eco/instances.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Stock markers, not judged (13 rules unless noted)
+     - Windows together
+     - ECO windows drawn (of 8), cells in them (of 132)
+   * - whole sign-off, default draw
+     - PASS, 3 of 3 items
+     - 103,005 (12 rules)
+     - 107 (20.1%)
+     - 4, 30
+   * - seed 5
+     - PASS, 3 of 3 items
+     - 104,073
+     - 170 (32.0%)
+     - 6, 35
+   * - seed 6
+     - PASS, 3 of 3 items
+     - 103,150 (12 rules)
+     - 215 (40.4%)
+     - 6, 35
+   * - seed 7
+     - PASS, 3 of 3 items
+     - 100,765
+     - 251 (47.2%)
+     - 6, 35
+   * - seed 8
+     - PASS, 3 of 3 items
+     - 102,464
+     - 277 (52.1%)
+     - 7, 36
+   * - seed 9
+     - PASS, 3 of 3 items
+     - 101,318
+     - 298 (56.0%)
+     - 7, 36
+   * - seed 10
+     - PASS, 3 of 3 items
+     - 102,747
+     - 311 (58.5%)
+     - 7, 36
+   * - seed 11
+     - PASS, 3 of 3 items
+     - 103,455
+     - 322 (60.5%)
+     - 7, 36
+   * - seed 12
+     - PASS, 3 of 3 items
+     - 103,800
+     - 337 (63.3%)
+     - 8, 132
+   * - seed 13
+     - PASS, 3 of 3 items
+     - 104,681
+     - 344 (64.7%)
+     - 8, 132
+
+The base runs together judged 288 of the 532 windows (54.1%), and the
+rounded revision's 344 (64.7%), among them all eight windows that hold the
+ECO's cells. The window that holds 96 of them, around the root unit's fence,
+came only with seed 12. No judged rule had a marker in any run. Seeds 1 to 4
+drew no ECO window beyond the default draw when their windows were laid over
+the rounded layout, so the rounded revision took seeds 5 on. In all, 244
+windows of the base and 188 of the rounded revision were never drawn, and
+rerouted nets that leave an ECO cell's window may cross windows that no draw
+took.

@@ -59,7 +59,7 @@ this run wrote. Release 1.0's figures stay in `runs/signoff.rst` and
 | Cycle-exact compare | zero mismatches | 7,682 unit operations and 1,000 in seven top runs on RTL and routed netlist, 0 mismatches | the same counts, 0 mismatches | `make compare`, `runs/compare.rst` |
 | Equivalence | netlists equal to the RTL | synthesized = RTL, routed = synthesized | the same, against the patched RTL | `make equiv`, `make equiv-eco`, whole sign-off |
 | Scan | chains inside one domain, at most 1,000 flops | 32 chains, longest 785, ordered by the clock tree, shift simulation passes | the same chains | `make check-scan` |
-| DRC windows judged | more than half the die | 286 of 532 windows (53.8%) in five draws, no marker in a judged rule | 351 of 532 (66.0%) in eleven draws, among them all 8 windows that hold the ECO's cells, no marker in a judged rule | `runs/drc_windows.rst`, `make drc-windows` |
+| DRC windows judged | more than half the die | 288 of 532 windows (54.1%) in five draws, no marker in a judged rule | 344 of 532 (64.7%) in ten draws, among them all 8 windows that hold the ECO's cells, no marker in a judged rule | `runs/drc_windows.rst`, `make drc-windows` |
 
 ## Status
 
