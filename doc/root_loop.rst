@@ -108,8 +108,8 @@ propagated clocks and extracted wires.
      - 49.5
 
 The loop loses about 30 ps from placement to routing, which is mostly the
-clock tree. On the final base layout of release 1.0 ``remainder[0]`` is clocked 42.1 ps
-after ``remainder[23]``, of which 27.2 ps come back as common path
+clock tree. On the final base layout of release 1.0 ``remainder[0]`` is
+clocked 42.1 ps after ``remainder[23]``, of which 27.2 ps come back as common path
 pessimism, and the worst path runs from bit 0 through the carry tree into
 bit 23::
 

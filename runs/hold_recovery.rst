@@ -371,13 +371,14 @@ sign-off's power step (test ``workload``, func mode, TT).
      - 19.1 / 200.1 ps
      - 17.5 / 203.6 ps
 
-Sign-off's total includes 247.4 mW that it adds for the RAMs on top of their
-own views (the static IR drop tool row), and without the RAMs the logic
-takes 34.0 mW in 1.0 and 33.8 mW in 1.1. The saving is one of area,
-instances and room, not of power. The hold buffers drew 0.6 mW in 1.0, and
-the longer scan links add about as much switching power as the buffers
-saved, because every flop output that feeds a scan input toggles in
-functional operation too.
+Sign-off's total counts 247.4 mW for the RAMs: 192.4 mW from their own
+views and 55 mW that it adds on top (the static IR drop tool row). Without
+the RAMs the logic takes 34.0 mW in 1.0 and 33.8 mW in 1.1. The saving is
+one of area, instances and room, not of power. The hold buffers drew
+0.615 mW in 1.0 and 0.367 mW in 1.1, while the switching power of the logic
+rose by 0.05 mW. The longer scan links add to it, since every flop output
+that feeds a scan input toggles in functional operation too, but that share
+was not separated.
 
 The worst hold path at FF is no longer a scan link. It runs from
 ``u_lane[1].u_lane.write_data_re[46]`` to the write data of a RAM
