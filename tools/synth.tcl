@@ -14,6 +14,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The revision bits are built once each, so that every bit keeps a constant
+# cell of its own that the readers take as a signal.
+set_keep_hierarchy -ports revision_bit
+
 # DESIGN
 # Values that the text leaves open (x) are fixed as the text is read, so that
 # the word-level reference written below holds the netlist's choice of them.
@@ -32,5 +36,5 @@ report_estimate -path_count 4 > $out/estimate.rpt
 report_checks -group_path_count 20 > $out/paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
 
-write_netlist $out/$::env(DESIGN).v
+write_netlist -flat -paths $out/$::env(DESIGN).v
 write_register_record -flat $out/registers.tsv

@@ -3,7 +3,9 @@ set module [expr {[info exists ::env(ECO_MODULE)] ? $::env(ECO_MODULE) : "root_r
 set_thread_count $::env(THREADS)
 
 read_liberty {*}$::env(SLOW_LIB_FILES)
-set_dont_use $::env(DONT_USE_CELLS)
+# A metal-only change has the spare cells' types and nothing else.
+set_dont_use {*}
+unset_dont_use $::env(ECO_CELLS)
 set_design_rules -same_polarity
 
 read_rtl -top $module eco/$module.sv
