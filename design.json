@@ -17,6 +17,7 @@
     "rtl/register_port_cfg.sv",
     "rtl/register_port_core.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_code.sv",
     "rtl/root_reciprocal.sv",
     "rtl/snapshot_memory.sv",
     "rtl/solver_address.sv",

@@ -337,6 +337,9 @@ module engine_control #(
   end
 
   // REGISTER READS
+  // The revision comes from its own cells, which synthesis keeps, so that a
+  // later revision changes metal only.
+  logic [7:0]  revision;
   logic [31:0] register_data;
   logic        coefficient_address;
   logic        snapshot_address;
@@ -344,10 +347,12 @@ module engine_control #(
   assign coefficient_address = access_address[15:7] == 9'd2 && access_address[5:0] < 6'd48;
   assign snapshot_address = access_address[15:13] == 3'd1;
 
+  revision_code #(.VALUE(REVISION)) u_revision (.code(revision));
+
   always_comb begin
     register_data = '0;
     case (access_address)
-      ADDRESS_ID:              register_data = {BLOCK_CODE, REVISION, 8'(LANES)};
+      ADDRESS_ID:              register_data = {BLOCK_CODE, revision, 8'(LANES)};
       ADDRESS_STATUS:          register_data = {23'b0, chaining, push_held, coef_valid, matrix_valid,
                                                 snapshot_valid, 1'b0, phase};
       ADDRESS_ERROR:           register_data = {25'b0, error};
