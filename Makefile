@@ -25,6 +25,8 @@ export PDN_M5_WIDTH PDN_M5_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_P
 export PLACE_DENSITY PLACE_SEED ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY ROOT_REMAINDER SETUP_MARGIN \
        SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST \
        SCAN_EN_BUFFER SCAN_EN_LEAF_FANOUT SCAN_EN_TRUNK_FANOUT
+export SPARE_FLAVOR SPARE_MODULE SPARE_CLUSTER SPARE_CLUSTER_MODULES SPARE_ROWS SPARE_PITCH SPARE_REACH \
+       SPARE_CLEARANCE SPARE_CHANNEL SPARE_FENCE_GAP
 
 COMMON_SETTINGS    = DESIGN LANES THREADS TOOL_VERSION
 SYNTH_SETTINGS     = $(COMMON_SETTINGS) SLOW_LIB_FILES TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS SYNTH_EFFORT
@@ -39,7 +41,8 @@ PDN_SETTINGS       = $(LAYOUT_SETTINGS) MACRO_HALO PDN_M5_WIDTH PDN_M5_PITCH PDN
 PLACE_SETTINGS     = $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
                      ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY SETUP_MARGIN \
                      SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST SCAN_EN_BUFFER SCAN_EN_LEAF_FANOUT \
-                     SCAN_EN_TRUNK_FANOUT
+                     SCAN_EN_TRUNK_FANOUT SPARE_FLAVOR SPARE_MODULE SPARE_CLUSTER SPARE_CLUSTER_MODULES SPARE_ROWS \
+                     SPARE_PITCH SPARE_REACH SPARE_CLEARANCE SPARE_CHANNEL SPARE_FENCE_GAP
 CTS_SETTINGS       = $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
                      CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 ROUTE_SETTINGS     = $(CTS_SETTINGS) ROUTE_TIME_LIMIT ROUTE_TOOL_ARGS
@@ -50,7 +53,7 @@ SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl
 SCAN_INPUTS      = $(BUILD)/floorplan/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/scan_swap.tcl
 PDN_INPUTS       = $(BUILD)/scan/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_links.tcl flow/scan_enable.tcl
+PLACE_INPUTS     = $(BUILD)/pdn/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_links.tcl flow/scan_enable.tcl
 CTS_INPUTS       = $(BUILD)/place/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl
 ORDER_INPUTS     = $(BUILD)/cts/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/scan_order.tcl flow/scan_links.tcl
 CTS_REPAIR_INPUTS = $(BUILD)/scan_order/$(DESIGN).odb $(SDC_FILE) flow/setup.tcl flow/cts_repair.tcl
@@ -265,7 +268,25 @@ $(BUILD)/final/floorplan_check.rpt: $(BUILD)/final/$(DESIGN).odb scripts/check_f
 TREE_STAGES = cts cts_repair grt route repair final
 layout_checks: $(foreach stage,place $(TREE_STAGES),$(BUILD)/$(stage)/cells_check.rpt) \
                $(foreach stage,$(TREE_STAGES),$(BUILD)/$(stage)/clock_check.rpt $(BUILD)/$(stage)/reports.done) \
-               $(BUILD)/final/floorplan_check.rpt
+               $(BUILD)/final/floorplan_check.rpt $(BUILD)/final/spare_report.rpt
+
+# SPARE CELLS
+# Counts by cell and region, area, leakage at the power corner with every
+# input tied low, and each register's distance to the nearest spare module.
+# SPARE_DEF takes another layout, such as the rounded revision, which then
+# shows the spares in use.
+SPARE_DEF     ?= $(BUILD)/final/$(DESIGN).def
+SPARE_OUT     ?= $(BUILD)/final
+SPARE_LIBERTY  = $(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst _SS_,_TT_,$(subst %,$(firstword $(VT_NAMES)),$(group))))
+
+.PHONY: spare-report
+spare-report: $(SPARE_OUT)/spare_report.rpt
+
+$(SPARE_OUT)/spare_report.rpt: $(SPARE_DEF) scripts/spare_report.py scripts/check_floorplan.py
+	mkdir -p $(@D)
+	python3 scripts/spare_report.py $(SPARE_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --liberty $(SPARE_LIBERTY) \
+	  --reach $(SPARE_REACH) --channel $(SPARE_CHANNEL) --table $(@D)/spares.tsv > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # SCAN ENABLE TREE
 # Cells, depth and max-delay slack of scan_en in each mode, at any stage from

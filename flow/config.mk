@@ -116,6 +116,25 @@ ROOT_REMAINDER       = remainder*
 # +14.3 ps in the flow and +19.6 ps at sign-off, short of the 20 ps aim.
 SETUP_MARGIN         = 10
 
+# SPARE CELLS
+# Modules of spare gates, each with a scan flop and a tie-low cell, go on a
+# grid after global placement so that every register has one within reach.
+# The root unit gets a cluster of datapath gates on a ring outside its fence.
+SPARE_FLAVOR          = L
+SPARE_MODULE          = INVx1:3 BUFx2:1 NAND2x1:2 NOR2x1:2 AND2x2:1 OR2x2:1 AOI21x1:1 OAI21x1:1 AO21x1:1 \
+                        OA21x2:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 MAJx2:1 SDFHx1:1
+SPARE_CLUSTER         = INVx1:4 BUFx2:1 NAND2x1:2 NOR2x1:2 AND2x2:2 OR2x2:1 AOI21x1:2 OAI21x1:1 AO21x1:2 \
+                        OA21x2:2 AOI22x1:1 OAI22x1:2 XOR2x1:1 XNOR2x1:1 MAJx2:1
+SPARE_CLUSTER_MODULES = 10
+SPARE_ROWS            = 4
+SPARE_PITCH           = 30
+SPARE_REACH           = 25
+# from RAM halos and the core edge
+SPARE_CLEARANCE       = 1
+# gaps between RAMs under this width are routing channels and get no spares
+SPARE_CHANNEL         = 12
+SPARE_FENCE_GAP       = 1
+
 # CLOCK TREES
 # Trunks route on M5 and M6, and their wires are estimated as M5. The skew
 # bound leaves the rest of the 30 ps target to routing.

@@ -80,6 +80,9 @@ dict for {sides names} $padded {
 }
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN CHAINS AND SCAN ENABLE TREE
 # The scan port budgets follow the clock of each chain, so the constraints
 # are read again once the chains exist.

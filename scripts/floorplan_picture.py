@@ -34,6 +34,11 @@ TREE = re.compile(r"clkbuf_|scan_en_buffer_")
 # pins whose nets reach every unit: clock, scan enable and scan input
 WALK_SKIP_PINS = {"CLK", "clk", "SE", "SI"}
 
+# spare modules, each drawn as one marker around its cells
+SPARE = re.compile(r"(spare_(?:grid|root|revision)\d+)_")
+SPARE_COLOUR = "#e0007a"
+SPARE_MARKER = 5  # pixels, least side of a marker
+
 FENCE_COLOUR = "#000000"
 DIE_COLOUR = "#404040"
 TEXT_COLOUR = "#202020"
@@ -108,7 +113,7 @@ def label_cells(design, fence, root):
     """Return {cell: unit index} for every cell that the walk reaches."""
     labels = {}
     for name, (master, _, _, _, region) in design["cells"].items():
-        if PHYSICAL.fullmatch(master) or TREE.match(name):
+        if PHYSICAL.fullmatch(master) or TREE.match(name) or SPARE.match(name):
             continue
         if region == fence:
             labels[name] = root
@@ -121,7 +126,8 @@ def label_cells(design, fence, root):
     neighbours = defaultdict(list)
     for connections in design["nets"]:
         members = sorted({inst for inst, pin in connections
-                          if inst != "PIN" and pin not in WALK_SKIP_PINS and not TREE.match(inst)})
+                          if inst != "PIN" and pin not in WALK_SKIP_PINS and not TREE.match(inst)
+                          and not SPARE.match(inst)})
         if len(members) < 2:
             continue
         weight = 1.0 / (len(members) - 1)
@@ -197,12 +203,15 @@ def main():
     macro_names = [macro[0] for macro in MACROS]
     counts = Counter()
     tree = 0
+    spares = 0
     unlabelled = 0
     for name, (master, _, _, _, _) in design["cells"].items():
         if PHYSICAL.fullmatch(master) or master in macro_names:
             continue
         if TREE.match(name):
             tree += 1
+        elif SPARE.match(name):
+            spares += 1
         elif name in labels:
             counts[labels[name]] += 1
         else:
@@ -213,6 +222,7 @@ def main():
         print(f"{unit:14} {counts[index]:7d}")
     print(f"{'unlabelled':14} {unlabelled:7d}")
     print(f"{'tree, left out':14} {tree:7d}")
+    print(f"{'spares, apart':14} {spares:7d}")
     print(f"{'total':14} {standard:7d}")
     missing = [unit for index, (unit, _, _) in enumerate(UNITS) if counts[index] == 0]
     if missing:
@@ -236,23 +246,34 @@ def draw(design, sizes, labels, args):
     top = layout.create_cell("floorplan")
     unlabelled_layer = len(UNITS) + 1
     macro_layer = {master: 50 + index for index, (master, _, _, _) in enumerate(MACROS)}
-    die_layer, fence_layer, text_layer = 60, 61, 62
+    die_layer, fence_layer, text_layer, spare_layer = 60, 61, 62, 63
 
     def shapes(number):
         return top.shapes(layout.layer(number, 0))
 
     # CELLS AND RAMS
+    modules = {}
     for name, (master, x, y, orient, _) in design["cells"].items():
         if PHYSICAL.fullmatch(master) or TREE.match(name):
             continue
         width, height = oriented_size(sizes[master][0], sizes[master][1], orient)
         box = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
+        spare = SPARE.match(name)
+        if spare:
+            module = spare.group(1)
+            modules[module] = modules[module] + box if module in modules else box
+            continue
         if master in macro_layer:
             shapes(macro_layer[master]).insert(box)
         elif name in labels:
             shapes(labels[name] + 1).insert(box)
         else:
             shapes(unlabelled_layer).insert(box)
+    least = SPARE_MARKER * pixel
+    for box in modules.values():
+        grow_x = max(0, (least - box.width()) / 2)
+        grow_y = max(0, (least - box.height()) / 2)
+        shapes(spare_layer).insert(box.enlarged(round(grow_x), round(grow_y)))
     shapes(die_layer).insert(die)
     for box in design["regions"][args.fence]:
         shapes(fence_layer).insert(db.Box(*box))
@@ -263,6 +284,7 @@ def draw(design, sizes, labels, args):
     entries.append((unlabelled_layer, UNLABELLED[0]))
     entries += [(macro_layer[master], name) for master, name, _, _ in MACROS]
     entries.append((fence_layer, "root fence"))
+    entries.append((spare_layer, "spare cells"))
     rows = (len(entries) + 2) // 3
     line = 16 * pixel
     swatch = 10 * pixel
@@ -292,6 +314,7 @@ def draw(design, sizes, labels, args):
         add_layer(view, macro_layer[master], fill, frame)
     add_layer(view, die_layer, DIE_COLOUR, dither=1)
     add_layer(view, fence_layer, FENCE_COLOUR, width=2, dither=1)
+    add_layer(view, spare_layer, SPARE_COLOUR)
     add_layer(view, text_layer, TEXT_COLOUR)
     view.max_hier()
     legend_bottom = legend_top - rows * line - 6 * pixel
