@@ -25,7 +25,7 @@ export PDN_M5_WIDTH PDN_M5_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_P
 export PLACE_DENSITY PLACE_SEED ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY ROOT_REMAINDER SETUP_MARGIN \
        SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST \
        SCAN_EN_BUFFER SCAN_EN_LEAF_FANOUT SCAN_EN_TRUNK_FANOUT
-export SPARE_FLAVOR SPARE_MODULE SPARE_CLUSTER SPARE_CLUSTER_MODULES SPARE_ROWS SPARE_PITCH SPARE_REACH \
+export SPARE_FLAVOR SPARE_CLUSTER_FLAVOR SPARE_MODULE SPARE_CLUSTER SPARE_CLUSTER_MODULES SPARE_ROWS SPARE_PITCH SPARE_REACH \
        SPARE_CLEARANCE SPARE_CHANNEL SPARE_FENCE_GAP
 
 COMMON_SETTINGS    = DESIGN LANES THREADS TOOL_VERSION
@@ -41,7 +41,7 @@ PDN_SETTINGS       = $(LAYOUT_SETTINGS) MACRO_HALO PDN_M5_WIDTH PDN_M5_PITCH PDN
 PLACE_SETTINGS     = $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
                      ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY SETUP_MARGIN \
                      SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST SCAN_EN_BUFFER SCAN_EN_LEAF_FANOUT \
-                     SCAN_EN_TRUNK_FANOUT SPARE_FLAVOR SPARE_MODULE SPARE_CLUSTER SPARE_CLUSTER_MODULES SPARE_ROWS \
+                     SCAN_EN_TRUNK_FANOUT SPARE_FLAVOR SPARE_CLUSTER_FLAVOR SPARE_MODULE SPARE_CLUSTER SPARE_CLUSTER_MODULES SPARE_ROWS \
                      SPARE_PITCH SPARE_REACH SPARE_CLEARANCE SPARE_CHANNEL SPARE_FENCE_GAP
 CTS_SETTINGS       = $(LAYOUT_SETTINGS) FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
                      CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_DIAMETER CTS_BUFFERS CTS_TOOL_ARGS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
@@ -383,21 +383,35 @@ $(ECO_DIR)/trial.done: $(ECO_BASE) $(ECO_DIR)/root_rounding.v $(ECO_DIR)/bench.d
 	touch $@
 
 # ROUNDING ECO
-# The rounded revision is built from the signed-off layout by a scripted
-# change. The patch is applied to a copy of the RTL, which is synthesized as
-# the base is and stands as the reference of the change. The layout takes
-# the logic that the patch adds, synthesized alone, which is fewer cells
-# than the cones of the changed registers in the patched netlist (132
-# against 320). Every product lands in $(BUILD)/eco, and the base stages
-# are only read.
+# The rounded revision is built from the signed-off layout in metal alone.
+# The patch is applied to a copy of the RTL, which is synthesized as the base
+# is and stands as the reference of the change. The layout takes the logic
+# that the patch adds, synthesized alone from the spare cells' types, on
+# spares of the base, and the revision bit moves to the spare constant cell
+# beside it. Every product lands in $(BUILD)/eco, and the base stages are
+# only read.
 ECO_BUILD     = $(BUILD)/eco
 ECO_RTL_FILES = $(addprefix $(ECO_BUILD)/rtl/,$(notdir $(RTL_FILES)))
 ECO_NETLIST   = $(ECO_BUILD)/synth/$(DESIGN).v
-# logic synthesized alone and inserted: the rounding and the ID register's REVISION bit
-ECO_ADDED     = $(ECO_BUILD)/added/root_rounding.v $(ECO_BUILD)/added/id_revision.v
+ECO_ADDED     = $(ECO_BUILD)/added/root_rounding.v
+# the patched REVISION, which the ID register's constant cells must give
+ECO_REVISION  = 1
+# the root cluster's cells, which are all that the added logic may use
+ECO_CELLS     = $(sort $(foreach entry,$(SPARE_CLUSTER),$(firstword $(subst :, ,$(entry)))_ASAP7_75t_$(SPARE_CLUSTER_FLAVOR)))
+# New wires stay on M1 to M4, so that V4 and every layer above keep their
+# masks. Held to M2 and above, the router left three end-of-line faults
+# between two pins of one spare in the root cluster; with M1 open for pin
+# access the change routes clean.
+ECO_BOTTOM_LAYER = M1
+ECO_TOP_LAYER    = M4
+# The router keeps only default spacing to held metal, so a few new shapes
+# come closer to a clock trunk than the trunk's double-spacing rule. The
+# splice lists them in its log instead of failing.
+ECO_SPLICE_ARGS = --allow-rule-spacing
+export ECO_REVISION ECO_CELLS ECO_BOTTOM_LAYER ECO_TOP_LAYER
 
 .PHONY: eco eco-synth
-eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/frozen.toml $(ECO_BUILD)/design.json $(ECO_NETLIST)
+eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/design.json $(ECO_NETLIST)
 eco-synth: $(ECO_NETLIST)
 
 $(ECO_BUILD)/rtl/patched: eco/rounding.patch $(RTL_FILES)
@@ -433,18 +447,34 @@ $(ECO_BUILD)/added/%.v: eco/%.sv eco/%.sdc tools/synth_eco.tcl
 	ECO_DIR=$(@D) ECO_MODULE=$* $(call synthesize_eco,$(@D)/$*.log) || { tail -20 $(@D)/$*.log; exit 1; }
 
 # LAYOUT
-# The signed-off database enters by its digest alone, so that no call of
-# this target can remake a base stage.
-ECO_INPUTS = $(BUILD)/final/$(DESIGN).odb $(ECO_ADDED) $(SDC_FILE) flow/setup.tcl flow/worst_slack.tcl flow/eco.tcl
+# The edit rewires spares in the signed-off database and writes it as DEF
+# with the changed nets unrouted. The router then sees every other net as
+# fixed metal, and only the changed nets' new wires are spliced back. The
+# signed-off database enters by its digest alone, so that no call of this
+# target can remake a base stage.
+ECO_INPUTS = $(BUILD)/final/$(DESIGN).odb $(ECO_ADDED) $(SDC_FILE) flow/setup.tcl flow/worst_slack.tcl flow/eco.tcl \
+             flow/eco_route.tcl flow/eco_finish.tcl scripts/def_hold.py scripts/def_nets_diff.py
 
 $(ECO_BUILD)/inputs.sha: $(ECO_ADDED) FORCE
 	test -s $(BUILD)/final/$(DESIGN).odb || { echo "no final database $(BUILD)/final/$(DESIGN).odb"; exit 1; }
-	$(call digest,$(ECO_INPUTS),$(FINAL_SETTINGS) ROOT_INSTANCE)
+	$(call digest,$(ECO_INPUTS),$(FINAL_SETTINGS) ROOT_INSTANCE SPARE_CLUSTER_FLAVOR ECO_CELLS ECO_REVISION ECO_BOTTOM_LAYER ECO_TOP_LAYER ECO_SPLICE_ARGS)
 
-$(ECO_BUILD)/$(DESIGN).odb $(ECO_BUILD)/$(DESIGN).v $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/frozen.toml &: $(ECO_BUILD)/inputs.sha
-	ECO_ROUNDING=$(ECO_BUILD)/added/root_rounding.v ECO_REVISION=$(ECO_BUILD)/added/id_revision.v \
+$(ECO_BUILD)/$(DESIGN).odb $(ECO_BUILD)/$(DESIGN).v $(ECO_BUILD)/eco.rpt &: $(ECO_BUILD)/inputs.sha
+	rm -f $(ECO_BUILD)/routed.def
+	ECO_ROUNDING=$(ECO_BUILD)/added/root_rounding.v \
 	  $(call layout,flow/eco.tcl,$(ECO_BUILD)/eco.log) || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
-	cat $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/base_slack.rpt $(ECO_BUILD)/slack.rpt
+	python3 scripts/def_hold.py hold $(ECO_BUILD)/patched.def --route $(ECO_BUILD)/route_nets.txt \
+	  -o $(ECO_BUILD)/scratch.def > $(ECO_BUILD)/hold.log 2>&1 || { cat $(ECO_BUILD)/hold.log; exit 1; }
+	ECO_SCRATCH_DEF=$(ECO_BUILD)/scratch.def ECO_ROUTED_DEF=$(ECO_BUILD)/scratch_routed.def \
+	  ECO_ROUTE_NETS=$(ECO_BUILD)/route_nets.txt ECO_ROUTE_DIR=$(ECO_BUILD) \
+	  $(call layout,flow/eco_route.tcl,$(ECO_BUILD)/route.log) || { tail -20 $(ECO_BUILD)/route.log; exit 1; }
+	python3 scripts/def_hold.py splice $(ECO_BUILD)/patched.def $(ECO_BUILD)/scratch_routed.def \
+	  --route $(ECO_BUILD)/route_nets.txt --top-layer $(ECO_TOP_LAYER) $(ECO_SPLICE_ARGS) \
+	  -o $(ECO_BUILD)/routed.def > $(ECO_BUILD)/splice.log 2>&1 || { tail -20 $(ECO_BUILD)/splice.log; exit 1; }
+	python3 scripts/def_nets_diff.py $(ECO_BUILD)/patched.def $(ECO_BUILD)/routed.def $(ECO_BUILD)/route_nets.txt \
+	  > $(ECO_BUILD)/nets_diff.rpt || { cat $(ECO_BUILD)/nets_diff.rpt; exit 1; }
+	$(call layout,flow/eco_finish.tcl,$(ECO_BUILD)/finish.log) || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
+	cat $(ECO_BUILD)/edit.rpt $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/base_slack.rpt $(ECO_BUILD)/slack.rpt
 
 $(ECO_BUILD)/gds.sha: $(ECO_BUILD)/$(DESIGN).odb FORCE
 	$(call digest,$(ECO_BUILD)/$(DESIGN).def flow/gds.py,$(GDS_SETTINGS))

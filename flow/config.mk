@@ -119,13 +119,16 @@ SETUP_MARGIN         = 10
 # SPARE CELLS
 # Modules of spare gates, each with a scan flop and a tie-low cell, go on a
 # grid after global placement so that every register has one within reach.
-# The root unit gets a cluster of datapath gates on a ring outside its fence.
+# The root unit gets a cluster of datapath gates on a ring outside its fence,
+# in SLVT, since a change there lands on the root loop's critical paths. Its
+# mix holds the rounding change (about 175 gates) with room in every cell.
 SPARE_FLAVOR          = L
 SPARE_MODULE          = INVx1:3 BUFx2:1 NAND2x1:2 NOR2x1:2 AND2x2:1 OR2x2:1 AOI21x1:1 OAI21x1:1 AO21x1:1 \
                         OA21x2:1 AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 MAJx2:1 SDFHx1:1
-SPARE_CLUSTER         = INVx1:4 BUFx2:1 NAND2x1:2 NOR2x1:2 AND2x2:2 OR2x2:1 AOI21x1:2 OAI21x1:1 AO21x1:2 \
-                        OA21x2:2 AOI22x1:1 OAI22x1:2 XOR2x1:1 XNOR2x1:1 MAJx2:1
-SPARE_CLUSTER_MODULES = 10
+SPARE_CLUSTER_FLAVOR  = SL
+SPARE_CLUSTER         = INVx1:5 INVx2:1 BUFx2:1 NAND2x1:2 NAND2x2:1 NOR2x1:3 AND2x2:2 OR2x2:1 AOI21x1:2 \
+                        OAI21x1:1 AO21x1:2 OA21x2:2 AOI22x1:2 OAI22x1:2 XOR2x1:1 XNOR2x1:1 MAJx2:1
+SPARE_CLUSTER_MODULES = 12
 SPARE_ROWS            = 4
 SPARE_PITCH           = 30
 SPARE_REACH           = 25

@@ -54,6 +54,17 @@ foreach net [$block getNets] {
   dict set base_wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
 }
 
+set out [open $eco/base_cells.tsv w]
+dict for {name place} $base_cells {
+  puts $out [join [list $name {*}$place] "\t"]
+}
+close $out
+set out [open $eco/base_wires.tsv w]
+dict for {name length} $base_wires {
+  puts $out "$name\t$length"
+}
+close $out
+
 load_extraction $eco/base.spef
 report_slack $eco/base_slack.rpt
 
@@ -104,59 +115,80 @@ proc connect_pin {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] 1
+    $old setDoNotTouch 0
     $iterm disconnect
   }
+  $net setDoNotTouch 0
   $iterm connect $net
   dict set touched [$net getName] 1
 }
 
+proc pin_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SPARES
+# A spare is free while its output is open and every input sits on its
+# module's tie-low net.
+set free [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(grid|root)\d+_} $name] || [string match *_tie $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDF} $master]} {
+    continue
+  }
+  set open 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      set open 0
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
+      set open 0
+    }
+  }
+  if {$open} {
+    dict lappend free $master $inst
+  }
+}
+set free_before [dict create]
+dict for {master insts} $free {
+  dict set free_before $master [llength $insts]
+}
+
 # ADDED LOGIC
-# Cells of a netlist that synthesis made of the added logic alone. Its ports
-# map to nets of the layout, its inner nets and cells are made new with the
-# prefix.
-proc insert_netlist {file prefix port_nets region} {
-  global db block
+# Gates of a netlist that synthesis made of the change alone, from the spare
+# types only. Its ports map to nets of the layout, its inner nets are made
+# new with the prefix.
+proc read_netlist {file} {
   set channel [open $file]
   set text [read $channel]
   close $channel
   if {[regexp {\massign\M} $text]} {
     error "$file holds assigns, which the ECO does not take"
   }
-  set nets $port_nets
-  set added {}
+  set gates {}
   foreach {match master_name inst_name body} [regexp -all -inline {\n\s*(\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
     if {$master_name eq "module"} {
       continue
     }
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "no master $master_name for $inst_name in $file"
-    }
-    set inst [odb::dbInst_create $block $master "$prefix[string trim $inst_name _]"]
+    set pins {}
     foreach {pin_match pin net_name} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
       set net_name [string trim $net_name]
       if {[regexp {^\d+'} $net_name]} {
         error "$inst_name/$pin in $file is tied to $net_name"
       }
-      if {![dict exists $nets $net_name]} {
-        dict set nets $net_name [odb::dbNet_create $block "$prefix[string trim $net_name _]"]
-      }
-      connect_pin [$inst findITerm $pin] [dict get $nets $net_name]
+      lappend pins $pin $net_name
     }
-    if {$region ne ""} {
-      $region addInst $inst
-    }
-    lappend added $inst
+    lappend gates [list $master_name [string trim $inst_name _] $pins]
   }
-  return $added
+  return $gates
 }
 
-# The fill goes first, so that the new cells find room, and the router
-# keeps track of every change from here on.
-remove_fillers
-global_route -start_incremental
-
-# ROUNDING
 set fence [$block findRegion root_fence]
 if {$fence eq "NULL"} {
   error "no fence root_fence around the root unit"
@@ -169,10 +201,7 @@ foreach {port register width} {remainder_n remainder 25 divisor_n divisor 26 par
   }
 }
 dict set port_nets square_root_n [flop_output ${root}square_root]
-for {set index 0} {$index < 24} {incr index} {
-  dict set port_nets "rounded\[$index\]" [odb::dbNet_create $block "${root}rounded\[$index\]"]
-}
-set added [insert_netlist $::env(ECO_ROUNDING) ${root}eco_rounding $port_nets $fence]
+set gates [read_netlist $::env(ECO_ROUNDING)]
 
 # The flop behind a net through buffers and inverters, and the parity of
 # the inversions on the way, QN included (0 where the net carries the stored
@@ -202,15 +231,15 @@ proc flop_source {net} {
 
 # RESULT INPUT
 # Walking back from the data pin of result[i] through the gates that feed
-# it alone, each pin that reads partial_result[i] reads rounded[i] instead,
-# through a new inverter where it read the complement.
-set rewired 0
+# it alone, each pin that reads partial_result[i] is to read rounded[i]
+# instead, through a spare inverter where it read the complement.
+set readers {}
+set inverters [dict create]
 set changed {}
 for {set index 0} {$index < 24} {incr index} {
   lappend changed "${root}result\[$index\]"
   set result [flop "${root}result\[$index\]"]
   set reader [flop "${root}partial_result\[$index\]"]
-  set rounded [dict get $port_nets "rounded\[$index\]"]
   set queue [list [[[$result findITerm D] getNet] getFirstOutput]]
   set found 0
   while {[llength $queue] > 0} {
@@ -222,23 +251,13 @@ for {set index 0} {$index < 24} {incr index} {
       set net [$iterm getNet]
       set source [flop_source $net]
       if {[llength $source] == 2 && [lindex $source 0] eq $reader} {
-        if {[lindex $source 1] == 0} {
-          connect_pin $iterm $rounded
-        } else {
-          set inverted [$block findNet "${root}rounded_n\[$index\]"]
-          if {$inverted eq "NULL"} {
-            set inverted [odb::dbNet_create $block "${root}rounded_n\[$index\]"]
-            set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] \
-                            "${root}eco_rounding_inverter\[$index\]"]
-            connect_pin [$inverter findITerm A] $rounded
-            connect_pin [$inverter findITerm Y] $inverted
-            $fence addInst $inverter
-            lappend added $inverter
-          }
-          connect_pin $iterm $inverted
+        set polarity [lindex $source 1]
+        lappend readers [list $index $iterm $polarity]
+        if {$polarity == 1 && ![dict exists $inverters $index]} {
+          dict set inverters $index 1
+          lappend gates [list INVx1_ASAP7_75t_$::env(SPARE_CLUSTER_FLAVOR) rounding_inverter$index [list A "rounded\[$index\]" Y "rounded_n\[$index\]"]]
         }
         incr found
-        incr rewired
         continue
       }
       set upstream [$net getFirstOutput]
@@ -253,165 +272,204 @@ for {set index 0} {$index < 24} {incr index} {
   }
 }
 
-# REVISION
-# Bit 8 of the read data takes REVISION[0], which is 1, on every read of the
-# ID register. The added logic reads the bit ahead of the inverter that
-# drives the flop, which saves that inverter's delay on a path with little
-# slack, and the inverter is swept.
-lappend changed u_control.access_rdata\[8\]
-set target [flop u_control.access_rdata\[8\]]
-set data_pin [$target findITerm D]
-set inverter [[[$data_pin getNet] getFirstOutput] getInst]
-if {![string match INV* [[$inverter getMaster] getName]] || [llength [[$data_pin getNet] getITerms]] != 2} {
-  error "access_rdata\[8\] is not driven by an inverter of its own"
+# ASSIGNMENT
+# Each gate wants the mean place of the pins it connects to, found over
+# repeated rounds with the layout's flops and result gates fixed. Gate and spare pairs are then
+# taken in order of the Manhattan distance from that place to the spare,
+# nearest first, each gate and spare once.
+set fixed [dict create]
+dict for {port net} $port_nets {
+  dict set fixed $port [list [pin_place [$net getFirstOutput]]]
 }
-set revision_inverter [$inverter getName]
-set port_nets [dict create data_n [[$inverter findITerm A] getNet] \
-                 valid_n [flop_output u_registers_core.access_valid] \
-                 write_n [flop_output u_registers_core.access_write]]
-for {set index 0} {$index < 16} {incr index} {
-  dict set port_nets "address_n\[$index\]" [flop_output "u_registers_core.access_address\[$index\]"]
+foreach entry $readers {
+  lassign $entry index iterm polarity
+  dict lappend fixed [expr {$polarity ? "rounded_n\[$index\]" : "rounded\[$index\]"}] [pin_place $iterm]
 }
-set revised [odb::dbNet_create $block u_control.eco_revision_data]
-dict set port_nets revised $revised
-connect_pin $data_pin $revised
-lappend added {*}[insert_netlist $::env(ECO_REVISION) u_control.eco_revision $port_nets ""]
-
-# SWEEP
-# Cells whose outputs drive nothing any more go, and so do the cells that
-# fed only them.
-set queue [dict keys $touched]
-while {[llength $queue] > 0} {
-  set queue [lassign $queue net_name]
-  set net [$block findNet $net_name]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
-    continue
-  }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
-    continue
-  }
-  set live 0
-  foreach iterm [$inst getITerms] {
-    set output [$iterm getNet]
-    if {[$iterm isOutputSignal] && $output ne "NULL"
-        && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
-      set live 1
-    }
-  }
-  if {$live} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set pin_net [$iterm getNet]
-    if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    dict set touched [$pin_net getName] 1
-    if {[$iterm isInputSignal]} {
-      lappend queue [$pin_net getName]
-    }
-  }
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend outputs [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach output $outputs {
-    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-      dict unset touched [$output getName]
-      odb::dbNet_destroy $output
-    }
-  }
-}
-
-# FROZEN EXCEPTION
-# Sign-off's ECO configuration includes this file, so the name of the swept
-# inverter follows the base layout. Only that one cell is listed, and any
-# other cell that the sweep takes fails the frozen check.
-if {[$block findInst $revision_inverter] ne "NULL"} {
-  error "the inverter $revision_inverter before access_rdata\[8\] was not swept"
-}
-set frozen_name [string map {\\ ""} $revision_inverter]
-if {![regexp {^[^"\\$[:cntrl:]]+$} $frozen_name]} {
-  error "the name $frozen_name cannot stand in a sign-off configuration"
-}
-set out [open $eco/frozen.toml w]
-puts $out "# Written by flow/eco.tcl: the inverter that drove access_rdata\[8\] in the base, swept by the ECO."
-puts $out "\[frozen\]"
-puts $out "except = \[\"$frozen_name\"\]"
-close $out
-
-# PLACEMENT
-# A new cell starts at the mean place of the cells that it connects to,
-# repeated so that chains of new cells spread out, and is then legalized
-# with every other cell locked where it is.
-set place [dict create]
 set start [lindex [$fence getBoundaries] 0]
-foreach inst $added {
-  dict set place [$inst getName] [list [expr {([$start xMin] + [$start xMax]) / 2}] \
-                                      [expr {([$start yMin] + [$start yMax]) / 2}]]
+set want [dict create]
+foreach gate $gates {
+  dict set want [lindex $gate 1] [list [expr {([$start xMin] + [$start xMax]) / 2}] [expr {([$start yMin] + [$start yMax]) / 2}]]
+}
+set net_gates [dict create]
+foreach gate $gates {
+  foreach {pin net_name} [lindex $gate 2] {
+    dict lappend net_gates $net_name [lindex $gate 1]
+  }
 }
 for {set round 0} {$round < 20} {incr round} {
-  foreach inst $added {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
+  foreach gate $gates {
+    set name [lindex $gate 1]
+    set points {}
+    foreach {pin net_name} [lindex $gate 2] {
+      if {[dict exists $fixed $net_name]} {
+        lappend points {*}[dict get $fixed $net_name]
       }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
-          continue
+      foreach other [dict get $net_gates $net_name] {
+        if {$other ne $name} {
+          lappend points [dict get $want $other]
         }
-        if {[dict exists $place [$neighbour getName]]} {
-          lassign [dict get $place [$neighbour getName]] x y
-        } else {
-          lassign [$neighbour getLocation] x y
-        }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
       }
     }
-    if {$count > 0} {
-      dict set place [$inst getName] [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+    if {[llength $points] > 0} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      dict set want $name [list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]]
     }
   }
-}
-foreach inst $added {
-  $inst setLocation {*}[dict get $place [$inst getName]]
-  $inst setPlacementStatus PLACED
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set pairs {}
+foreach gate $gates {
+  lassign $gate master name
+  # A spare of the same cell in another threshold flavor serves too.
+  set candidates {}
+  regexp {^(.*_ASAP7_75t_)} $master -> stem
+  dict for {spare_master spares} $free {
+    if {[string match $stem* $spare_master]} {
+      lappend candidates {*}$spares
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "no spare $master for gate $name"
+  }
+  lassign [dict get $want $name] want_x want_y
+  foreach spare $candidates {
+    set box [$spare getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend pairs [list [expr {abs($x - $want_x) + abs($y - $want_y)}] $name $spare]
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set assigned [dict create]
+set taken [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance name spare
+  if {[dict exists $assigned $name] || [dict exists $taken $spare]} {
+    continue
+  }
+  dict set assigned $name [list $spare $distance]
+  dict set taken $spare 1
 }
-check_placement
+foreach gate $gates {
+  if {![dict exists $assigned [lindex $gate 1]]} {
+    error "too few spares of [lindex $gate 0] for the change"
+  }
+}
+
+# REWIRING
+# Inner nets of the change are made new; the spares' inputs leave their tie
+# nets for the change's nets.
+set prefix ${root}eco_rounding
+set nets $port_nets
+for {set index 0} {$index < 24} {incr index} {
+  dict set nets "rounded\[$index\]" [odb::dbNet_create $block "${root}rounded\[$index\]"]
+  if {[dict exists $inverters $index]} {
+    dict set nets "rounded_n\[$index\]" [odb::dbNet_create $block "${root}rounded_n\[$index\]"]
+  }
+}
+# ECO_NEW_CELL=1 makes the variant that the frozen check must refuse: the
+# first gate goes into a new cell in its spare's place instead of the spare.
+set new_cell [expr {[info exists ::env(ECO_NEW_CELL)] && $::env(ECO_NEW_CELL)}]
+set used {}
+foreach gate $gates {
+  lassign $gate master name pins
+  lassign [dict get $assigned $name] spare distance
+  if {$new_cell} {
+    set location [$spare getLocation]
+    set orient [$spare getOrient]
+    foreach iterm [$spare getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    odb::dbInst_destroy $spare
+    set spare [odb::dbInst_create $block [$db findMaster $master] ${prefix}_new_cell]
+    $spare setOrient $orient
+    $spare setLocation {*}$location
+    $spare setPlacementStatus PLACED
+    global_connect
+    set new_cell 0
+  }
+  $spare setDoNotTouch 0
+  foreach {pin net_name} $pins {
+    if {![dict exists $nets $net_name]} {
+      dict set nets $net_name [odb::dbNet_create $block "$prefix[string trim $net_name _]"]
+    }
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$master has no pin $pin"
+    }
+    connect_pin $iterm [dict get $nets $net_name]
+  }
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_low [[$iterm getNet] getName]]} {
+      error "[$spare getName]/[[$iterm getMTerm] getName] is left on its tie net"
+    }
+  }
+  $spare setDoNotTouch 1
+  lappend used [list $name [$spare getName] [[$spare getMaster] getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+}
+set rewired 0
+foreach entry $readers {
+  lassign $entry index iterm polarity
+  connect_pin $iterm [dict get $nets [expr {$polarity ? "rounded_n\[$index\]" : "rounded\[$index\]"}]]
+  incr rewired
+}
+
+# REVISION
+# Each revision bit whose constant differs from ECO_REVISION moves its
+# readers to the spare constant cell of the other value beside it.
+lappend changed u_control.access_rdata\[8\]
+set flipped {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set value [expr {($::env(ECO_REVISION) >> $bit) & 1}]
+  set tie ""
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_control\\.u_revision\\.g_bit\\\[$bit\\\]\\..*" [string map {\\ ""} [$inst getName]]]
+        && [regexp {^TIE(LO|HI)} [[$inst getMaster] getName] -> kind]} {
+      set tie $inst
+      break
+    }
+  }
+  if {$tie eq ""} {
+    error "no constant cell for revision bit $bit"
+  }
+  if {($kind eq "HI") == $value} {
+    continue
+  }
+  set twin [$block findInst "spare_revision${bit}_[expr {$value ? "high" : "low"}]"]
+  if {$twin eq "NULL"} {
+    error "no spare constant cell for revision bit $bit"
+  }
+  set old [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  set new [odb::dbNet_create $block "u_control.eco_revision\[$bit\]"]
+  $tie setDoNotTouch 0
+  $twin setDoNotTouch 0
+  connect_pin [lindex [lmap iterm [$twin getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] $new
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$iterm getInst] setDoNotTouch 0
+      connect_pin $iterm $new
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+  $tie setDoNotTouch 1
+  $twin setDoNotTouch 1
+  lappend flipped $bit
+}
+if {[llength $flipped] == 0} {
+  error "ECO_REVISION $::env(ECO_REVISION) equals the base's revision bits"
+}
 
 # ROUTING
-# The wires of every net whose pins changed go, and the router takes those
-# nets and the new ones.
-set rerouted 0
-foreach net_name [dict keys $touched] {
+# Every net whose pins changed loses its wires. The router takes those nets
+# alone in a session of its own, with the rest held as they are.
+set route_nets {}
+foreach net_name [lsort [dict keys $touched]] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     continue
@@ -419,116 +477,37 @@ foreach net_name [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
-}
-global_route -end_incremental -congestion_report_file $eco/congestion.rpt
-detailed_route -output_drc $eco/drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) {*}$::env(ROUTE_TOOL_ARGS)
-set antennas [check_antennas -report_file $eco/antenna.rpt]
-if {$antennas > 0} {
-  error "$antennas antenna violations, and the kit has no diode cell to repair them"
-}
-check_routes eco
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-save_stage eco
-
-# NETLIST
-set physical {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-      lappend physical [$master getName]
-    }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend route_nets $net_name
   }
 }
-write_verilog -remove_cells $physical $eco/$design.v
+set out [open $eco/route_nets.txt w]
+puts $out [join $route_nets "\n"]
+close $out
+write_def $eco/patched.def
 
-# REPORTS
-load_extraction $eco/$design.spef
-report_slack $eco/slack.rpt
-
-set remainder {}
-set divisor {}
-set partial_result {}
-set result {}
-foreach {name width} {remainder 25 divisor 26 partial_result 24 result 24} {
-  for {set index 0} {$index < $width} {incr index} {
-    lappend $name [flop "$root$name\[$index\]"]
-  }
+set out [open $eco/spares_used.tsv w]
+puts $out "gate\tspare\tcell\tdistance_um"
+foreach entry $used {
+  puts $out [join [list {*}[lrange $entry 0 2] [format %.2f [lindex $entry 3]]] "\t"]
 }
-proc pins_of {insts pin} {
-  lmap inst $insts {get_pins [$inst getName]/$pin}
-}
-set new_path [find_timing_paths -path_delay max -from [pins_of [concat $remainder $divisor] CLK] \
-                -to [pins_of $result D] -group_path_count 1]
-if {[llength $new_path] == 0} {
-  error "no path from remainder or divisor to result"
-}
-report_checks -path_delay max -from [pins_of [concat $remainder $divisor] CLK] -to [pins_of $result D] \
-  -fields {slew capacitance fanout} -digits 1 > $eco/new_path.rpt
-report_checks -path_delay min -to [pins_of $result D] -fields {slew capacitance fanout} -digits 1 > $eco/result_hold.rpt
-report_checks -path_delay max -from [pins_of $remainder CLK] -to [pins_of $remainder D] \
-  -fields {slew capacitance fanout} -digits 1 > $eco/root.rpt
-report_checks -path_delay max -to [get_pins [$target getName]/D] -digits 1 > $eco/revision_path.rpt
-report_checks -path_delay min -to [get_pins [$target getName]/D] -digits 1 > $eco/revision_hold.rpt
-report_design_area > $eco/area.rpt
-
-set now [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $fill_masters} {
-    dict set now [$inst getName] [list [$inst getLocation] [$inst getOrient] $master]
-  }
-}
-set cells_added {}
-set cells_moved {}
-foreach name [dict keys $now] {
-  if {![dict exists $base_cells $name]} {
-    lappend cells_added $name
-  } elseif {[lrange [dict get $base_cells $name] 0 1] ne [lrange [dict get $now $name] 0 1]} {
-    lappend cells_moved $name
-  }
-}
-set cells_removed {}
-foreach name [dict keys $base_cells] {
-  if {![dict exists $now $name]} {
-    lappend cells_removed $name
-  }
-}
-set wires_changed 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
-  if {![dict exists $base_wires [$net getName]] || [dict get $base_wires [$net getName]] != $length} {
-    incr wires_changed
-  }
-}
-set channel [open $eco/drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-
-set out [open $eco/eco.rpt w]
-puts $out [format "%-28s %8d" "cells added" [llength $cells_added]]
-puts $out [format "%-28s %8d" "cells removed" [llength $cells_removed]]
-puts $out [format "%-28s %8d" "cells moved" [llength $cells_moved]]
-puts $out [format "%-28s %8d" "added plus moved" [expr {[llength $cells_added] + [llength $cells_moved]}]]
-puts $out [format "%-28s %8d" "result pins rewired" $rewired]
-puts $out [format "%-28s %8d" "nets whose pins changed" $rerouted]
-puts $out [format "%-28s %8d" "nets whose wires changed" $wires_changed]
-puts $out [format "%-28s %8d" "router violations" $violations]
-puts $out [format "%-28s %8.1f" "new path slack (ps)" [get_property [lindex $new_path 0] slack]]
 close $out
 
-set out [open $eco/instances.rpt w]
-foreach {label names} [list added $cells_added removed $cells_removed moved $cells_moved] {
-  foreach name [lsort $names] {
-    puts $out "$label [string map {\\ ""} $name]"
-  }
+set free_after [dict create]
+dict for {master count} $free_before {
+  dict set free_after $master $count
+}
+foreach entry $used {
+  dict incr free_after [lindex $entry 2] -1
+}
+set out [open $eco/edit.rpt w]
+puts $out [format "%-28s %8d" "gates from spares" [llength $used]]
+puts $out [format "%-28s %8d" "result pins rewired" $rewired]
+puts $out [format "%-28s %8s" "revision bits moved" "bit [join $flipped ,]"]
+puts $out [format "%-28s %8d" "nets to route" [llength $route_nets]]
+puts $out [format "%-24s %6s %6s" cell before after]
+dict for {master count} $free_before {
+  puts $out [format "%-24s %6d %6d" $master $count [dict get $free_after $master]]
 }
 close $out
 

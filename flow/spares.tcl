@@ -62,8 +62,8 @@ set inner [list [expr {[$core xMin] + $clearance}] [expr {[$core yMin] + $cleara
              [expr {[$core xMax] - $clearance}] [expr {[$core yMax] - $clearance}]]
 
 # MODULE CONTENTS
-proc parse_mix {text} {
-  global db flavor
+proc parse_mix {text flavor} {
+  global db
   set mix {}
   foreach entry $text {
     lassign [split $entry :] cell count
@@ -75,8 +75,8 @@ proc parse_mix {text} {
   }
   return $mix
 }
-set module_mix [parse_mix $::env(SPARE_MODULE)]
-set cluster_mix [parse_mix $::env(SPARE_CLUSTER)]
+set module_mix [parse_mix $::env(SPARE_MODULE) $flavor]
+set cluster_mix [parse_mix $::env(SPARE_CLUSTER) $::env(SPARE_CLUSTER_FLAVOR)]
 set tie_low [$db findMaster TIELOx1_ASAP7_75t_$flavor]
 set tie_high [$db findMaster TIEHIx1_ASAP7_75t_$flavor]
 
@@ -165,7 +165,7 @@ proc add_module {name mix x y} {
   set cursor_y $y
   incr spare_count
   foreach {master count} $mix {
-    set type [string tolower [lindex [split [$master getName] x] 0]]
+    set type [string tolower [lindex [split [$master getName] _] 0]]
     for {set index 0} {$index < $count} {incr index} {
       if {$cursor_x + [$master getWidth] > $x + $footprint_width} {
         set cursor_x $x

@@ -1,4 +1,4 @@
-include = ["signoff/dpd_adapt.limits.toml", "$build/eco/frozen.toml"]
+include = ["signoff/dpd_adapt.limits.toml"]
 design = "$build/eco/design.json"
 
 # the build folder, which the flow takes from BUILD
@@ -13,21 +13,19 @@ def = "$build/eco/dpd_adapt.def"
 gds = "$build/eco/dpd_adapt.gds"
 
 # FROZEN
-# Only the ECO's own cells may be placed anew. The inverter that drove the
-# ID register's bit 8 was swept, because the added logic reads the bit
-# ahead of it. Its name is the one that synthesis gave it in the base, so
-# except is not set here: make eco writes it to $build/eco/frozen.toml,
-# which is included above, and a run without that file cannot start.
+# A metal-only change: every cell of the base stays as and where it is, spares
+# included, and new wires and vias stay on M1 to M4 and V1 to V3, so that V4
+# and every layer above it keep their masks.
 [frozen]
 start = "$build/final/dpd_adapt.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M8", "M9"]
-reason = "the rounding ECO on the signed-off layout, which may add cells and remove the ones that it leaves without loads"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the rounding ECO on the signed-off layout, made on its spare cells in the lower metal alone"
 
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_moved"
-max = 300
+value = "cells_added + cells_removed + cells_moved + cells_resized"
+max = 0
 
 # BUMPS
 # The chip's bump array has one VDD and one VSS bump every 50 um in each
