@@ -866,37 +866,57 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(HANDOFF_LAYOUT).odb
 	HANDOFF_VIEW=abstract HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/abstract.log) || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
+# PARASITICS
+# Extracted once by OpenROAD from the revision's DEF, with the via resistance
+# that sign-off uses. The layout tool's own extractor gave 9.5% more
+# capacitance than sign-off's on the same layout, and fast-corner hold read
+# 2.7 ps kinder on it. The platform has one rule set, so every corner gets a
+# copy of the same SPEF.
+$(HANDOFF_WORK)/$(DESIGN).spef: $(HANDOFF_LAYOUT).odb flow/handoff_spef.tcl
+	mkdir -p $(@D)
+	HANDOFF_DEF=$(HANDOFF_LAYOUT).def HANDOFF_SPEF=$@.tmp \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_spef.tcl > $(HANDOFF_WORK)/spef.log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/spef.log; exit 1; }
+	mv $@.tmp $@
+
 # The typical corner is not extracted for the chip level, so its session keeps its SPEF in the work folder.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_LAYOUT).odb $(HANDOFF_WORK)/func_views.sdc \
-                                                                flow/setup.tcl flow/handoff.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_WORK)/$(DESIGN).spef $(HANDOFF_LAYOUT).odb \
+                                                                $(HANDOFF_WORK)/func_views.sdc flow/setup.tcl flow/handoff.tcl
+	cp $(HANDOFF_WORK)/$(DESIGN).spef $(if $(filter $*,$(HANDOFF_SPEF_CORNERS)),$(HANDOFF_DIR),$(HANDOFF_WORK))/$(DESIGN)_$*.spef
 	HANDOFF_VIEW=$* HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_DIR=$(HANDOFF_DIR) SDC_FILE=$(HANDOFF_WORK)/func_views.sdc \
 	  HANDOFF_SPEF=$(if $(filter $*,$(HANDOFF_SPEF_CORNERS)),$(HANDOFF_DIR),$(HANDOFF_WORK))/$(DESIGN)_$*.spef \
 	  $(call layout,flow/handoff.tcl,$(HANDOFF_WORK)/$*.log) || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
 
 # STAND-ALONE SDC
-# Each mode's constraints are read on the routed layout with scan_en held by
-# case analysis, as in sign-off, and written out once for each corner, with
-# every port delay as a number from the clock edge at the block's clock port.
-# The session also records the worst slacks that the layout tool gives them.
+# Each mode's constraints are read on the routed layout and the hand-off SPEF
+# with scan_en held by case analysis, as in sign-off, and written out for
+# each corner in a session of its own, with every port delay as a number from
+# the clock edge at the block's clock port. Each session also records the
+# worst slacks that the layout tool gives them.
 MODE_SDC_func  = $(SDC_FILE)
 MODE_SDC_shift = $(SHIFT_SDC_FILE)
 
 $(HANDOFF_DIR)/func_slow.sdc $(HANDOFF_DIR)/func_fast.sdc: $(SDC_FILE)
 $(HANDOFF_DIR)/shift_slow.sdc $(HANDOFF_DIR)/shift_fast.sdc: $(SHIFT_SDC_FILE)
-$(HANDOFF_DIR)/%_slow.sdc $(HANDOFF_DIR)/%_fast.sdc: $(HANDOFF_LAYOUT).odb flow/setup.tcl flow/worst_slack.tcl flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/%_slow.sdc $(HANDOFF_DIR)/%_fast.sdc: $(HANDOFF_LAYOUT).odb $(HANDOFF_DIR)/$(DESIGN)_slow.spef \
+                                                     $(HANDOFF_DIR)/$(DESIGN)_fast.spef flow/setup.tcl flow/worst_slack.tcl \
+                                                     flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_MODE=$* HANDOFF_WORK=$(HANDOFF_WORK) SDC_FILE=$(MODE_SDC_$*) SIGNOFF_MODE=$* \
-	  HANDOFF_SDC_PREFIX=$(HANDOFF_DIR)/$* HANDOFF_FLOW_SLACK=$(HANDOFF_WORK)/flow_$*.rpt \
-	  $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log) || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	for corner in $(HANDOFF_SPEF_CORNERS); do \
+	  HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_MODE=$* HANDOFF_CORNER=$$corner HANDOFF_WORK=$(HANDOFF_WORK) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef SDC_FILE=$(MODE_SDC_$*) SIGNOFF_MODE=$* \
+	    HANDOFF_SDC_PREFIX=$(HANDOFF_DIR)/$* HANDOFF_FLOW_SLACK=$(HANDOFF_WORK)/flow_$*_$$corner.rpt \
+	    $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*_$$corner.log) || \
+	    { tail -20 $(HANDOFF_WORK)/sdc_$*_$$corner.log; exit 1; }; \
 	  $(call check_standalone,$(HANDOFF_DIR)/$*_$$corner.sdc.tmp); \
 	  mv $(HANDOFF_DIR)/$*_$$corner.sdc.tmp $(HANDOFF_DIR)/$*_$$corner.sdc; done
 
 # SDC READ-BACK
 # A clean timing session reads the hand-off netlist, the kit's Liberty at
-# both corners, the hand-off SPEF and one stand-alone SDC. Its worst slacks
-# must equal, within READBACK_TOLERANCE, those of the same session on the
-# project constraints with scan_en held as in sign-off. The layout tool's
+# the SDC's corner alone, that corner's hand-off SPEF and the stand-alone
+# SDC. Its worst slacks must equal, within READBACK_TOLERANCE, those of a
+# session on the project constraints with scan_en held as in sign-off, which
+# loads both corners. The layout tool's
 # figures are listed beside them and not compared, since the two timers
 # differ by a few ps on the same constraints. READBACK_SDC_DIR can point at
 # other SDC files of the same names, and READBACK_DIR keeps their results
@@ -935,6 +955,6 @@ handoff-sdc-readback: $(HANDOFF_VIEWS) $(READBACK_INPUTS) scripts/compare_slack.
 	  $(call readback,$$mode,$(READBACK_SDC_DIR)/$${mode}_$$corner.sdc,$(READBACK_DIR)/$${mode}_$$corner.rpt,$(READBACK_DIR)/$${mode}_$$corner.log,$$corner); \
 	done; done
 	python3 scripts/compare_slack.py --revision $(HANDOFF_REVISION) --tolerance $(READBACK_TOLERANCE) \
-	  --flow $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/flow_$(mode).rpt) \
+	  --flow $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_WORK)/flow_$(mode)_$(corner).rpt)) \
 	  --reference $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/reference_$(mode).rpt) \
 	  --handoff $(addprefix $(READBACK_DIR)/,$(HANDOFF_SDC_FILES:.sdc=.rpt)) | tee $(READBACK_DIR)/compare.rpt

@@ -255,8 +255,10 @@ the clock tree's arrival at the register nearest the mean arrival of its
 domain, late for -max and early for -min. That arrival differs between
 corners (314 ps late at the core clock's reference register at the slow
 corner, 207 ps at the fast one), which is why each corner has a file of its
-own. Read back in a clean timing session with the hand-off netlist and SPEF,
-each file gives the worst slacks of the project constraints within 0.02 ps
+own. The SPEF is extracted as sign-off extracts it, and each SDC is written
+with its own corner's libraries alone, so a session that loads only that
+corner reads it. Read back in such a session with the hand-off netlist and SPEF,
+each file gives the worst slacks of the project constraints within 0.6 ps
 (``runs/handoff.rst``).
 
 Hold margin

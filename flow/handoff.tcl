@@ -37,8 +37,6 @@ if {$view eq "abstract"} {
   write_verilog -remove_cells $physical $handoff/$design.v
 } else {
   # PARASITICS
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(HANDOFF_SPEF)
   read_spef -corner $view $::env(HANDOFF_SPEF)
 
   # TIMING MODEL

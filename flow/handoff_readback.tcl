@@ -1,4 +1,9 @@
+# A hand-off SDC holds one corner's port delays and names that corner's
+# library, so its session loads that corner alone, as the chip level will.
 set corners {slow fast}
+if {[info exists ::env(READBACK_CORNER)]} {
+  set corners [list $::env(READBACK_CORNER)]
+}
 set mode $::env(HANDOFF_MODE)
 source flow/worst_slack.tcl
 
@@ -13,9 +18,14 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(DESIGN)
 
 # The project constraints count the port budgets from the tree only where
-# the tree is flagged as built. The hand-off constraints need no such flag.
+# the tree is flagged as built, and pick the reference registers from the
+# arrivals that they find. The SPEF is therefore read ahead of them, as
+# sign-off reads it, and again after them for the loads that they set.
 if {[info exists ::env(READBACK_PROJECT)]} {
   set ::clock_tree_built 1
+}
+foreach corner $corners {
+  read_spef -corner $corner $::env(HANDOFF_DIR)/$::env(DESIGN)_$corner.spef
 }
 read_sdc $::env(READBACK_SDC)
 foreach corner $corners {
@@ -23,9 +33,4 @@ foreach corner $corners {
 }
 
 # WORST SLACK
-# A hand-off SDC holds one corner's port delays, so only that corner is read.
-set reported $corners
-if {[info exists ::env(READBACK_CORNER)]} {
-  set reported $::env(READBACK_CORNER)
-}
-write_slack_table $::env(READBACK_SLACK) $mode $reported
+write_slack_table $::env(READBACK_SLACK) $mode $corners

@@ -1,18 +1,20 @@
-set corners {slow fast}
+set corners [list $::env(HANDOFF_CORNER)]
 source flow/setup.tcl
 source flow/worst_slack.tcl
 set ::clock_tree_built 1
-load_design $::env(HANDOFF_STAGE)
 set mode $::env(HANDOFF_MODE)
 set work $::env(HANDOFF_WORK)
 file mkdir $work
 
-# PARASITICS
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $work/$mode.spef
-foreach corner $corners {
-  read_spef -corner $corner $work/$mode.spef
-}
+# DESIGN AND PARASITICS
+# The constraints pick each domain's reference register from the arrivals
+# that they find, so the SPEF is read ahead of them, as sign-off reads it,
+# and once more after them, since a load set by the constraints is timed
+# wrongly until then. The hand-off SPEF is read, not a new extraction.
+read_db $build/$::env(HANDOFF_STAGE)/$design.odb
+read_spef -corner $corners $::env(HANDOFF_SPEF)
+read_sdc $::env(SDC_FILE)
+read_spef -corner $corners $::env(HANDOFF_SPEF)
 
 # Rising arrival of the clock at a pin, early and late, at one corner.
 proc clock_arrival {pin corner} {
@@ -28,22 +30,24 @@ proc clock_arrival {pin corner} {
 }
 
 # FLOW SLACK
-# Worst setup and hold slack at each corner with the project constraints.
 write_slack_table $::env(HANDOFF_FLOW_SLACK) $mode $corners
 
 # PORT DELAYS AS NUMBERS
 # OpenSTA counts a port delay with a reference pin from the clock's rising
 # arrival at that register, late for -max and early for -min. That arrival
 # differs between corners by up to 50 ps, so no one number serves both, and
-# each corner gets a file of its own with its own numbers.
-write_sdc -no_timestamp $work/${mode}_as_read.sdc
-set table [open $work/${mode}_port_delays.tsv w]
+# each corner gets a file of its own with its own numbers. Each corner is
+# written in a session of its own, because with both loaded write_sdc names
+# the slow library in every set_driving_cell, which a fast-corner session
+# at the chip level cannot read.
+write_sdc -no_timestamp $work/${mode}_${corners}_as_read.sdc
+set table [open $work/${mode}_${corners}_port_delays.tsv w]
 puts $table [join [concat port direction delay budget_ps reference_pin [lmap corner $corners {string cat ${corner}_ps}]] \t]
 foreach corner $corners {
   set lines($corner) {}
 }
 set converted 0
-set channel [open $work/${mode}_as_read.sdc]
+set channel [open $work/${mode}_${corners}_as_read.sdc]
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
@@ -88,4 +92,4 @@ foreach corner $corners {
   puts $out [join $lines($corner) "\n"]
   close $out
 }
-puts "mode $mode: $converted port delays written as numbers for each of $corners"
+puts "mode $mode: $converted port delays written as numbers at the $corners corner"

@@ -128,9 +128,9 @@ SDC read-back
 -------------
 
 ``make check-handoff-sdc`` reads each hand-off SDC once in a clean OpenSTA
-session (``sta -no_init``) with the hand-off netlist, the kit's Liberty at
-SS and FF with the RAM views, and the hand-off SPEF of each corner, and
-takes the worst slacks of that file's corner. The
+session (``sta -no_init``) with the hand-off netlist, the kit's Liberty of
+that file's corner alone with the RAM views, and that corner's hand-off
+SPEF, and takes the worst slacks of that corner. The
 reference is the same session on the project constraints, read as sign-off
 reads them. A worst slack that differs by more than 1 ps fails the target.
 The layout tool's figures on the project constraints (``flow``) are listed
@@ -350,11 +350,205 @@ since the ECO adds no flop. The read-back of the base::
 The rounded revision read the same within 0.02 ps (``eco: all 8 worst
 slacks within 1.0 ps``). The OpenSTA figures here are the flow's
 constraints on the hand-off netlist and SPEF. They read fast hold at
-9.2 ps, where sign-off reads 6.5 ps. The
-difference was not traced.
+9.2 ps, where sign-off reads 6.5 ps. The cause and the fix are in the next
+section.
+
+Fast-corner hold against sign-off
+---------------------------------
+
+Sign-off's worst fast-corner hold path in functional mode on the release 1.1
+layout runs from ``u_lane[1].u_lane.write_data_re[46]`` into the write data
+pin ``wdata_in[46]`` of ``u_lane[1].u_lane.g_bank[2].u_real.u_ram`` at
+6.47 ps. The read-back gave the same path 9.22 ps. We timed that endpoint in
+OpenSTA with the hand-off netlist and ``func_fast.sdc``. A session with the
+fast corner alone gave no result, for the reason given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Launch clock at CLK (ps)
+     - Data arrival (ps)
+     - Capture clock at wclk (ps)
+     - Required (ps)
+     - Slack (ps)
+   * - Sign-off (its own report)
+     - 187.1
+     - 257.6
+     - 210.4
+     - 251.1
+     - 6.5
+   * - Both corners, hand-off SPEF (the read-back)
+     - 188.24
+     - 260.16
+     - 210.25
+     - 250.94
+     - 9.22
+   * - Both corners, sign-off's FF SPEF
+     - 187.13
+     - 257.60
+     - 210.42
+     - 251.13
+     - 6.47
+
+Uncertainty (8 ps), clock reconvergence pessimism (17.3 ps), the RAM's hold
+time (50 ps) and every SDC value are the same in all of them. With sign-off's
+SPEF the two-corner session reproduces sign-off to the hundredth, so the
+loaded corners are not the cause here. The whole 2.75 ps lies in the
+parasitics. On the hand-off SPEF the launch clock arrives 1.11 ps later, the
+flop's clock-to-output is 0.55 ps longer, the inverter ``_082299_`` takes
+15.59 ps against 14.00 (35.66 fF load against 34.90), and its wire to the
+RAM 17.45 ps against 18.16. The capture clock arrives 0.17 ps earlier.
+
+The hand-off SPEF was written by the layout tool's own extractor. On the same
+layout it holds 128.7 pF of net capacitance against 117.5 pF in sign-off's
+(9.5% more in total, 16% more on the median net), with 2% less resistance.
+Sign-off extracts with OpenROAD's extractor, the platform's rules and the
+platform's via resistances. OpenROAD with the same rules and no via
+resistance gives sign-off's capacitance exactly, and about half its
+resistance. More capacitance slows the launch side of a short path more than
+the capture side past the common point, so the hand-off views were kinder on
+hold than sign-off.
+
+The fast-corner-alone session stopped at line 1419 of ``func_fast.sdc``
+(``Error 115: library 'asap7sc7p5t_INVBUF_LVT_SS_nldm_211120' not found``).
+The SDC writer had both corners loaded, so ``write_sdc`` named the slow
+library in every ``set_driving_cell``, and the chip level could not read the
+fast file with fast libraries alone. The read-back hid this by loading both
+corners.
+
+Fix
+~~~
+
+* The hand-off SPEF is now extracted by OpenROAD from the revision's DEF
+  (``flow/handoff_spef.tcl``) with the via resistances that sign-off uses,
+  once a revision, and copied to each corner. The Liberty views and the SDC
+  writer read it instead of extracting again. The new base SPEF equals
+  sign-off's ``FF.spef`` of release 1.1 line for line except the date line
+  (``diff`` after deleting line 3).
+* ``flow/handoff_sdc.tcl`` runs one session a corner, so each file names
+  only its own corner's cells. The driving cells are now written without a
+  library, as ``func.sdc`` gives them.
+* ``flow/handoff_readback.tcl`` loads only the SDC's corner when it reads a
+  hand-off SDC. The reference session on the project constraints still loads
+  both corners.
+* Both timing scripts now read the SPEF ahead of the project constraints
+  and again after them, as sign-off does. The constraints pick each domain's
+  reference register from the arrivals that they find, and before this they
+  found no wires at all.
+
+The same endpoint after the new SPEF and the one-corner SDC writer, fast
+corner alone (taken before the change of read order, which moves only port
+delays)::
+
+   187.13 ^ u_lane[1].u_lane.write_data_re[46]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   225.45 ^ u_lane[1].u_lane.write_data_re[46]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   239.45 v _082299_/Y (INVx4_ASAP7_75t_L)
+   257.60 v u_lane[1].u_lane.g_bank[2].u_real.u_ram/wdata_in[46] (fakeregfile_128x64)
+   210.42 ^ u_lane[1].u_lane.g_bank[2].u_real.u_ram/wclk (fakeregfile_128x64)
+     6.47   slack (MET)
+
+The old ``func_fast.sdc`` in the new read-back (fast corner alone) exits
+with status 1 on the same Error 115 and writes no slack table, so the
+target fails on such a file.
+
+We regenerated the SPEF, the Liberty views and the SDC files of both
+revisions and ran the read-back again, at 4 threads. Sign-off's figures are
+those of release 1.1 on the base. Before the fix both revisions read the
+same within 0.02 ps, so one column serves for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Sign-off (ps)
+     - Hand-off before (ps)
+     - Base after (ps)
+     - Rounded after (ps)
+   * - func
+     - fast
+     - hold
+     - 6.47
+     - 9.22
+     - 6.47
+     - 6.47
+   * - func
+     - fast
+     - setup
+     - 219.73
+     - 218.27
+     - 220.24
+     - 219.33
+   * - func
+     - slow
+     - hold
+     - 27.69
+     - 27.94
+     - 27.69
+     - 27.69
+   * - func
+     - slow
+     - setup
+     - 28.77
+     - 23.09
+     - 28.77
+     - 28.77
+   * - shift
+     - fast
+     - hold
+     - 6.47
+     - 9.22
+     - 6.47
+     - 6.47
+   * - shift
+     - fast
+     - setup
+     - 4562.66
+     - 4557.99
+     - 4562.66
+     - 4562.66
+   * - shift
+     - slow
+     - hold
+     - 27.69
+     - 27.94
+     - 27.69
+     - 27.69
+   * - shift
+     - slow
+     - setup
+     - 4417.34
+     - 4405.95
+     - 4417.60
+     - 4417.60
+
+Both read-backs pass (``base: all 8 worst slacks within 1.0 ps``, and the
+same for ``eco``). Hold now equals sign-off at both corners. Base fast setup
+reads 0.51 ps kinder than sign-off and shift slow setup 0.26 ps kinder. Both
+come from the reference register. The SDC writer runs in the layout tool,
+whose timer picks a register near the mean arrival that differs from the one
+that OpenSTA picks (``coef_ready`` counts from
+``u_lane[0].u_lane.g_half[0].g_entry[37].value[22]`` at the fast corner,
+sign-off from ``u_solver.u_column.g_entry[38].value[47]``). Writing the
+numbers from an OpenSTA session would remove this, and was not done.
 
 What failed or was not run
 --------------------------
+
+* The runs for the fast-corner fix did not go through make. In the copied
+  build the stage digests differ from the checkout, so make would have run
+  the whole flow again. The recipes of the SPEF, Liberty, SDC and read-back
+  rules were run by hand with make's exported variables, at 4 threads. The
+  new and changed Makefile rules themselves were not run, and the LEF
+  abstract and netlist were not written again.
+* Base fast setup in the hand-off SDC is 0.51 ps kinder than sign-off's, and
+  shift slow setup 0.26 ps, because the layout tool's timer picks other
+  reference registers than sign-off's (see above).
+* Sign-off's figures exist for the base only. The rounded revision is set
+  against them because its timing differs from the base's by less than
+  1 ps everywhere except fast setup.
 
 * The layout tool and OpenSTA differ on the same constraints by up to 9.1 ps
   (the Flow and Project SDC columns), which is why the read-back compares
