@@ -277,7 +277,7 @@ layout_checks: $(foreach stage,place $(TREE_STAGES),$(BUILD)/$(stage)/cells_chec
 # shows the spares in use.
 SPARE_DEF     ?= $(BUILD)/final/$(DESIGN).def
 SPARE_OUT     ?= $(BUILD)/final
-SPARE_LIBERTY  = $(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst _SS_,_TT_,$(subst %,$(firstword $(VT_NAMES)),$(group))))
+SPARE_LIBERTY  = $(foreach vt,$(VT_NAMES),$(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst _SS_,_TT_,$(subst %,$(vt),$(group)))))
 
 .PHONY: spare-report
 spare-report: $(SPARE_OUT)/spare_report.rpt
