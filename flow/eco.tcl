@@ -384,8 +384,10 @@ foreach gate $gates {
     foreach iterm [$spare getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         dict set touched [[$iterm getNet] getName] 1
+        [$iterm getNet] setDoNotTouch 0
       }
     }
+    $spare setDoNotTouch 0
     odb::dbInst_destroy $spare
     set spare [odb::dbInst_create $block [$db findMaster $master] ${prefix}_new_cell]
     $spare setOrient $orient
@@ -446,10 +448,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
     error "no spare constant cell for revision bit $bit"
   }
   set old [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
-  set new [odb::dbNet_create $block "u_control.eco_revision\[$bit\]"]
+  set new [[lindex [lmap iterm [$twin getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  if {$new eq "NULL"} {
+    error "the spare constant cell [$twin getName] drives no net"
+  }
   $tie setDoNotTouch 0
   $twin setDoNotTouch 0
-  connect_pin [lindex [lmap iterm [$twin getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] $new
+  $new setDoNotTouch 0
   foreach iterm [$old getITerms] {
     if {[$iterm isInputSignal]} {
       [$iterm getInst] setDoNotTouch 0

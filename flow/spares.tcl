@@ -388,8 +388,10 @@ $scan_enable setDoNotTouch 1
 
 # REVISION
 # Each bit of the ID register's revision field comes from a constant cell of
-# its own. A cell of the other value stands beside it, unconnected, so that a
-# later revision rewires the bit in metal.
+# its own. A cell of the other value stands beside it, so that a later
+# revision rewires the bit in metal. Its output drives a net of its own with
+# no load, since a netlist leaves out a cell without connections and would
+# then count the cell as new once a revision uses it.
 set revision_bits 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
@@ -405,7 +407,11 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^TIE(LO|HI)} $master -> value]} {
     set other [expr {$value eq "LO" ? $tie_high : $tie_low}]
-    set twin [odb::dbInst_create $block $other "spare_revision${bit}_[expr {$value eq "LO" ? "high" : "low"}]"]
+    set twin_name "spare_revision${bit}_[expr {$value eq "LO" ? "high" : "low"}]"
+    set twin [odb::dbInst_create $block $other $twin_name]
+    set twin_net [odb::dbNet_create $block ${twin_name}_output]
+    [lindex [lmap iterm [$twin getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $twin_net
+    $twin_net setDoNotTouch 1
     $twin setDoNotTouch 1
     lassign [$inst getLocation] x y
     place_cell $twin [expr {$x + [[$inst getMaster] getWidth]}] $y

@@ -94,12 +94,12 @@ def main():
     die = design["die"]
 
     # A spare is in use once an input other than clock and scan leaves its
-    # module's tie-low net, or, for a constant cell, once its output drives.
+    # module's tie-low net, or, for a constant cell, once its output has a load.
     driven = set()
     rewired = set()
     for net, connections in design["nets"].items():
         for inst, pin in connections:
-            if pin in outputs.get(design["components"].get(inst, ("",))[0], ()):
+            if pin in outputs.get(design["components"].get(inst, ("",))[0], ()) and len(connections) > 1:
                 driven.add(inst)
             elif SPARE.match(inst) and pin not in ("CLK", "SE", "SI") and not re.fullmatch(r"spare_\w+_low", net):
                 rewired.add(inst)
