@@ -115,6 +115,13 @@ ROOT_REMAINDER       = remainder*
 # Setup repair aims 10 ps past zero. Without it the routed layout read
 # +14.3 ps in the flow and +19.6 ps at sign-off, short of the 20 ps aim.
 SETUP_MARGIN         = 10
+# Margins of the repair on extracted wires. Against sign-off on the layout of
+# commit 53242ea with the revision cells' nets, the flow's extraction read
+# setup 5.3 ps worse (14.5 against 19.8 ps) and hold 3.6 ps better (6.1
+# against 2.5 ps), so the routed repair aims at 17 ps of setup and 10 ps of
+# hold.
+REPAIR_SETUP_MARGIN  = 17
+REPAIR_HOLD_MARGIN   = 10
 
 # SPARE CELLS
 # Modules of spare gates, each with a scan flop and a tie-low cell, go on a

@@ -8,11 +8,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # REPAIR ON EXTRACTED WIRES
 # Hold at the RAM inputs reads a few picoseconds worse once the clock and
 # data wires are extracted. The last misses are mended here, and only the
-# nets that the repair touched are routed again.
+# nets that the repair touched are routed again. The margins are those of
+# sign-off, held against this stage's own extraction (REPAIR_SETUP_MARGIN,
+# REPAIR_HOLD_MARGIN in the settings).
 load_parasitics repair
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_hold
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_hold $::env(REPAIR_HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -end_incremental

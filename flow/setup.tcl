@@ -99,9 +99,12 @@ proc check_routes {stage} {
 # HOLD REPAIR
 # The delay cells serve hold repair alone. The platform's don't-use list
 # drops them with every xp cell, so they are freed only around it.
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::env(HOLD_MARGIN)
+  }
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $margin
   set_dont_use $::env(HOLD_CELLS)
 }
 
