@@ -50,8 +50,12 @@ def write_job(args):
             f"hints: {quoted(['inputs/stages'])}",
         ]
     else:
+        # The layout holds spare flops that the reference lacks. They feed
+        # only the scan input of the next flop, so registers are matched by
+        # behaviour here too.
         lines = [
             f"input_paths: {quoted(['inputs/golden.v', 'inputs/netlist.v'])}",
+            "mode: settled",
         ]
     lines += [
         f"verilog_design1_top: {args.top}",
