@@ -372,24 +372,52 @@ for {set index 0} {$index < 24} {incr index} {
   }
 }
 # ECO_NEW_CELL=1 makes the variant that the frozen check must refuse: the
-# first gate goes into a new cell in its spare's place instead of the spare.
+# first gate goes into a new cell, placed on the run of fill cells nearest
+# its spare, which is left as it was.
 set new_cell [expr {[info exists ::env(ECO_NEW_CELL)] && $::env(ECO_NEW_CELL)}]
 set used {}
 foreach gate $gates {
   lassign $gate master name pins
   lassign [dict get $assigned $name] spare distance
   if {$new_cell} {
-    set location [$spare getLocation]
-    set orient [$spare getOrient]
-    foreach iterm [$spare getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        dict set touched [[$iterm getNet] getName] 1
-        [$iterm getNet] setDoNotTouch 0
+    set cell_master [$db findMaster $master]
+    lassign [$spare getLocation] spare_x spare_y
+    set fills {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] in $fill_masters && [lindex [$inst getLocation] 1] == $spare_y} {
+        lappend fills [list [lindex [$inst getLocation] 0] $inst]
       }
     }
-    $spare setDoNotTouch 0
-    odb::dbInst_destroy $spare
-    set spare [odb::dbInst_create $block [$db findMaster $master] ${prefix}_new_cell]
+    set best {}
+    set run {}
+    foreach entry [lsort -integer -index 0 $fills] {
+      lassign $entry x inst
+      if {[llength $run] > 0} {
+        lassign [lindex $run end] last_x last_inst
+        if {$last_x + [[$last_inst getMaster] getWidth] != $x} {
+          set run {}
+        }
+      }
+      lappend run $entry
+      set width [expr {$x + [[$inst getMaster] getWidth] - [lindex $run 0 0]}]
+      while {$width - [[[lindex $run 0 1] getMaster] getWidth] >= [$cell_master getWidth]} {
+        set width [expr {$width - [[[lindex $run 0 1] getMaster] getWidth]}]
+        set run [lrange $run 1 end]
+      }
+      if {$width >= [$cell_master getWidth]
+          && ($best eq "" || abs([lindex $run 0 0] - $spare_x) < abs([lindex $best 0 0] - $spare_x))} {
+        set best $run
+      }
+    }
+    if {$best eq ""} {
+      error "no run of fill cells beside [$spare getName] holds a $master"
+    }
+    set location [list [lindex $best 0 0] $spare_y]
+    set orient [[lindex $best 0 1] getOrient]
+    foreach entry $best {
+      odb::dbInst_destroy [lindex $entry 1]
+    }
+    set spare [odb::dbInst_create $block $cell_master ${prefix}_new_cell]
     $spare setOrient $orient
     $spare setLocation {*}$location
     $spare setPlacementStatus PLACED

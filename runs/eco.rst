@@ -1,5 +1,174 @@
-Rounding ECO on the routed base
-===============================
+Rounding ECO
+============
+
+The rounded revision rounds the reciprocal to nearest in the final cycle of
+the root unit and reads REVISION = 1 in the ID register. From release 1.2 it
+is a metal-only change of the base: ``make eco`` reads the base's final
+database, uses only cells that the base holds (``runs/spare_cells.rst``), and
+writes every product to ``build/eco``. The patch (``eco/rounding.patch``) and
+the patched RTL's synthesis, which is the reference of every check, are as
+in release 1.1.
+
+Release 1.2: metal-only ECO on spares
+-------------------------------------
+
+Method
+~~~~~~
+
+* The rounding logic (``eco/root_rounding.sv``) is synthesized alone, from
+  the root cluster's cell types only (``ECO_CELLS``, SLVT). Its constraints
+  leave 380 ps after the logic for the spares' wires and the result
+  register's input gate, so synthesis builds it shallow: 173 gates.
+* ``flow/eco.tcl`` finds the free spares (output open, every input on its
+  module's tie-low net). Each gate wants the mean place of the pins that it
+  connects to, found over 20 rounds with the root unit's flops and the
+  result register's input gates fixed. Gate and spare pairs are then taken
+  in order of the Manhattan distance from that place to the spare, nearest
+  first, and a spare of the same cell in the other flavor serves too.
+* The spares' inputs leave their tie nets for the change's nets. The 48
+  input pins of the result register's gates that read ``partial_result``
+  read ``rounded`` instead, as in release 1.1.
+* REVISION bit 0 moves in metal: the readers of its tie-low cell move to
+  the spare tie-high beside it. Nothing is swept, since no cell may go.
+* Every net whose pins changed (285 with two pins or more) loses its wires,
+  and the edit writes the database as DEF. ``scripts/def_hold.py hold``
+  turns every other wired net (88,730) into special wiring, with each wire's
+  end extension built in, so that the router sees it as fixed metal.
+  ``flow/eco_route.tcl`` routes the 285 nets on M1 to M4 in a session of its
+  own. ``scripts/def_hold.py splice`` copies only those nets' wiring back,
+  and fails on any new wiring above M4, any held net whose shapes differ, or
+  any change outside the listed nets. ``scripts/def_nets_diff.py`` checks
+  the last point again on its own ("unlisted nets identical: 89358, listed
+  nets changed: 285 of 285").
+* ``flow/eco_finish.tcl`` reads the spliced DEF, checks routes, placement
+  and antennas, saves the database and writes the reports.
+
+The placement-based ECO of releases 1.0 and 1.1 is gone from the flow. A
+change that the spares cannot hold would take it back from release 1.1
+(commit ``ba3d907``).
+
+Results
+~~~~~~~
+
+From ``make eco`` on commit ``a398980`` (``edit.rpt``, ``eco.rpt``,
+``spare_report.rpt`` with ``SPARE_DEF`` set to the ECO's DEF):
+
+===================================  ==========================================
+item                                  value
+===================================  ==========================================
+cells added, removed, moved, resized  0, 0, 0, 0
+gates on spares                       173 (161 in the root cluster, 12 in the
+                                      grid module south of the fence)
+REVISION                              bit 0 on ``spare_revision0_high``
+nets rerouted                         286 (sign-off's ``nets_rerouted``)
+new wire pieces                       M1 241, M2 1,809, M3 2,509, M4 1,457
+router violations                     0, at 11 s of detailed routing
+===================================  ==========================================
+
+Spares used, by cell (SLVT unless marked): INVx1 38 and 3 LVT, INVx2 4,
+NAND2x1 14 and 2 LVT, NAND2x2 2, NOR2x1 18 and 2 LVT, AND2x2 17 and 1 LVT,
+OR2x2 3, AOI21x1 11, OAI21x1 5 and 1 LVT, AO21x1 7 and 1 LVT, OA21x2 6,
+AOI22x1 13 and 1 LVT, OAI22x1 11 and 1 LVT, XOR2x1 5, XNOR2x1 6, MAJx2 1.
+The farthest gate sits 18.4 um from its wanted place.
+
+Spares left for a second change, by region (gates, flops not counted):
+
+==============  =======  ====
+region          modules  free
+==============  =======  ====
+root cluster         12   199
+south east            5    88
+centre east           6   120
+centre                6   120
+north east            5   100
+other regions        12   240
+revision bits         8     7
+==============  =======  ====
+
+Layers, from sign-off's frozen items on a configuration that lists every
+layer (run by hand, not kept): M1 to M4 and V1 to V3 change on 267 to 285
+nets, V4 and M5 on 20 nets, V5 and M6 on one net, and V6 to M9 not at all.
+A comparison of the changed nets' wiring in the two DEFs (a short script,
+not kept) finds nothing added above M4 and 29 M5 pieces, 50 VIA45, one M6
+piece and two VIA56 removed: 21 of the changed nets had climbed to M5 or M6
+in the base, and rerouting them on M1 to M4 drops those pieces. ``signoff/dpd_adapt_eco.toml`` therefore holds V6 to M9 in
+``layers``.
+
+Timing in the flow's own extraction, base against rounded revision, slow
+corner:
+
+=========================  ========  ========
+path                       base      rounded
+=========================  ========  ========
+worst setup                +20.8 ps  +20.8 ps
+worst hold, fast corner    +12.3 ps  +12.3 ps
+root loop                  +66.1 ps  +31.6 ps
+remainder to ``result``    --        +67.1 ps
+=========================  ========  ========
+
+The root loop loses 34.5 ps because each ``remainder`` flop now also drives
+the change's gates on the ring outside the fence. Sign-off's figures are in
+``runs/signoff.rst``.
+
+The layer aim
+~~~~~~~~~~~~~
+
+The aim was that only M1 to M4 and V1 to V3 change. Three ways were tried:
+
+1. Route the changed nets on M2 to M4. On an earlier base of this release
+   the router left three end-of-line faults on M2 between two pins of one
+   spare OA21 in the root cluster, with four router seeds and with wires
+   off the tracks.
+2. Route them on M1 to M4 (the flow). It routes clean, but the changed nets
+   lose their old routes, and the pieces of those routes above M4 go with
+   them (above).
+3. Keep the changed nets' old wiring for the router to mend, with its top
+   layer at M6 so that it does not route them anew. On an earlier base of
+   this release it mended in 7 s without faults, but it also drew 648 new
+   wire pieces on M5 and 124 on M6, far more than method 2 removes. This ran
+   by hand with a temporary option of the hold step, which was not kept.
+
+Method 2 changes the fewest layers. What limits it: 24 of the changed nets
+are the ``partial_result`` flops' outputs, which lose one reader each (the
+result register's gate) and gain the change's gates, and their base routes
+run partly on M5. Keeping those routes needs the stub to the lost reader cut
+out of the old route and the rest held as fixed metal of the same net. That
+was not tried.
+
+The frozen check fails as it should
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ECO_NEW_CELL=1 make eco`` puts the first gate into a new cell, placed on
+the run of fill cells nearest its spare, which stays unused. On the base of
+commit ``a398980``, in a build folder of its own, the stage reports one cell
+added, and ``signoff run signoff/dpd_adapt_eco.toml --only frozen`` on that
+variant reads::
+
+    FAIL  frozen       12 of 13 items passed, 171 s
+            fail base_layers: 3 changes: FILLER_158_4385 (FILLER_ASAP7_75t_L
+            gone from 238.95 44.82 R0), FILLER_158_4387 (FILLER_ASAP7_75t_L gone
+            from 239.058 44.82 R0), u_solver.u_root.eco_rounding_new_cell
+            (INVx2_ASAP7_75t_SL new at 238.95 44.82 R0)
+
+An earlier form of the variant put the new cell exactly in the removed
+spare's place, with the same cell. That failed only ``placement`` (the spare
+removed), since the base layers were the same, so the variant now takes fill
+cells' room.
+
+Not done
+~~~~~~~~
+
+* 22 new shapes lie closer to a clock trunk than the trunk's double-spacing
+  rule (``clock_trunk``), at the default spacing, because the router keeps
+  only default spacing to held metal. The splice lists them
+  (``ECO_SPLICE_ARGS = --allow-rule-spacing``).
+* ``check_wiring`` finds five rings of wire on the spares' tie nets after
+  the route. They are reported, not failed, as the base flow takes such
+  rings too.
+* The design-rule check of the spliced DEF is sign-off's DRC windows alone.
+
+Releases 1.0 and 1.1: ECO with new cells
+----------------------------------------
 
 The rounded revision rounds the reciprocal to nearest in the final cycle of
 the root unit and reads REVISION = 1 in the ID register. We built it from the
@@ -10,7 +179,7 @@ a copy of the RTL there, and synthesis runs on the copy with the base's
 script and settings.
 
 Method
-------
+~~~~~~
 
 The requirements allow the change one new flop on the loop's output path.
 It needs none, since the final cycle is a full cycle from the registers to
@@ -51,7 +220,7 @@ missed setup on that path by 17.0 ps (AO21x1, LVT) and then by 4.3 ps
 37.8 ps.
 
 Commands
---------
+~~~~~~~~
 
 ::
 
@@ -67,7 +236,7 @@ Commands
 The layout stage took 22 s with 8 threads (detailed routing 2.2 s).
 
 Results
--------
+~~~~~~~
 
 Timing is from ``build/eco/base_slack.rpt`` and ``build/eco/slack.rpt``,
 worst slack over every clock with the failing endpoint count, on extracted
@@ -136,7 +305,7 @@ the increment into the input gate of ``result[7]``::
    slack (MET)                                                      64.7
 
 Checks
-------
+~~~~~~
 
 * Equivalence (``make equiv-eco``): the patched netlist against the
   word-level reference of its own synthesis, 24,734 registers paired,
@@ -162,7 +331,7 @@ Checks
 * The base stages' input digests are unchanged by these edits.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff/dpd_adapt_eco.toml`` holds the base's settings with the files of
 the rounded revision (the patched netlist, the ECO's DEF and GDS, and a
@@ -201,7 +370,7 @@ open as for the base, as a tool row in ``tb/pending``, and the own
 check reads 1.35% on VDD and 1.48% on VSS.
 
 Not run or not passed
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 * The nets counted here as rerouted are those whose pins changed (251), and
   sign-off counts 258. A net whose wires moved at the same length is not
