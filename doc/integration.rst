@@ -27,9 +27,12 @@ pin order.
      - rounded to nearest, halves up, saturating at ``2^24 - 1``
      - ``make eco``, in ``build/eco``
 
-The rounded revision is a functional ECO on the base's routed database. It
-adds 132 cells and removes one, moves no base cell, and leaves the ports,
-pins, outline, clock tree and power grid as they are. Its RTL is the base RTL
+The rounded revision is a metal-only ECO on the base's routed database. It
+rewires 173 of the base's spare gates and one spare constant cell, adds,
+removes, moves and resizes no cell, and leaves the ports, pins, outline,
+clock tree and power grid as they are. Its new wires lie on M1 to M4, and the
+masks from V6 up are the base's (``runs/eco.rst``). The base holds 1,094
+spare cells for further changes (``runs/spare_cells.rst``). Its RTL is the base RTL
 with ``eco/rounding.patch`` applied to a copy. Software tells the two apart
 by the ID register, and the latency of every operation is the same in both.
 

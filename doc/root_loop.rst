@@ -126,7 +126,10 @@ to output from 81.2 to 90.2 ps, and the slack from 55.0 to 44.1 ps. The new
 path from ``divisor`` through the guard and the increment into ``result``
 has 64.7 ps (``runs/eco.rst``). On the base of release 1.1, whose placement
 and tree are new, the loop has 59.2 ps, the rounded revision 49.5 ps and the
-new path 51.8 ps.
+new path 51.8 ps. From release 1.2 the rounding sits on SLVT spare gates on a
+ring outside the fence, and each ``remainder`` flop also drives those gates,
+so the flow reads the loop at 66.1 ps in the base and 31.6 ps in the rounded
+revision, and the new path at 67.1 ps (``runs/eco.rst``).
 
 Rounding needs no new flop
 --------------------------
@@ -135,9 +138,8 @@ The guard ``2R >= D`` and the saturating increment are computed in the
 final cycle from the registered ``remainder``, ``divisor`` and
 ``partial_result``, which hold still in that cycle, and go straight into the
 ``result`` register. The final cycle is a full core cycle from registers to
-``result``, so the rounding fits it with 51.8 ps to spare (64.7 ps in
-release 1.0) and no stage of
-its own. The ECO therefore adds no flop, and the clock tree and the scan
+``result``, so the rounding fits it with 67.1 ps to spare in the flow of
+release 1.2 (51.8 ps in release 1.1) and no stage of its own. The ECO therefore adds no flop, and the clock tree and the scan
 chains of the base stay as they are (the frozen clock tree is one of the
 rounded revision's sign-off items).
 
