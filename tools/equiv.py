@@ -50,13 +50,15 @@ def write_job(args):
             f"hints: {quoted(['inputs/stages'])}",
         ]
     else:
-        # The layout holds spare flops that the reference lacks. They feed
-        # only the scan input of the next flop, so registers are matched by
-        # behaviour here too.
+        # A layout holds spare flops that the reference lacks. They feed only
+        # the scan input of the next flop, so registers are matched by
+        # behaviour here too. A sweep of points compares two syntheses, which
+        # pair one to one, and needs paired registers.
         lines = [
             f"input_paths: {quoted(['inputs/golden.v', 'inputs/netlist.v'])}",
-            "mode: settled",
         ]
+        if not args.points:
+            lines.append("mode: settled")
     lines += [
         f"verilog_design1_top: {args.top}",
         f"verilog_design2_top: {args.top}",
