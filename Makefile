@@ -399,11 +399,10 @@ ECO_ADDED     = $(ECO_BUILD)/added/root_rounding.v
 ECO_REVISION  = 1
 # the root cluster's cells, which are all that the added logic may use
 ECO_CELLS     = $(sort $(foreach entry,$(SPARE_CLUSTER),$(firstword $(subst :, ,$(entry)))_ASAP7_75t_$(SPARE_CLUSTER_FLAVOR)))
-# New wires stay on M1 to M4, so that V4 and every layer above keep their
-# masks. Held to M2 and above, the router left three end-of-line faults
-# between two pins of one spare in the root cluster; with M1 open for pin
-# access the change routes clean.
-ECO_BOTTOM_LAYER = M1
+# New wires stay on M2 to M4, so that V4 and every layer above keep their
+# masks. With M1 open to the router, a new M1 wire on a cell's pin broke the
+# deck's V0.M1.AUX.3 at sign-off, which the router does not check.
+ECO_BOTTOM_LAYER = M2
 ECO_TOP_LAYER    = M4
 # The router keeps only default spacing to held metal, so a few new shapes
 # come closer to a clock trunk than the trunk's double-spacing rule. The
@@ -718,13 +717,21 @@ ECO_CHECKS         = RESET_NETLIST=$(ECO_NETLIST) RESET_RTL='$(ECO_RTL_FILES)' R
 
 .PHONY: signoff
 # the compare reads the base's routed netlist, which the hand-off rules write
+# SIGNOFF_REVISIONS=rounded signs off the rounded revision alone, as after a
+# change of the ECO stage that leaves the base as it is.
+SIGNOFF_REVISIONS ?= base rounded
+
 signoff: final layout_checks eco $(BUILD)/handoff/$(DESIGN).v
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check || status=1; done; \
-	for check in check-reset check-scan ir-check; do $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; done; \
-	for revision in base rounded; do $(MAKE) --no-print-directory compare REVISION=$$revision || status=1; done; \
+	$(if $(filter base,$(SIGNOFF_REVISIONS)),signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1;) \
+	$(if $(filter rounded,$(SIGNOFF_REVISIONS)),signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) \
+	  --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1;) \
+	$(if $(filter base,$(SIGNOFF_REVISIONS)),for check in check-reset check-scan ir-check; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done;) \
+	$(if $(filter rounded,$(SIGNOFF_REVISIONS)),for check in check-reset check-scan ir-check; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; done;) \
+	for revision in $(SIGNOFF_REVISIONS); do $(MAKE) --no-print-directory compare REVISION=$$revision || status=1; done; \
 	exit $$status
 
 # DRC WINDOWS
