@@ -381,6 +381,38 @@ worst hold slack.
      - --
      - --
      - --
+   * - ``spare_cells.rst``, 982 spares with an LVT root cluster, commit ``a342aac``
+     - final layout; sign-off slack +29.5 ps, hold +6.6 ps
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - --
+   * - ``spare_cells.rst``, 1,094 spares, each spare constant cell on a net, commit ``b1a78d3``
+     - final layout, 2,549 hold buffers, 83,893 instances; sign-off slack +19.8 ps, hold +2.5 ps
+     - 14.5
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 33,059.7 (0.690)
+   * - ``spare_cells.rst``, routed repair margins 17 and 10 ps, commit ``a398980``
+     - final layout, 3,143 hold buffers, 84,487 instances; sign-off slack +25.8 ps, hold +10.4 ps
+     - 20.8
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 33,094.4 (0.690)
+   * - ``eco.rst``, metal-only ECO on spares, routed on M2 to M4, commit ``acb7708``
+     - rounded revision, 0 cells added, 286 nets rerouted, frozen V6 and above
+     - 20.8
+     - 0
+     - 12.3
+     - 0
+     - 0
+     - 33,094.4 (0.690)
 
 Areas marked synthesized include the macros (18,113.5 um2 at four and six
 lanes, 16,990.0 um2 at two). Placed areas are all cells and macros after
