@@ -386,7 +386,7 @@ worst hold slack.
      - not read
      - not read
      - not read
-     - 0
+     - not read
      - 0
      - --
    * - ``spare_cells.rst``, 1,094 spares, each spare constant cell on a net, commit ``b1a78d3``

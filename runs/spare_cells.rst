@@ -124,6 +124,26 @@ instances with them, and its utilization is 0.6902 (0.6878 without the
 spares' 116 um2; release 1.1 was 0.687). The floorplan picture
 (``doc/floorplan.png``) marks each module.
 
+Runs
+----
+
+Three bases led to the one above, each from a clean flow run:
+
+* The first (commit ``a342aac``) had 982 spares, with a root cluster of ten
+  LVT modules of 26 gates. Sign-off read +29.5 ps of setup and +6.6 ps of
+  hold (``--only slack,electrical``). The rounding change, synthesized to
+  those cells, came out 20 gates deep and missed the path into ``result``
+  by 360 ps in the flow, with gates spread over two grid modules 20 to
+  30 um from the fence. The cluster became twelve SLVT modules, sized for a
+  shallow build of the change.
+* The second (commit ``b1a78d3``) gave each spare constant cell a net of its
+  own. Placement came out different, and sign-off read +19.8 ps of setup
+  and +2.5 ps of hold, short of +20 and +5. The flow's own figures were
+  14.5 ps and 6.1 ps, so the routed repair got margins of its own (17 ps of
+  setup, 10 ps of hold).
+* The third (commit ``a398980``) is the release: +25.8 ps and +10.4 ps at
+  sign-off.
+
 Not done
 --------
 
