@@ -34,7 +34,7 @@ Method
   and the edit writes the database as DEF. ``scripts/def_hold.py hold``
   turns every other wired net (88,730) into special wiring, with each wire's
   end extension built in, so that the router sees it as fixed metal.
-  ``flow/eco_route.tcl`` routes the 285 nets on M1 to M4 in a session of its
+  ``flow/eco_route.tcl`` routes the 285 nets on M2 to M4 in a session of its
   own. ``scripts/def_hold.py splice`` copies only those nets' wiring back,
   and fails on any new wiring above M4, any held net whose shapes differ, or
   any change outside the listed nets. ``scripts/def_nets_diff.py`` checks
@@ -50,8 +50,10 @@ change that the spares cannot hold would take it back from release 1.1
 Results
 ~~~~~~~
 
-From ``make eco`` on commit ``a398980`` (``edit.rpt``, ``eco.rpt``,
-``spare_report.rpt`` with ``SPARE_DEF`` set to the ECO's DEF):
+From ``make eco`` on commit ``acb7708`` (``edit.rpt``, ``eco.rpt``,
+``splice.log``, ``spare_report.rpt`` with ``SPARE_DEF`` set to the ECO's
+DEF). The assignment is the same as on commit ``a398980``, whose route used
+M1 too (see below):
 
 ===================================  ==========================================
 item                                  value
@@ -61,8 +63,8 @@ gates on spares                       173 (161 in the root cluster, 12 in the
                                       grid module south of the fence)
 REVISION                              bit 0 on ``spare_revision0_high``
 nets rerouted                         286 (sign-off's ``nets_rerouted``)
-new wire pieces                       M1 241, M2 1,809, M3 2,509, M4 1,457
-router violations                     0, at 11 s of detailed routing
+new wire pieces                       M2 1,859, M3 2,622, M4 1,473, none on M1
+router violations                     0, at about 10 s of detailed routing
 ===================================  ==========================================
 
 Spares used, by cell (SLVT unless marked): INVx1 38 and 3 LVT, INVx2 4,
@@ -86,11 +88,13 @@ revision bits         8     7
 ==============  =======  ====
 
 Layers, from sign-off's frozen items on a configuration that lists every
-layer (run by hand, not kept): M1 to M4 and V1 to V3 change on 267 to 285
-nets, V4 and M5 on 20 nets, V5 and M6 on one net, and V6 to M9 not at all.
+layer (run by hand on commit ``acb7708``, not kept): V1 to V3 and M2 to M4
+change on 267 to 285 nets, M1 on 281 nets through the landings of new V1
+vias alone, V4 and M5 on 20 nets, V5 and M6 on one net, and V6 to M9 not
+at all.
 A comparison of the changed nets' wiring in the two DEFs (a short script,
-not kept) finds nothing added above M4 and 29 M5 pieces, 50 VIA45, one M6
-piece and two VIA56 removed: 21 of the changed nets had climbed to M5 or M6
+not kept) finds no wire added on M1 or above M4, and 29 M5 pieces, 50 VIA45,
+one M6 piece and two VIA56 removed: 21 of the changed nets had climbed to M5 or M6
 in the base, and rerouting them on M1 to M4 drops those pieces. ``signoff/dpd_adapt_eco.toml`` therefore holds V6 to M9 in
 ``layers``.
 
@@ -102,11 +106,11 @@ path                       base      rounded
 =========================  ========  ========
 worst setup                +20.8 ps  +20.8 ps
 worst hold, fast corner    +12.3 ps  +12.3 ps
-root loop                  +66.1 ps  +31.6 ps
-remainder to ``result``    --        +67.1 ps
+root loop                  +66.1 ps  +30.3 ps
+remainder to ``result``    --        +67.6 ps
 =========================  ========  ========
 
-The root loop loses 34.5 ps because each ``remainder`` flop now also drives
+The root loop loses 35.8 ps because each ``remainder`` flop now also drives
 the change's gates on the ring outside the fence. Sign-off's figures are in
 ``runs/signoff.rst``.
 
@@ -119,9 +123,12 @@ The aim was that only M1 to M4 and V1 to V3 change. Three ways were tried:
    the router left three end-of-line faults on M2 between two pins of one
    spare OA21 in the root cluster, with four router seeds and with wires
    off the tracks.
-2. Route them on M1 to M4 (the flow). It routes clean, but the changed nets
-   lose their old routes, and the pieces of those routes above M4 go with
-   them (above).
+2. Route them on M1 to M4, which routed clean in the router's own check.
+   The changed nets lose their old routes, and the pieces of those routes
+   above M4 go with them (above). Sign-off's DRC then found V0.M1.AUX.3 at
+   one new M1 wire on a cell's pin, which the router does not check, so on
+   the release base the flow routes on M2 to M4, which is clean there and
+   changes the same upper layers.
 3. Keep the changed nets' old wiring for the router to mend, with its top
    layer at M6 so that it does not route them anew. On an earlier base of
    this release it mended in 7 s without faults, but it also drew 648 new
@@ -158,13 +165,13 @@ cells' room.
 Not done
 ~~~~~~~~
 
-* 22 new shapes lie closer to a clock trunk than the trunk's double-spacing
+* 17 new shapes lie closer to a clock trunk than the trunk's double-spacing
   rule (``clock_trunk``), at the default spacing, because the router keeps
   only default spacing to held metal. The splice lists them
   (``ECO_SPLICE_ARGS = --allow-rule-spacing``).
-* ``check_wiring`` finds five rings of wire on the spares' tie nets after
-  the route. They are reported, not failed, as the base flow takes such
-  rings too.
+* With M1 open, ``check_wiring`` found five rings of wire on the spares'
+  tie nets. The route is only reported on that count, as the base flow
+  takes such rings too; the M2 to M4 route has none.
 * The design-rule check of the spliced DEF is sign-off's DRC windows alone.
 
 Releases 1.0 and 1.1: ECO with new cells
