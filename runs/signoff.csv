@@ -1,34 +1,34 @@
 name,figure,value
 dpd_adapt,bench_cycles_per_sample,612
 dpd_adapt,bench_lanes,2
-dpd_adapt,cell_area_um2,15928.5
+dpd_adapt,cell_area_um2,16104.4
 dpd_adapt,core_area_um2,47950.6
 dpd_adapt,die_area_um2,49899.2
 dpd_adapt,excepted_endpoints,908
 dpd_adapt,exceptions,24
-dpd_adapt,hold_slack_ns,0.006473
+dpd_adapt,hold_slack_ns,0.010359
 dpd_adapt,lane_cycles_per_sample,1224
 dpd_adapt,max_delays_ns,14.714
 dpd_adapt,period_ns,0.714
-dpd_adapt,power_mw,281.173
-dpd_adapt,setup_slack_ns,0.028774
-dpd_adapt,synth_cells,71132
-dpd_adapt,timed_endpoints,103524
-dpd_adapt,wire_length_um,732868
+dpd_adapt,power_mw,281.848
+dpd_adapt,setup_slack_ns,0.025845
+dpd_adapt,synth_cells,71578
+dpd_adapt,timed_endpoints,103592
+dpd_adapt,wire_length_um,739040
 dpd_adapt_eco,bench_cycles_per_sample,612
 dpd_adapt_eco,bench_lanes,2
-dpd_adapt_eco,cell_area_um2,15940.5
+dpd_adapt_eco,cell_area_um2,16104.4
 dpd_adapt_eco,core_area_um2,47950.6
 dpd_adapt_eco,die_area_um2,49899.2
-dpd_adapt_eco,eco_cells,132
+dpd_adapt_eco,eco_cells,0
 dpd_adapt_eco,excepted_endpoints,908
 dpd_adapt_eco,exceptions,24
-dpd_adapt_eco,hold_slack_ns,0.006474
+dpd_adapt_eco,hold_slack_ns,0.010359
 dpd_adapt_eco,lane_cycles_per_sample,1224
 dpd_adapt_eco,max_delays_ns,14.714
 dpd_adapt_eco,period_ns,0.714
-dpd_adapt_eco,power_mw,281.175
-dpd_adapt_eco,setup_slack_ns,0.028774
-dpd_adapt_eco,synth_cells,71078
-dpd_adapt_eco,timed_endpoints,103524
-dpd_adapt_eco,wire_length_um,733361
+dpd_adapt_eco,power_mw,281.856
+dpd_adapt_eco,setup_slack_ns,0.025965
+dpd_adapt_eco,synth_cells,71406
+dpd_adapt_eco,timed_endpoints,103592
+dpd_adapt_eco,wire_length_um,741825

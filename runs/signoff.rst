@@ -437,6 +437,131 @@ The worst FF hold path is now a RAM write data input
 scan link. The sign-off drop reads 3.65% and 5.43% on this layout, against
 3.67% and 5.43% before, at the same 281 mW, so the tool row stays.
 
+Release 1.2: spare cells and the metal-only ECO
+-----------------------------------------------
+
+The base of release 1.2 carries 1,094 spare cells, takes REVISION from kept
+constant cells, and repairs the routed layout against sign-off's margins
+(``runs/spare_cells.rst``). The rounded revision is a metal-only ECO on
+the spares (``runs/eco.rst``).
+
+``make signoff`` ran end to end on a clean clone of commit ``a398980``, with
+``build/`` linked to an empty folder. It took 2 hours 45 minutes, beside
+runs in the working build, and exited 2 for the fault below.
+The base ended SIGNOFF OPEN on the ir tool row alone. The rounded revision
+failed one DRC rule, V0.M1.AUX.3 at (239.73, 39.55): its router could draw
+on M1, and a new M1 wire on a cell's pin met the cell's V0. The ECO now
+routes on M2 to M4 (commit ``acb7708``), which leaves the base as it was,
+and ``make signoff SIGNOFF_REVISIONS=rounded`` then signed off the rounded
+revision alone on a clean clone of that commit. The clone of the first run
+stood outside the workspace, so the lock group did not apply there
+(``N/A lock``). ``signoff run --only lock`` passes on both configurations
+(3 of 3 and 2 of 2), and the second run ran inside it. ``runs/signoff.csv``
+holds the base's figures of the first run and the rounded revision's of the
+second.
+
+Base, excerpt of the report of the first run::
+
+   PASS  equiv        6 of 6 items passed, 119 s
+   PASS  lvs          7 of 7 items passed, 342 s
+   PASS  rtl          7 of 7 items passed, 712 s
+   PASS  slack        36 of 36 items passed, 725 s
+   PASS  bench        17 of 17 items passed, 1023 s
+   PASS  power        5 of 5 items passed, 1590 s
+   OPEN  ir           0 of 2 items passed, 2160 s
+           fail drop/VDD: 3.6843 % (at most 2), 25.8 mV at clkbuf_leaf_332_clk_core (189.594, 179.55)
+           fail drop/VSS: 5.5376 % (at most 2), 38.8 mV at u_lane[1].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72)
+   PASS  routing      6 of 6 items passed, 2245 s
+   PASS  gatesim      24 of 24 items passed, 2782 s
+   PASS  drc          3 of 3 items passed, 3095 s
+   PASS  mutants      2 of 2 items passed, 3251 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... synth_cells=71578 die_area_um2=49899 ... cell_area_um2=16104 wire_length_um=7.3904e+05 power_mw=281.85 period_ns=0.714 setup_slack_ns=0.025845 hold_slack_ns=0.010359 ...
+   SIGNOFF OPEN dpd_adapt (not signed off): 26 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Own checks of the base in the same run::
+
+   RESET PASS 2904 output samples, 1420 ns        (RTL and synthesized netlist)
+   SCAN PASS chains 32 cycles 2358 longest 786
+   IR VDD worst drop 9.4 mV, 1.34 % of 0.70 V, limit 2.0 %: pass
+   IR VSS worst drop 10.9 mV, 1.55 % of 0.70 V, limit 2.0 %: pass
+   compare: base passed, 18 runs      (unit 7,682 operations, top 1,000 on RTL and netlist, 0 mismatches; controls 1,904 and 53)
+
+Worst slack of the base at each corner, the same in both modes for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup, func, release 1.1
+     - +28.8 ps
+     - +168.9 ps
+     - +219.7 ps
+   * - setup, func, release 1.2
+     - +25.8 ps
+     - +168.8 ps
+     - +220.2 ps
+   * - hold, release 1.1
+     - +27.7 ps
+     - +16.3 ps
+     - +6.5 ps
+   * - hold, release 1.2
+     - +30.0 ps
+     - +18.4 ps
+     - +10.4 ps
+
+The worst setup path runs inside the solver's multiplier
+(``slice_middle[1][0]`` to ``real_product[1][44]``), and the worst FF hold
+path is a snapshot RAM's write data (``u_capture.wr_data[0]`` to
+``wd_in[0]``).
+
+The rounded revision of the first run failed one item::
+
+   FAIL  drc          3 of 4 items passed, 3065 s
+           fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (239.73, 39.55) in dpd_adapt; stock blocks have none
+
+Rounded revision, excerpt of the report of the second run (``make signoff
+SIGNOFF_REVISIONS=rounded``, clean clone of ``acb7708``, the same base
+layout byte for byte)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       13 of 13 items passed, 261 s
+   PASS  equiv        6 of 6 items passed, 355 s
+   PASS  rtl          7 of 7 items passed, 831 s
+   PASS  slack        36 of 36 items passed, 1055 s
+   OPEN  ir           0 of 2 items passed, 1390 s
+           fail drop/VDD: 3.6843 % (at most 2), 25.8 mV at clkbuf_leaf_332_clk_core (189.594, 179.55)
+           fail drop/VSS: 5.5376 % (at most 2), 38.8 mV at u_lane[1].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72)
+   PASS  routing      6 of 6 items passed, 1769 s
+   PASS  bench        17 of 17 items passed, 1843 s
+   PASS  gatesim      24 of 24 items passed, 2475 s
+   PASS  drc          3 of 3 items passed, 2867 s
+   PASS  mutants      2 of 2 items passed, 2992 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... synth_cells=71406 ... cell_area_um2=16104 wire_length_um=7.4182e+05 power_mw=281.86 period_ns=0.714 setup_slack_ns=0.025965 hold_slack_ns=0.010359 ... eco_cells=0
+   SIGNOFF OPEN dpd_adapt_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen items are base_layers, placement, clock_tree, ports, pins,
+pin_order, outline and the layers V6 to M9, all at 0 changes, with
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at
+0 and ``nets_rerouted`` at 286. The rounded revision's worst slacks are
++26.0 ps (SS), +169.8 ps (TT) and +221.1 ps (FF) for setup and the base's
+for hold.
+
+Own checks and compare of the rounded revision in the second run::
+
+   RESET PASS 2904 output samples, 1420 ns        (with +revision=1, RTL and synthesized netlist)
+   SCAN PASS chains 32 cycles 2358 longest 786
+   IR VDD worst drop 9.4 mV, 1.34 % of 0.70 V, limit 2.0 %: pass
+   IR VSS worst drop 10.9 mV, 1.55 % of 0.70 V, limit 2.0 %: pass
+   compare: rounded passed, 18 runs   (the same counts as the base, 0 mismatches; controls 1,904 and 53)
+
+The second run took 1 hour 23 minutes and exited 0. The own checks of the
+rounded revision in the first run, on its M1 route, also passed.
+
 What was not checked
 --------------------
 

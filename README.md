@@ -13,7 +13,7 @@ on its east edge. It is one flat block in ASAP7 with a core clock of 714 ps
 ![Floorplan by unit](doc/floorplan.png)
 
 The picture is the final base layout, with the standard cells coloured by
-unit, the RAMs and the root unit's fence, drawn by `make floorplan-picture`
+unit, the RAMs, the root unit's fence and the spare cell modules, drawn by `make floorplan-picture`
 (`scripts/floorplan_picture.py`) and copied to `doc/`. Fill, taps and the
 clock and scan-enable tree buffers are left out. Only registers keep their
 unit's name in the flat netlist, so every other cell takes the unit of its
@@ -26,49 +26,53 @@ registers, and its logic is placed around it (`doc/root_loop.rst`).
 
 The base revision truncates the reciprocal in the solver's root unit. The
 rounded revision rounds it to nearest and reads REVISION = 1 in the ID
-register. It is built by a functional ECO on the base's routed database
-(`make eco`), which adds 132 cells, removes one and moves none, and leaves
-floorplan, power grid, clock tree and pins as they are (`runs/eco.rst`).
+register. It is built by a metal-only ECO on the base's routed database
+(`make eco`): the rounding logic goes onto 173 of the base's 1,094 spare
+cells, REVISION bit 0 moves to a spare constant cell, and no cell is added,
+removed, moved or resized (`runs/spare_cells.rst`, `runs/eco.rst`).
 
 ## Targets and results
 
-The figures come from release 1.1: one `make signoff` from a clean clone of
-commit `ba3d907`, which rebuilt both revisions and ran the whole sign-off of
-each, the own checks and the compare (`runs/signoff.rst`), and from the other
-runs that the last column names. `runs/signoff.csv` holds the figures that
-this run wrote. Release 1.0's figures stay in `runs/signoff.rst` and
-`runs/hold_recovery.rst`.
+The figures come from release 1.2: `make signoff` from a clean clone of
+commit `a398980`, which rebuilt both revisions and signed off the base, and
+`make signoff SIGNOFF_REVISIONS=rounded` from a clean clone of commit
+`acb7708`, whose only change routes the ECO on M2 to M4 after the first run
+found a DRC fault in it (`runs/signoff.rst`). `runs/signoff.csv` holds the
+figures that these runs wrote. Earlier releases' figures stay in
+`runs/signoff.rst` and `runs/hold_recovery.rst`.
 
 | Item | Target | Base | Rounded | Run |
 | --- | --- | --- | --- | --- |
-| Core clock, setup | 714 ps, 3% uncertainty, 5% derates, SS | +28.8 ps | +28.8 ps | whole sign-off, worst over every clock, mode and corner |
-| Hold | 8 ps uncertainty, FF | +6.5 ps | +6.5 ps | whole sign-off |
+| Core clock, setup | 714 ps, 3% uncertainty, 5% derates, SS | +25.8 ps | +26.0 ps | whole sign-off, worst over every clock, mode and corner |
+| Hold | 8 ps uncertainty, FF | +10.4 ps | +10.4 ps | whole sign-off |
 | Sample and configuration clocks | 2.0345 ns and 4.0 ns | met | met | whole sign-off |
-| Root loop at SS | inside the core period | +59.2 ps | +49.5 ps | `build/final/root.rpt`, `build/eco/root.rpt`, `doc/root_loop.rst` |
-| Rounding path at SS | inside the core period | -- | +51.8 ps | `build/eco/new_path.rpt` |
-| ECO size | cells added and moved at most 300 | -- | 132 added, 0 moved, 1 removed | whole sign-off goal `eco_cells`, `[frozen]` items |
-| Placed instances | about 80,000, at most 85,000 routed | 76,659 at placement, 82,032 routed (tree and 2,061 hold buffers) | 82,163 routed | flow, `cells_check.rpt` |
+| Root loop at SS | inside the core period | +66.1 ps | +30.3 ps | `build/eco/base_root.rpt`, `build/eco/root.rpt`, `doc/root_loop.rst` |
+| Rounding path at SS | inside the core period | -- | +67.6 ps | `build/eco/new_path.rpt` |
+| ECO cells | added, removed, moved and resized 0 (own goal) | -- | 0 (goal `eco_cells` 0); 286 nets rerouted | whole sign-off goal `eco_cells`, `[frozen]` items |
+| ECO layers | only M1 to M4 and V1 to V3 change (own aim) | -- | missed: V1 to V3, M2 to M4, and V4 to M6 where 21 nets lost pieces; V6 to M9 unchanged | `[frozen]` layers, `runs/eco.rst` |
+| Spare cells | about 1% of the placed cells, a module within 25 um of every register | 1,094 (1.32%), every register outside the RAM channels within 21.3 um | 173 gates and one constant cell used | `make spare-report`, `runs/spare_cells.rst` |
+| Placed instances | about 80,000, at most 85,000 routed | 84,487 routed, spares included | 84,487 | flow, `cells_check.rpt` |
+| Hold buffers | at most 5,000, at most 2,000 on scan links | 3,143, 545 on scan links | the same | `make hold-table` |
 | RAM macros | 34 at four lanes | 30 at two lanes (8 snapshot, 20 accumulator, 2 coefficient) | the same | `runs/lanes.rst` |
 | Throughput | 1,224 / lanes cycles per sample | 612 at two lanes | 612 | bench `test=workload`, goal `lane_cycles_per_sample` |
-| Outline | die at most 49,900 um2, fixed | 271.782 x 183.600 um, 49,899 um2, fixed in `flow/config.mk` since release 1.1 | the same | goal `die_area_um2`, `runs/outline.rst` |
-| Utilization | 66% at the start | 0.656 at the start, 0.687 final | 0.687 | flow, `floorplan.rpt`, `cells_check.rpt` |
+| Outline | die at most 49,900 um2, fixed | 271.782 x 183.600 um, 49,899 um2, fixed in `flow/config.mk` | the same | goal `die_area_um2`, `runs/outline.rst` |
+| Utilization | 66% at the start | 0.6566 at the start (0.655 to 0.665 allowed), 0.690 final | 0.690 | flow, `floorplan.rpt`, `cells_check.rpt` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, M8 and M9 power only | the same | whole sign-off, routing |
-| Vt mix | SLVT at most 32% of instances | 15.9% | 15.9% | flow, `cells_check.rpt` |
-| Core clock tree at SS | skew 30 ps, insertion 340 ps (own target) | 22.8 ps, 304.7 ps over registers and RAM pins | frozen, the same | flow, `clock_check.rpt` |
-| Static IR drop | 2% per rail at the stated RAM powers | 1.33% VDD, 1.41% VSS (own check); sign-off reads 3.65% and 5.43% | 1.33% VDD, 1.41% VSS (own check); sign-off reads 3.65% and 5.43% | `make ir-check`, whole sign-off |
+| Vt mix | SLVT at most 32% of instances | 13.8% | 13.8% | flow, `cells_check.rpt` |
+| Core clock tree at SS | skew 30 ps, insertion 340 ps (own target) | 21.3 ps, 289.9 ps over registers and RAM pins | frozen, the same | flow, `clock_check.rpt` |
+| Static IR drop | 2% per rail at the stated RAM powers | 1.34% VDD, 1.55% VSS (own check); sign-off reads 3.68% and 5.54% | 1.34% VDD, 1.55% VSS (own check); sign-off reads 3.68% and 5.54% | `make ir-check`, whole sign-off |
 | Cycle-exact compare | zero mismatches | 7,682 unit operations and 1,000 in seven top runs on RTL and routed netlist, 0 mismatches | the same counts, 0 mismatches | `make compare`, `runs/compare.rst` |
 | Equivalence | netlists equal to the RTL | synthesized = RTL, routed = synthesized | the same, against the patched RTL | `make equiv`, `make equiv-eco`, whole sign-off |
-| Scan | chains inside one domain, at most 1,000 flops | 32 chains, longest 785, ordered by the clock tree, shift simulation passes | the same chains | `make check-scan` |
-| DRC windows judged | more than half the die | 288 of 532 windows (54.1%) in five draws, no marker in a judged rule | 344 of 532 (64.7%) in ten draws, among them all 8 windows that hold the ECO's cells, no marker in a judged rule | `runs/drc_windows.rst`, `make drc-windows` |
+| Scan | chains inside one domain, at most 1,000 flops | 32 chains, longest 786, spare flops included, shift simulation passes | the same chains | `make check-scan` |
 
 ## Status
 
 Closed: the RTL, its testbench and reference model; constraints for the
 functional and shift modes; the flow from synthesis to a routed, filled
-layout with GDS at full size; the rounding ECO on that layout; every
-sign-off group of both revisions except the one listed below; scan, reset,
-equivalence, the cycle-exact compare and the hand-off views of both
-revisions.
+layout with GDS at full size, spare cells included; the rounding ECO in
+metal on that layout; every sign-off group of both revisions except the one
+listed below; scan, reset, equivalence, the cycle-exact compare and the
+hand-off views of both revisions.
 
 Open:
 
@@ -80,17 +84,77 @@ Open:
   in for it, at the stated RAM powers, and passes. The design is therefore
   not signed off: both revisions end SIGNOFF OPEN on this item alone. See
   `runs/signoff.rst` and the integration notes.
+- The ECO's layer aim is missed. The change's new wires lie on M2 to M4,
+  but 21 of the changed nets had climbed to M5 or M6 in the base, and
+  rerouting them removes those pieces, so V4 to M6 change too. Three ways
+  were tried (`runs/eco.rst`). Keeping those routes needs the stub to each
+  net's lost reader cut out of the old route, which was not tried.
+- 17 new ECO shapes lie closer to a clock trunk than the trunk's
+  double-spacing rule, at the default spacing (`runs/eco.rst`).
+- The 2,654 registers that placement puts inside the RAM channels have no
+  spare module within 25 um (at most 52.7 um), since spares stay out of
+  the channels (`runs/spare_cells.rst`).
 - The block holds 30 RAM macros, not 34: the lane count was set to the value
   whose placed instance count comes nearest 80,000, which is two lanes.
 - The root unit's fence takes its members by name, so it holds the unit's
   registers and not its logic (`doc/root_loop.rst`).
-- The RAM inputs keep 643 hold buffers, which clocking the RAMs early
+- The RAM inputs keep 685 hold buffers, which clocking the RAMs early
   could save at the cost of the 30 ps skew target and of setup on every
   path into the RAMs (`runs/hold_recovery.rst`).
-- The pending rows of the IR drop item still quote the figures of the
-  layouts that first showed the fault. Release 1.1 reads 3.65% and 5.43%.
 
 The block is one flat level, so there is no hierarchy to time flat.
+
+## Release 1.2
+
+Release 1.2 puts spare cells into the base and makes the rounded revision a
+metal-only ECO on them. The base was signed off by `make signoff` on a clean
+clone of commit `a398980`, the rounded revision by `make signoff
+SIGNOFF_REVISIONS=rounded` on a clean clone of commit `acb7708`, which
+changes only the ECO's routing layers:
+
+- base: SIGNOFF OPEN, 26 checks passed, open: ir (the tool row) only; the
+  lock group did not apply in that clone, and `signoff run --only lock`
+  passes on both configurations;
+- rounded: SIGNOFF OPEN, 28 checks passed, open: ir (the tool row) only, every [frozen] item at 0 changes and goal `eco_cells` at 0;
+- reset, scan and drop checks pass on both revisions, and the cycle-exact
+  compare finds 0 mismatches on both.
+
+What changed since release 1.1:
+
+- Spare cells (`flow/spares.tcl`, `runs/spare_cells.rst`): 34 grid modules
+  of 19 LVT gates, a scan flop and a tie cell, placed so that every register
+  outside the RAM channels has one within 25 um; 12 SLVT datapath modules on
+  a ring outside the root fence; a constant cell of the other value beside
+  each REVISION bit. Inputs are tied and gates and ties carry dont_touch.
+  The spare flops are clocked from clk_core before the tree is built and
+  sit on the scan chains.
+- REVISION comes from one kept constant cell a bit (`rtl/revision_code.sv`),
+  because a metal-only revision needs the field in cells that metal can
+  reach.
+- The ECO is metal-only: synthesis to the spare types, assignment by
+  distance, rewiring, and a route of the changed nets alone with every other
+  net held as fixed metal (`flow/eco.tcl`, `flow/eco_route.tcl`,
+  `scripts/def_hold.py`). The placement-based ECO of 1.1 is gone.
+- The routed repair aims at 17 ps of setup and 10 ps of hold, because the
+  flow's extraction read setup 5.3 ps worse and hold 3.6 ps better than
+  sign-off.
+- The hand-off SPEF is extracted as sign-off extracts, and the hand-off SDC
+  and its read-back run one corner a session. The read-back's FF hold now
+  equals sign-off's (`runs/handoff.rst`).
+
+| Figure | Release 1.1 | Release 1.2 |
+| --- | --- | --- |
+| Routed instances (base) | 82,032 | 84,487 |
+| Spare cells | none | 1,094 (116 um2) |
+| Hold buffers, on scan links | 2,061, 270 | 3,143, 545 |
+| Standard cell area | 15,929 um2 | 16,104 um2 |
+| Final utilization | 0.687 | 0.690 |
+| Setup at SS (sign-off) | +28.8 ps | +25.8 ps base, +26.0 ps rounded |
+| Hold at FF (sign-off) | +6.5 ps | +10.4 ps base, +10.4 ps rounded |
+| Power, total (sign-off, TT) | 281.2 mW | 281.8 mW |
+| Power without the RAMs | 33.8 mW | 34.5 mW, of which spares 0.06 mW |
+| ECO cells added, removed, moved | 132, 1, 0 | 0, 0, 0 (173 spares rewired) |
+| Layers that the ECO changes | all, with the cells | V1 to V5 and M2 to M6 (V6 and above unchanged) |
 
 ## Release 1.1
 
@@ -184,7 +248,9 @@ flow to the final layout with its own checks, sign-off's early check on the
 placed design, sign-off's slack check on the routed layout, equivalence of
 both netlists with the one-gate negative case, the reset and scan
 simulations, and the rounding ECO with its equivalence, changed registers and
-root unit testbench. From a clean checkout of commit `c5c3539` it took 30
+root unit testbench. The metal-only ECO of release 1.2 takes about 3 of
+those minutes, as the placed ECO did, and CI was not rerun on release 1.2's
+commits. From a clean checkout of commit `c5c3539` it took 30
 minutes on 15 cores, beside two DRC runs of three cores each, and rebuilt
 the final layout of release 1.1 byte for byte (26 minutes at `5a5430f`, the
 flow of release 1.0, under the same load). The
@@ -199,11 +265,12 @@ Other targets:
 | `make handoff` | database, DEF, GDS, LEF, Liberty at three corners, netlist, SPEF, stand-alone SDC per mode and corner, pin order and scan chain description of the base in `build/handoff` and of the rounded revision in `build/eco/handoff` |
 | `make check-handoff-sdc` | each hand-off SDC read back in a clean timing session, against the project constraints in the same session |
 | `make eco_trial` | the rounding ECO's logic timed on the placed database |
-| `make eco` | the rounded revision in `build/eco`: patched RTL and its synthesis, and the ECO on the final database with its GDS, netlist and reports |
+| `make eco` | the rounded revision in `build/eco`: patched RTL and its synthesis, and the metal-only ECO on the final database's spare cells with its GDS, netlist and reports (`ECO_NEW_CELL=1` makes the variant with a new cell that the frozen check refuses) |
 | `make equiv-eco eco-changes eco-bench` | equivalence of the rounded revision, the registers that the patch changes, and the root unit testbench on the patched RTL |
 | `make compare REVISION=base` (or `rounded`) | the cycle-exact compare of the root unit's operations on the revision's RTL and routed netlist, with controls against the other revision's expectations, in `build/compare` |
 | `make ir-check` | static drop at the stated RAM powers, with the power table of the last `make signoff` (or `IR_POWER_TABLE`) |
-| `make signoff` | both revisions rebuilt as needed, the whole sign-off of the base and then of the rounded revision (about an hour each with `-j 4`), then the reset, scan and drop checks and the cycle-exact compare of each; 2 hours 20 minutes from a clean clone for release 1.1 (2 hours 22 minutes for 1.0) |
+| `make signoff` | both revisions rebuilt as needed, the whole sign-off of the base and then of the rounded revision (about an hour each with `-j 4`), then the reset, scan and drop checks and the cycle-exact compare of each; 2 hours 20 minutes from a clean clone for release 1.1; `SIGNOFF_REVISIONS=rounded` (or `base`) takes one revision |
+| `make spare-report` | spare cells by cell and region, area, leakage and reach, in `build/final/spare_report.rpt` (`SPARE_DEF` and `SPARE_OUT` for the rounded revision) |
 | `make floorplan-picture` | the floorplan picture coloured by unit, in `build/final/floorplan.png` |
 | `make hold-table` (`HOLD_BUILD=` any routed build) | hold-repair buffers classed by the pin that each chain ends on, with clock arrivals of the scan and RAM links, in `final/hold_table.tsv` and `hold_table.rpt` of that build (`HOLD_OUT` moves them) |
 
