@@ -580,9 +580,10 @@ Release 1.2
 -----------
 
 With the fix above, ``make handoff`` and ``make check-handoff-sdc`` ran on
-both revisions of release 1.2 (the layouts of commit ``a398980``, which the
-later commits leave unchanged). The read-back of every stand-alone SDC
-agrees with the project constraints within 0.24 ps (base)::
+both revisions of release 1.2 (the base of commit ``a398980`` and the
+rounded revision of commit ``acb7708``, whose DEFs equal those of the
+release runs byte for byte). The read-back of every stand-alone SDC agrees
+with the project constraints within 0.17 ps (base)::
 
     revision  mode   corner check    flow_ps  project_ps  handoff_ps  diff_ps
     base      func   fast   hold       10.40       10.36       10.36     0.00
@@ -595,8 +596,9 @@ agrees with the project constraints within 0.24 ps (base)::
     base      shift  slow   setup    4498.55     4498.88     4498.94     0.06
     base: all 8 worst slacks within 1.0 ps
 
-The rounded revision reads the same hold and setup figures within 0.24 ps
-(``eco: all 8 worst slacks within 1.0 ps``). Sign-off on the same base reads
+The rounded revision reads the same hold figures and setup within 0.17 ps of
+its project constraints (``eco: all 8 worst slacks within 1.0 ps``, func
+slow setup 25.96 ps, func fast hold 10.36 ps). Sign-off on the same base reads
 +25.8 ps of setup and +10.4 ps of hold (``signoff run --only
 slack,electrical``), so the hand-off SDC's fast-corner hold equals sign-off's.
 The largest kind difference left is shift-mode slow setup, 0.06 ps.
