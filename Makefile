@@ -716,11 +716,11 @@ ECO_CHECKS         = RESET_NETLIST=$(ECO_NETLIST) RESET_RTL='$(ECO_RTL_FILES)' R
                      IR_POWER_TABLE=$(ECO_SIGNOFF_DIR)/power/instances.tsv
 
 .PHONY: signoff
-# the compare reads the base's routed netlist, which the hand-off rules write
 # SIGNOFF_REVISIONS=rounded signs off the rounded revision alone, as after a
 # change of the ECO stage that leaves the base as it is.
 SIGNOFF_REVISIONS ?= base rounded
 
+# the compare reads the base's routed netlist, which the hand-off rules write
 signoff: final layout_checks eco $(BUILD)/handoff/$(DESIGN).v
 	status=0; \
 	$(if $(filter base,$(SIGNOFF_REVISIONS)),signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) \
