@@ -1,6 +1,14 @@
 // Top level of the DPD adaptation engine.
+
+// The lane count. The block has two lanes; a derivative sets DPD_LANES in its
+// design description (four lanes: 306 cycles per sample), so that no bench or
+// flow overrides a parameter of the top.
+`ifndef DPD_LANES
+`define DPD_LANES 2
+`endif
+
 module dpd_adapt #(
-  parameter int LANES = 2
+  parameter int LANES = `DPD_LANES
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
