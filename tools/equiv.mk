@@ -1,7 +1,7 @@
 EQUIV_BUDGET ?= 180
 
 # $(call equiv_reference,folder)
-equiv_reference = gatesyn ref --top $(DESIGN) -G LANES=$(LANES) $(SLOW_LIB_FILES:%=--lib %) \
+equiv_reference = gatesyn ref --top $(DESIGN) -D DPD_LANES=$(LANES) $(SLOW_LIB_FILES:%=--lib %) \
                   -o $(1)/reference.v --findings $(1)/reference.findings $(RTL_FILES) > $(1)/reference.log 2>&1
 
 # $(call equiv_words,folder[,synthesis folder])

@@ -21,7 +21,7 @@ set_keep_hierarchy -ports revision_bit
 # DESIGN
 # Values that the text leaves open (x) are fixed as the text is read, so that
 # the word-level reference written below holds the netlist's choice of them.
-read_rtl -top $::env(DESIGN) -parameter LANES=$::env(LANES) -undefined fixed {*}$::env(RTL_FILES)
+read_rtl -top $::env(DESIGN) -define DPD_LANES=$::env(LANES) -undefined fixed {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
 # The inner stages and the word-level reference serve the equivalence check
