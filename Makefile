@@ -22,7 +22,7 @@ export FAST_LIB_FILES CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER CTS_MAX_SKEW CTS_MAX
        ROUTE_TIME_LIMIT FILL_CELLS
 export PDN_M5_WIDTH PDN_M5_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_M9_WIDTH PDN_M9_PITCH \
        PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9 PDN_ROWS_M5_M8
-export PLACE_DENSITY PLACE_SEED ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY ROOT_REMAINDER SETUP_MARGIN \
+export PLACE_DENSITY PLACE_SEED LANE_SEED UNIT_SEEDS ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY ROOT_REMAINDER SETUP_MARGIN \
        REPAIR_SETUP_MARGIN REPAIR_HOLD_MARGIN \
        SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST \
        SCAN_EN_BUFFER SCAN_EN_LEAF_FANOUT SCAN_EN_TRUNK_FANOUT
@@ -39,7 +39,7 @@ FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) LANE_PATTERN CORE_UTILIZATION CORE_ASPEC
 SCAN_SETTINGS      = $(LAYOUT_SETTINGS)
 PDN_SETTINGS       = $(LAYOUT_SETTINGS) MACRO_HALO PDN_M5_WIDTH PDN_M5_PITCH PDN_M8_WIDTH PDN_M8_PITCH \
                      PDN_M9_WIDTH PDN_M9_PITCH PDN_CUT_PITCH_M6_M7 PDN_CUT_PITCH_M8_M9 PDN_ROWS_M5_M8
-PLACE_SETTINGS     = $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED \
+PLACE_SETTINGS     = $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED LANE_SEED UNIT_SEEDS LANE_PATTERN \
                      ROOT_INSTANCE ROOT_PADDING_DENSITY ROOT_FENCE_DENSITY SETUP_MARGIN \
                      SCAN_CHAINS SCAN_MAX_LENGTH SCAN_BAND SCAN_SYNC_FIRST SCAN_EN_BUFFER SCAN_EN_LEAF_FANOUT \
                      SCAN_EN_TRUNK_FANOUT SPARE_FLAVOR SPARE_CLUSTER_FLAVOR SPARE_MODULE SPARE_CLUSTER SPARE_CLUSTER_MODULES SPARE_ROWS \
@@ -92,7 +92,11 @@ define digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The design description and the flow give the same lane count; one without
+# DPD_LANES takes the RTL's default of two lanes.
 $(BUILD)/synth/inputs.sha: FORCE
+	python3 -c 'import json, sys; lanes = str(json.load(open("$(DESIGN_FILE)")).get("defines", {}).get("DPD_LANES", 2)); \
+	  sys.exit(0 if lanes == "$(LANES)" else "$(DESIGN_FILE) gives " + lanes + " lanes, the flow $(LANES)")'
 	$(call digest,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/size.rpt FORCE
 	$(call digest,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -164,7 +168,7 @@ $(BUILD)/scan/floorplan_check.rpt: $(BUILD)/scan/$(DESIGN).odb scripts/check_flo
 # Chains are stitched at placement and ordered anew once the tree is built.
 # $(call chain_check,description)
 chain_check = --scan --chains $(1) --chain-counts '$(SCAN_CHAINS)' \
-              --chain-max $(SCAN_MAX_LENGTH) --sync-first '$(SCAN_SYNC_FIRST)'
+              --chain-max '$(SCAN_MAX_LENGTH)' --sync-first '$(SCAN_SYNC_FIRST)'
 
 $(BUILD)/place/floorplan_check.rpt: $(BUILD)/place/$(DESIGN).odb scripts/check_floorplan.py
 	$(FLOORPLAN_CHECK) --root $(ROOT_INSTANCE) --root-density $(ROOT_DENSITY) $(call chain_check,$(BUILD)/place/scan_chains.tsv) \
@@ -248,7 +252,7 @@ $(BUILD)/final/layout.png: $(BUILD)/final/image.sha
 # stage.
 ROOT_FENCE = root_fence
 PICTURE_INPUTS   = $(FINAL_DEF) scripts/floorplan_picture.py scripts/check_floorplan.py
-PICTURE_SETTINGS = KLAYOUT_PYTHON CELL_LEFS MACRO_LEFS ROOT_FENCE IMAGE_WIDTH
+PICTURE_SETTINGS = KLAYOUT_PYTHON CELL_LEFS MACRO_LEFS ROOT_FENCE IMAGE_WIDTH LANES
 
 .PHONY: floorplan-picture
 floorplan-picture: $(BUILD)/final/floorplan.png
@@ -258,7 +262,7 @@ $(BUILD)/final/picture.sha: $(FINAL_DEF) FORCE
 
 $(BUILD)/final/floorplan.png: $(BUILD)/final/picture.sha
 	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $(FINAL_DEF) $(@D)/floorplan.tmp.png --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --fence $(ROOT_FENCE) --width $(IMAGE_WIDTH) > $(@D)/floorplan.log 2>&1 || { cat $(@D)/floorplan.log; exit 1; }
+	  --fence $(ROOT_FENCE) --lanes $(LANES) --width $(IMAGE_WIDTH) > $(@D)/floorplan.log 2>&1 || { cat $(@D)/floorplan.log; exit 1; }
 	cat $(@D)/floorplan.log
 	mv $(@D)/floorplan.tmp.png $@
 
@@ -266,8 +270,14 @@ $(BUILD)/final/floorplan_check.rpt: $(BUILD)/final/$(DESIGN).odb scripts/check_f
 	$(FLOORPLAN_CHECK) $(call chain_check,$(BUILD)/scan_order/scan_chains.tsv) $(BUILD)/final/$(DESIGN).def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# Slew, capacitance and fanout limits on the final layout, as the flow reports them
+$(BUILD)/final/limits_check.rpt: $(BUILD)/final/reports.done
+	test -f $(BUILD)/final/limits.rpt || { echo "no limits report $(BUILD)/final/limits.rpt"; exit 1; }
+	if grep VIOLATED $(BUILD)/final/limits.rpt; then echo "FAIL design rule violations on the final layout"; exit 1; fi
+	echo "PASS no slew, capacitance or fanout violations in $(BUILD)/final/limits.rpt" | tee $@
+
 TREE_STAGES = cts cts_repair grt route repair final
-layout_checks: $(foreach stage,place $(TREE_STAGES),$(BUILD)/$(stage)/cells_check.rpt) \
+layout_checks: $(BUILD)/final/limits_check.rpt $(foreach stage,place $(TREE_STAGES),$(BUILD)/$(stage)/cells_check.rpt) \
                $(foreach stage,$(TREE_STAGES),$(BUILD)/$(stage)/clock_check.rpt $(BUILD)/$(stage)/reports.done) \
                $(BUILD)/final/floorplan_check.rpt $(BUILD)/final/spare_report.rpt
 
@@ -301,6 +311,30 @@ scan-enable-report: $(BUILD)/$(SCAN_ENABLE_STAGE)/$(DESIGN).odb flow/scan_enable
 	REPORT_STAGE=$(SCAN_ENABLE_STAGE) REPORT_MODE=shift SDC_FILE=$(SHIFT_SDC_FILE) \
 	  $(call layout,flow/scan_enable_report.tcl,$(BUILD)/$(SCAN_ENABLE_STAGE)/scan_enable_shift.log)
 	head -20 $(BUILD)/$(SCAN_ENABLE_STAGE)/scan_enable_func.rpt $(BUILD)/$(SCAN_ENABLE_STAGE)/scan_enable_shift.rpt
+
+# ROUTING CONGESTION
+# The stage's placement is routed again for its guides, which are counted
+# per gcell and layer against the tracks that the RAM obstructions leave,
+# and the channels between RAMs are tabled. The stage is read as it stands,
+# so that the map never remakes a layout stage.
+CONGESTION_STAGE ?= grt
+CONGESTION_DIR    = $(BUILD)/$(CONGESTION_STAGE)
+
+.PHONY: congestion-map
+congestion-map: $(CONGESTION_DIR)/congestion_map.rpt
+
+$(CONGESTION_DIR)/congestion.guide: $(CONGESTION_DIR)/$(DESIGN).def flow/setup.tcl flow/congestion.tcl
+	CONGESTION_STAGE=$(CONGESTION_STAGE) CONGESTION_GUIDES=$@.tmp CONGESTION_GRID=$(@D)/gcell_grid.txt \
+	  $(call layout,flow/congestion.tcl,$(@D)/congestion.log) || { tail -20 $(@D)/congestion.log; exit 1; }
+	mv $@.tmp $@
+
+$(CONGESTION_DIR)/congestion_map.rpt: $(CONGESTION_DIR)/congestion.guide scripts/congestion_map.py
+	python3 scripts/congestion_map.py --guides $< --grid $(@D)/gcell_grid.txt --def $(@D)/$(DESIGN).def \
+	  --tech-lef $(TECH_LEF) --macro-lef $(MACRO_LEFS) --layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
+	  --halo $(MACRO_HALO) --channel $(SPARE_CHANNEL) \
+	  --png $(@D)/congestion_map.png --tsv $(@D)/congestion_map.tsv > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@
+	cat $@
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place \
@@ -421,8 +455,8 @@ $(ECO_BUILD)/rtl/patched: eco/rounding.patch $(RTL_FILES)
 	touch $@
 
 # the design description for sign-off, naming the patched copy
-$(ECO_BUILD)/design.json: design.json $(ECO_BUILD)/rtl/patched
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+$(ECO_BUILD)/design.json: $(DESIGN_FILE) $(ECO_BUILD)/rtl/patched
+	python3 -c 'import json, sys; design = json.load(open("$(DESIGN_FILE)")); \
 	  design["files"] = ["$(ECO_BUILD)/rtl/" + name.split("/")[-1] for name in design["files"]]; \
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
 
@@ -537,6 +571,8 @@ SIM_SEED         ?= 1
 RESET_DIR         = $(BUILD)/check_reset
 RESET_NETLIST    ?= $(SYNTH_NETLIST)
 RESET_RTL        ?= $(RTL_FILES)
+# the expected lane count, which the reset testbench checks the ID against
+RESET_LANES      ?= $(LANES)
 RESET_PLUSARGS   ?=
 SCAN_DIR          = $(BUILD)/check_scan
 SCAN_DEF         ?= $(BUILD)/final/$(DESIGN).def
@@ -545,24 +581,27 @@ SCAN_DESCRIPTION ?= $(BUILD)/scan_order/scan_chains.tsv
 # $(call bench_passed,log,pass line)
 bench_passed = grep '^$(2)' $(1) || { tail -30 $(1); echo "$(1): no $(2) line"; exit 1; }
 
+# the RTL reads the lane count from DPD_LANES, as the design description sets it
+RESET_OPTIONS = $(call sim_define,DPD_LANES=$(LANES)) +lanes=$(RESET_LANES) $(RESET_PLUSARGS)
+
 .PHONY: check-reset check-scan
 check-reset: $(RESET_NETLIST) tb/reset/tb_reset_check.sv scripts/cell_models.py
 	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
 	printf '%s\n' $(abspath $(RESET_RTL) $(wildcard sim/*.sv) tb/reset/tb_reset_check.sv) > $(RESET_DIR)/rtl.f
-	$(call simulate,$(RESET_DIR)/rtl.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/rtl.log,$(RESET_PLUSARGS)) || \
+	$(call simulate,$(RESET_DIR)/rtl.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/rtl.log,$(RESET_OPTIONS)) || \
 	  { tail -30 $(RESET_DIR)/rtl.log; exit 1; }
 	$(call bench_passed,$(RESET_DIR)/rtl.log,RESET PASS)
 	python3 scripts/cell_models.py $(CELL_MODELS) --flavors '$(VT_LIST)' --out $(RESET_DIR)/cells.v
 	printf '%s\n' $(abspath $(CELL_MODELS) $(RESET_DIR)/cells.v $(RAM_MODELS) $(RESET_NETLIST) tb/reset/tb_reset_check.sv) \
 	  > $(RESET_DIR)/netlist.f
-	$(call simulate_netlist,$(RESET_DIR)/netlist.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/netlist.log,$(RESET_PLUSARGS)) || \
+	$(call simulate_netlist,$(RESET_DIR)/netlist.f,tb_reset_check,$(SIM_SEED),$(RESET_DIR)/netlist.log,$(RESET_OPTIONS)) || \
 	  { tail -30 $(RESET_DIR)/netlist.log; exit 1; }
 	$(call bench_passed,$(RESET_DIR)/netlist.log,RESET PASS)
 
 check-scan: $(SCAN_DEF) scripts/scan_chains.py scripts/cell_models.py tb/scan/tb_scan_shift.sv
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(SCAN_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --chain-counts '$(SCAN_CHAINS)' \
-	  --max-length $(SCAN_MAX_LENGTH) --sync-first '$(SCAN_SYNC_FIRST)' $(if $(SCAN_DESCRIPTION),--description $(SCAN_DESCRIPTION)) \
+	  --max-length '$(SCAN_MAX_LENGTH)' --sync-first '$(SCAN_SYNC_FIRST)' $(if $(SCAN_DESCRIPTION),--description $(SCAN_DESCRIPTION)) \
 	  --verilog $(SCAN_DIR)/netlist.v --table $(SCAN_DIR)/chains.txt > $(SCAN_DIR)/chains.rpt || { cat $(SCAN_DIR)/chains.rpt; exit 1; }
 	python3 scripts/cell_models.py $(CELL_MODELS) --flavors '$(VT_LIST)' --out $(SCAN_DIR)/cells.v
 	printf '%s\n' $(abspath $(CELL_MODELS) $(SCAN_DIR)/cells.v $(RAM_MODELS) $(SCAN_DIR)/netlist.v tb/scan/tb_scan_shift.sv) \
@@ -589,7 +628,7 @@ COMPARE_SUMMARY      = $(COMPARE_DIR)/summary.txt
 COMPARE_RUNS        ?= workload chain pivot refuse abort resets coef_port
 COMPARE_GATE_RUNS   ?= $(COMPARE_RUNS)
 COMPARE_CONTROL_RUN ?= pivot
-COMPARE_OPTIONS      = $(call sim_define,ROOT_MONITOR) $(call sim_include,$(abspath tb))
+COMPARE_OPTIONS      = $(call sim_define,ROOT_MONITOR) $(call sim_define,DPD_LANES=$(LANES)) $(call sim_include,$(abspath tb))
 
 ifeq ($(REVISION),rounded)
 COMPARE_RTL      = $(ECO_RTL_FILES)
@@ -666,15 +705,23 @@ compare: tb/tb_dpd_adapt.sv tb/root_monitor.svh tb/tb_root_reciprocal.sv scripts
 	echo "compare: $(REVISION) passed, $$(wc -l < $(COMPARE_SUMMARY)) runs"
 
 # CONTINUOUS INTEGRATION
-# The landing check: the model and the benches, the sign-off groups that need
-# only the sources, the flow at full size to the final layout with its own
-# checks, sign-off's early check on the placed design, equivalence of the
-# netlist with the RTL, the reset and scan simulations, and the rounding ECO
-# with its proof, changed registers and root unit testbench.
-SIGNOFF_CONFIG = signoff/dpd_adapt.toml
-SIGNOFF_CORES  = 4
+# The landing check. The block: the model and the benches, the sign-off
+# groups that need only the sources, the flow at full size to the final
+# layout with its own checks, sign-off's early check on the placed design,
+# equivalence of the netlist with the RTL, the reset and scan simulations,
+# and the rounding ECO with its proof, changed registers and root unit
+# testbench. The four-lane derivative, side by side with it: the lock, its
+# design description and bench, and its flow at full size through detailed
+# routing, with its log in its own build folder.
+SIGNOFF_CONFIG  = signoff/$(LEVEL).toml
+SIGNOFF_CORES   = 4
+SIGNOFF_SOURCES = lock,design,bench,coverage,mutants
+CI_BLOCK        = model-check bench-root signoff-function all final layout_checks signoff-early signoff-slack equiv \
+                  equiv-negative check-reset check-scan eco equiv-eco eco-changes eco-bench
+CI_DERIVATIVE   = signoff-function route
+CI_DERIVATIVE_SETTINGS = LANES=4 SIGNOFF_SOURCES=lock,design,bench
 
-.PHONY: ci model-check bench-root signoff-function signoff-early signoff-slack
+.PHONY: ci ci-block ci-derivative model-check bench-root signoff-function signoff-early signoff-slack
 model-check:
 	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 model/test_model.py
 	python3 model/gen_cases.py --check
@@ -683,7 +730,7 @@ bench-root:
 	scripts/bench_root.sh $(BUILD)/bench_root
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(SIGNOFF_SOURCES) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/function
 
 signoff-early: $(BUILD)/place/$(DESIGN).odb
@@ -696,8 +743,20 @@ signoff-slack: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only slack -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/slack
 
-ci: model-check bench-root signoff-function all final layout_checks signoff-early signoff-slack equiv equiv-negative \
-    check-reset check-scan eco equiv-eco eco-changes eco-bench
+ci-block: $(CI_BLOCK)
+
+ci-derivative:
+	$(MAKE) --no-print-directory $(CI_DERIVATIVE_SETTINGS) $(CI_DERIVATIVE)
+
+ci:
+	test '$(LANES)' = 2 || { echo "ci: runs from the block's settings, not LANES=$(LANES)"; exit 1; }
+	mkdir -p $(BUILD)
+	status=0; log=$(BUILD)/ci_derivative.log; \
+	$(MAKE) --no-print-directory ci-derivative > $$log 2>&1 & derivative=$$!; \
+	$(MAKE) --no-print-directory ci-block || status=1; \
+	if wait $$derivative; then echo "ci: four-lane derivative passed"; tail -5 $$log; \
+	else status=1; tail -40 $$log; echo "ci: four-lane derivative failed, see $$log"; fi; \
+	exit $$status
 
 # SIGN-OFF
 # The whole sign-off of both revisions, the base on the final layout and the
@@ -707,7 +766,7 @@ ci: model-check bench-root signoff-function all final layout_checks signoff-earl
 # an earlier one fails, and the target fails if any did.
 SIGNOFF_DIR        = $(BUILD)/signoff/full
 SIGNOFF_FLAGS      = --record
-ECO_SIGNOFF_CONFIG = signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_CONFIG = signoff/$(LEVEL)_eco.toml
 ECO_SIGNOFF_DIR    = $(BUILD)/signoff/eco_full
 ECO_CHECKS         = RESET_NETLIST=$(ECO_NETLIST) RESET_RTL='$(ECO_RTL_FILES)' RESET_DIR=$(ECO_BUILD)/check_reset \
                      RESET_PLUSARGS=+revision=1 \
@@ -733,6 +792,18 @@ signoff: final layout_checks eco $(BUILD)/handoff/$(DESIGN).v
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; done;) \
 	for revision in $(SIGNOFF_REVISIONS); do $(MAKE) --no-print-directory compare REVISION=$$revision || status=1; done; \
 	exit $$status
+
+# THE BLOCK'S LAYOUTS AGAINST RELEASE 1.2
+# The block's final and ECO layouts, DEF and GDS, against the digests of
+# release 1.2's (runs/release_1_2.sha). A GDS digest leaves out the dates
+# that the writer stamps. Only the block has release 1.2 layouts.
+BLOCK_REFERENCE ?= runs/release_1_2.sha
+
+.PHONY: check-block-layout
+check-block-layout: $(BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/$(DESIGN).gds scripts/layout_digest.py
+	test '$(LANES)' = 2 || { echo "check-block-layout: release 1.2 has two lanes only"; exit 1; }
+	python3 scripts/layout_digest.py base_def=$(BUILD)/final/$(DESIGN).def base_gds=$(BUILD)/final/$(DESIGN).gds \
+	  rounded_def=$(ECO_BUILD)/$(DESIGN).def rounded_gds=$(ECO_BUILD)/$(DESIGN).gds --expect $(BLOCK_REFERENCE)
 
 # DRC WINDOWS
 # Sign-off's DRC runs on a draw of the die's 10 um windows; this counts the
@@ -762,7 +833,7 @@ IR_STRAP_WIDTH  = $(PDN_M9_WIDTH)
 .PHONY: ir-check
 ir-check: $(IR_LAYOUT).odb scripts/ir_inputs.py scripts/ir_check.tcl
 	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
-	python3 scripts/ir_inputs.py $(IR_CONFIG) signoff/$(DESIGN).limits.toml $(IR_POWER_TABLE) --out $(IR_DIR)/inputs.tcl
+	python3 scripts/ir_inputs.py $(IR_CONFIG) signoff/$(LEVEL).limits.toml $(IR_POWER_TABLE) --out $(IR_DIR)/inputs.tcl
 	IR_DEF=$(IR_LAYOUT).def IR_INPUTS=$(IR_DIR)/inputs.tcl IR_OUT=$(IR_DIR) IR_VOLTS=$(IR_VOLTS) \
 	  IR_STRAP_WIDTH=$(IR_STRAP_WIDTH) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/ir_check.tcl \
 	  > $(IR_DIR)/ir.log 2>&1 || { grep -E '^IR |Error' $(IR_DIR)/ir.log; exit 1; }
@@ -859,7 +930,7 @@ $(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_LAYOUT).odb scripts/pin_order.py
 $(HANDOFF_DIR)/scan_chains.tsv: $(HANDOFF_LAYOUT).odb scripts/scan_chains.py
 	mkdir -p $(HANDOFF_WORK)
 	python3 scripts/scan_chains.py $(HANDOFF_LAYOUT).def --lef $(CELL_LEFS) $(MACRO_LEFS) --chain-counts '$(SCAN_CHAINS)' \
-	  --max-length $(SCAN_MAX_LENGTH) --sync-first '$(SCAN_SYNC_FIRST)' --write-description $@.tmp \
+	  --max-length '$(SCAN_MAX_LENGTH)' --sync-first '$(SCAN_SYNC_FIRST)' --write-description $@.tmp \
 	  > $(HANDOFF_WORK)/scan_chains.rpt || { cat $(HANDOFF_WORK)/scan_chains.rpt; exit 1; }
 	mv $@.tmp $@
 

@@ -1,4 +1,7 @@
 # GENERAL
+# LANES chooses the product: 2 is the block, 4 the four-lane derivative,
+# which has level names, a build folder, an outline and bounds of its own
+# (PRODUCTS, at the end of this file).
 DESIGN       = dpd_adapt
 LANES        = 2
 THREADS      = 8
@@ -107,6 +110,11 @@ SCAN_EN_TRUNK_FANOUT = 16
 # PLACEMENT
 PLACE_DENSITY        = 0.70
 PLACE_SEED           = 1
+# Cells of each lane start placement this far (um) in front of the lane's own
+# accumulator RAMs, and UNIT_SEEDS (PREFIX:X:Y, um) start a unit's cells at a
+# point; 0 and empty leave global placement to start from nothing.
+LANE_SEED            = 0
+UNIT_SEEDS           =
 ROOT_INSTANCE        = u_solver.u_root
 ROOT_DENSITY         = 0.55
 ROOT_PADDING_DENSITY = 0.5
@@ -192,3 +200,32 @@ RAM_CLOCK_PINS = clk_core:50
 SLVT_SHARE     = 0.32
 # Above this share of the core the rows lack room for hold buffers and legalization.
 UTILIZATION_CEILING = 0.80
+
+# PRODUCTS
+# LEVEL names the sign-off configuration and the locked limits, and
+# DESIGN_FILE the design description, whose DPD_LANES define sets the lane
+# count (the RTL's default is two lanes). The derivative's outline is 3:2 at
+# 66% starting utilization of the four-lane netlist, fixed here as the
+# block's is; the plan is in runs/derivative.rst. Its core domain holds about
+# 31,000 flops, which 28 chains cannot keep within 1,000 each.
+ifeq ($(LANES),2)
+LEVEL       = dpd_adapt
+DESIGN_FILE = design.json
+else ifeq ($(LANES),4)
+LEVEL           = dpd_adapt_x4
+DESIGN_FILE     = designs/dpd_adapt_x4.json
+BUILD           = build/x4
+DIE_AREA        = 0 0 299.160 200.880
+CORE_AREA       = 2.16 2.16 297.000 198.720
+SCAN_MAX_LENGTH = clk_core:1120 clk_sample:1000 clk_cfg:1000
+# 8 snapshot RAMs, 24 accumulator register files with two clock pins each, 2 coefficient RAMs
+RAM_CLOCK_PINS  = clk_core:58
+# Unseeded, the placer put lanes 2 and 3 each beside the other's RAMs. With
+# the lanes seeded alone, the solver went to the middle of the die. Each lane
+# now starts in front of its own RAMs, and the solver between the lanes and
+# the east edge, beside the coefficient RAMs (runs/derivative.rst).
+LANE_SEED       = 20
+UNIT_SEEDS      = u_solver.:272:100
+else
+$(error LANES is 2 for the block or 4 for the four-lane derivative, not $(LANES))
+endif

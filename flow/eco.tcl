@@ -203,7 +203,7 @@ foreach {port register width} {remainder_n remainder 25 divisor_n divisor 26 par
 dict set port_nets square_root_n [flop_output ${root}square_root]
 set gates [read_netlist $::env(ECO_ROUNDING)]
 
-# The flop behind a net through buffers and inverters, and the parity of
+# The flop behind a net through buffers, hold delay cells and inverters, and the parity of
 # the inversions on the way, QN included (0 where the net carries the stored
 # value), or nothing if no flop's QN drives it.
 proc flop_source {net} {
@@ -214,8 +214,8 @@ proc flop_source {net} {
       return {}
     }
     set inst [$driver getInst]
-    if {[regexp {^(INV|BUF)x} [[$inst getMaster] getName] -> kind]} {
-      if {$kind eq "INV"} {
+    if {[regexp {^(INV|CKINVDC|BUF|HB[0-9])x} [[$inst getMaster] getName] -> kind]} {
+      if {$kind in {INV CKINVDC}} {
         incr inversions
       }
       set net [[$inst findITerm A] getNet]
@@ -242,8 +242,13 @@ for {set index 0} {$index < 24} {incr index} {
   set reader [flop "${root}partial_result\[$index\]"]
   set queue [list [[[$result findITerm D] getNet] getFirstOutput]]
   set found 0
+  set visited [dict create]
   while {[llength $queue] > 0} {
     set queue [lassign $queue driver]
+    if {[dict exists $visited [$driver getInst]]} {
+      continue
+    }
+    dict set visited [$driver getInst] 1
     foreach iterm [[$driver getInst] getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
@@ -260,8 +265,12 @@ for {set index 0} {$index < 24} {incr index} {
         incr found
         continue
       }
+      # a net that only this gate reads, on one pin or several
       set upstream [$net getFirstOutput]
-      if {$upstream ne "NULL" && [llength [$net getITerms]] == 2
+      set other_readers [lmap load [$net getITerms] {
+        expr {[$load isInputSignal] && [$load getInst] ne [$driver getInst] ? $load : [continue]}
+      }]
+      if {$upstream ne "NULL" && [llength $other_readers] == 0 && [$net getBTerms] eq ""
           && ![regexp {^(SDF|DFF)} [[[$upstream getInst] getMaster] getName]]} {
         lappend queue $upstream
       }

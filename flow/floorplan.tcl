@@ -230,13 +230,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set lane_width [expr {[llength $pairs] * (2 * $accumulator_width + $::env(LANE_CHANNEL))}]
 }
 
-# The lanes of one edge spread from the snapshot RAMs to the east core edge;
-# the gap between the first two holds that edge's pins.
+# The lanes of one edge stand back to back east of the snapshot RAMs, and
+# the rest of the edge, up to the east core edge, holds that edge's pins.
+# The solver and the root unit are then placed between the lanes and the
+# east edge, beside the coefficient RAMs.
 set pin_window [dict create]
 foreach {side first count} [list north 0 $north_lanes south $north_lanes [expr {$lanes - $north_lanes}]] {
   set span [expr {$core_urx - $snapshot_end}]
-  set free [expr {$span - $count * $lane_width}]
-  set gap [expr {$count > 1 ? $free / ($count - 1) : $free}]
+  set gap [expr {$span - $count * $lane_width}]
   set gap [expr {floor($gap / $site_width) * $site_width}]
   if {$gap < $::env(PIN_WINDOW)} {
     error [format "%s lanes leave a pin window of %.2f um, under %.2f um" $side $gap $::env(PIN_WINDOW)]
@@ -244,15 +245,9 @@ foreach {side first count} [list north 0 $north_lanes south $north_lanes [expr {
   set y [expr {$side eq "north" ? $core_ury - $accumulator_height : $core_lly}]
   set x $snapshot_end
   for {set lane $first} {$lane < $first + $count} {incr lane} {
-    if {$lane == $first + $count - 1 && $count > 1} {
-      set x [expr {$core_urx - $lane_width}]
-    }
-    set lane_end [place_pairs [dict get $lane_rams $lane] $x $y $::env(LANE_CHANNEL)]
-    if {$lane == $first} {
-      dict set pin_window $side [list [expr {$lane_end + $halo}] [expr {$lane_end + $gap - $halo}]]
-    }
-    set x [expr {$lane_end + $gap}]
+    set x [place_pairs [dict get $lane_rams $lane] $x $y $::env(LANE_CHANNEL)]
   }
+  dict set pin_window $side [list [expr {$x + $halo}] [expr {$x + $gap - $halo}]]
 }
 
 # coefficient RAMs: stacked at the east edge, pins toward the core

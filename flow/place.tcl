@@ -2,6 +2,7 @@ source flow/setup.tcl
 load_design pdn
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # SCAN ENABLE
@@ -11,14 +12,67 @@ set_dont_touch scan_en
 set_false_path -from [get_ports scan_en]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# The lanes are alike, so the placer may put a lane beside another lane's
+# RAMs, which then reach it across the die. With LANE_SEED set, each lane's
+# cells start in front of its own accumulator RAMs, LANE_SEED um from their
+# pin row, and placement goes on from there.
+if {$::env(LANE_SEED) > 0} {
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set offset [expr {round($::env(LANE_SEED) * $dbu)}]
+  set lane_boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] &&
+        [regexp $::env(LANE_PATTERN) [string map {\\ ""} [$inst getName]] match lane]} {
+      dict lappend lane_boxes $lane [$inst getBBox]
+    }
+  }
+  set seeds [dict create]
+  dict for {lane boxes} $lane_boxes {
+    set x [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] + \
+                  [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / 2}]
+    set low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set y [expr {$low > $middle ? $low - $offset : $high + $offset}]
+    dict set seeds $lane [list $x $y]
+  }
+  set seeded 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] ||
+        ![regexp $::env(LANE_PATTERN) [string map {\\ ""} [$inst getName]] match lane] ||
+        ![dict exists $seeds $lane]} {
+      continue
+    }
+    lassign [dict get $seeds $lane] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    incr seeded
+  }
+  puts "lane seeds: $seeded cells of [dict size $seeds] lanes"
+  foreach {prefix x y} [string map {: " "} $::env(UNIT_SEEDS)] {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock] ||
+          ![string equal -length [string length $prefix] $prefix [string map {\\ ""} [$inst getName]]]} {
+        continue
+      }
+      $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+    puts "unit seed $prefix: $count cells at ($x, $y)"
+  }
+  global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+}
 
 # ROOT LOOP
 # The root unit goes into an exclusive fence around the place that the first
 # placement gave it, sized to ROOT_FENCE_DENSITY of its area, and each of its
 # cells is padded to twice its width. That keeps the density around the loop
 # well under the 55% that the rounding ECO needs.
-set dbu [$block getDbUnitsPerMicron]
 set root_prefix "$::env(ROOT_INSTANCE)."
 set root_cells {}
 set root_area 0.0

@@ -15,6 +15,10 @@ load_parasitics repair
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_hold $::env(REPAIR_HOLD_MARGIN)
+
+# Delay cells that hold repair puts on a net into several RAMs can break the
+# slew limit (four did at four lanes, up to 342 ps against 320).
+repair_design
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # put buffers or inverter pairs on a link. They are recorded, so that the
 # ones left without loads can go.
 proc is_repeater {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc link_sinks {net} {
@@ -44,7 +44,7 @@ proc link_sinks {net} {
           lappend si_pins $iterm
         } elseif {[is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
           lappend repeaters $inst
-          set inverts [string match INV* [[$inst getMaster] getName]]
+          set inverts [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
           lappend next [list [[$inst findITerm Y] getNet] [expr {$parity ^ $inverts}]]
         }
       }
@@ -83,8 +83,8 @@ while {[set in_port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
     } else {
       error "chain $index, after [llength $flops] flops: net [$net getName] reaches [llength $si_sinks] SI pins and ports {$port_sinks}"
     }
-    if {[llength $flops] > $::env(SCAN_MAX_LENGTH)} {
-      error "chain $index runs past $::env(SCAN_MAX_LENGTH) flops"
+    if {[llength $flops] > [scan_max_length]} {
+      error "chain $index runs past [scan_max_length] flops"
     }
   }
 
@@ -271,8 +271,8 @@ foreach {port count} [string map {: " "} $::env(SCAN_CHAINS)] {
   set start 0
   for {set part 0} {$part < $count} {incr part} {
     set size [expr {$total / $count + ($part < $total % $count ? 1 : 0)}]
-    if {$size > $::env(SCAN_MAX_LENGTH)} {
-      error "$total flops of $port need more than $count chains of $::env(SCAN_MAX_LENGTH)"
+    if {$size > [scan_max_length $port]} {
+      error "$total flops of $port need more than $count chains of [scan_max_length $port]"
     }
     set members [lrange $walked $start [expr {$start + $size - 1}]]
     set xs [lmap inst $members {lindex [center $inst] 0}]

@@ -101,8 +101,8 @@ foreach {port count} [string map {: " "} $::env(SCAN_CHAINS)] {
   for {set chain 0} {$chain < $count} {incr chain} {
     lappend sizes [expr {$total / $count + ($chain < $total % $count ? 1 : 0)}]
   }
-  if {[lindex $sizes 0] > $::env(SCAN_MAX_LENGTH)} {
-    error "$total flops of $port need more than $count chains of $::env(SCAN_MAX_LENGTH)"
+  if {[lindex $sizes 0] > [scan_max_length $port]} {
+    error "$total flops of $port need more than $count chains of [scan_max_length $port]"
   }
 
   set parts {}

@@ -114,3 +114,20 @@ proc save_stage {stage} {
   write_db $build/$stage/$design.odb
   write_def $build/$stage/$design.def
 }
+
+# The flops that a chain of a clock port may hold: SCAN_MAX_LENGTH is one
+# number for every port, or PORT:BOUND pairs. With no port, the largest bound.
+proc scan_max_length {{port ""}} {
+  set bound $::env(SCAN_MAX_LENGTH)
+  if {[string is integer -strict $bound]} {
+    return $bound
+  }
+  set bounds [dict create {*}[string map {: " "} $bound]]
+  if {$port eq ""} {
+    return [tcl::mathfunc::max {*}[dict values $bounds]]
+  }
+  if {![dict exists $bounds $port]} {
+    error "SCAN_MAX_LENGTH gives no bound for $port"
+  }
+  return [dict get $bounds $port]
+}

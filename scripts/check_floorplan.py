@@ -209,6 +209,32 @@ class Netlist:
         return None
 
 
+class ChainBounds(dict):
+    """Flops a chain may hold, by clock; with one number, the same for every clock."""
+
+    def __init__(self, pairs, default=None):
+        super().__init__(pairs)
+        self.default = default
+
+    def __contains__(self, clock):
+        return self.default is not None or super().__contains__(clock)
+
+    def __missing__(self, clock):
+        if self.default is None:
+            raise KeyError(clock)
+        return self.default
+
+
+def chain_bounds(text):
+    """A chain's flop bound: one number for every domain, or CLOCK:BOUND pairs."""
+    words = text.split()
+    if len(words) == 1 and ":" not in words[0]:
+        return ChainBounds({}, int(words[0]))
+    if not words:
+        raise ValueError(f"no chain bound in '{text}'")
+    return ChainBounds((clock, int(bound)) for clock, bound in (word.split(":") for word in words))
+
+
 def check_chains(report, design, netlist, path, counts, longest, sync_pattern):
     """The stitched chains against their description file."""
     try:
@@ -283,9 +309,11 @@ def check_chains(report, design, netlist, path, counts, longest, sync_pattern):
                  f"{len(wrong_parity)} wrong" + (f", such as {wrong_parity[0]}" if wrong_parity else ""))
     report.check("chain domains", not wrong_clock,
                  f"{len(wrong_clock)} flops off their chain's clock" + (f", such as {wrong_clock[0]}" if wrong_clock else ""))
-    all_lengths = [n for sizes in lengths.values() for n in sizes]
-    report.check("chain length", all_lengths and max(all_lengths) <= longest,
-                 f"longest {max(all_lengths) if all_lengths else 0}, limit {longest}")
+    bounds = chain_bounds(longest)
+    over = [clock for clock, sizes in lengths.items() if clock not in bounds or max(sizes) > bounds[clock]]
+    report.check("chain length", bool(lengths) and not over,
+                 ", ".join(f"{clock} longest {max(lengths[clock])}, limit {bounds[clock] if clock in bounds else 'none'}"
+                           for clock in sorted(lengths)) or "no chains")
     spread = {clock: max(sizes) - min(sizes) for clock, sizes in lengths.items()}
     report.check("chain balance", all(gap <= 1 for gap in spread.values()),
                  ", ".join(f"{clock} {min(lengths[clock])} to {max(lengths[clock])}" for clock in sorted(lengths)))
@@ -314,7 +342,7 @@ def main():
     parser.add_argument("--scan", action="store_true")
     parser.add_argument("--chains", help="chain description file of the stitched chains")
     parser.add_argument("--chain-counts", default="", help="chains per clock port, such as 'clk_core:28 clk_cfg:1'")
-    parser.add_argument("--chain-max", type=int, default=1000)
+    parser.add_argument("--chain-max", default="1000", help="flops a chain: one number, or CLOCK:BOUND pairs")
     parser.add_argument("--sync-first", default="*first_stage*", help="synchronizer first stages, as a pattern")
     parser.add_argument("--root")
     parser.add_argument("--root-density", type=float, default=0.55)

@@ -13,14 +13,21 @@ UNITS = [
     ("capture", "#1f77b4", ("u_capture.",)),
     ("snapshot", "#7fb2dc", ("u_snapshot.",)),
     ("features", "#2ca02c", ("u_features.",)),
-    ("lane 0", "#ff7f0e", ("u_lane[0].",)),
-    ("lane 1", "#f2b134", ("u_lane[1].",)),
     ("solver", "#9467bd", ("u_solver.",)),
     ("coefficients", "#17becf", ("u_coefficients.", "u_coefficient_memory.")),
     ("control", "#8c564b", ("u_control.", "u_registers_", "u_core_reset", "u_cfg_reset", "u_sample_reset")),
     ("root unit", "#d62728", ("u_solver.u_root.",)),  # last, so it is drawn over the solver
 ]
 UNLABELLED = ("unlabelled", "#b0b0b0")
+LANE_FILLS = ["#ff7f0e", "#f2b134", "#e377c2", "#bcbd22", "#ff9896", "#c5b0d5"]
+
+
+def add_lanes(lanes):
+    """The lanes join the legend after the feature generator, one colour each."""
+    if not 1 <= lanes <= len(LANE_FILLS):
+        raise ValueError(f"{lanes} lanes, the legend has colours for 1 to {len(LANE_FILLS)}")
+    position = [unit[0] for unit in UNITS].index("features") + 1
+    UNITS[position:position] = [(f"lane {lane}", LANE_FILLS[lane], (f"u_lane[{lane}].",)) for lane in range(lanes)]
 
 # RAM master, legend name, fill, outline
 MACROS = [
@@ -176,9 +183,11 @@ def main():
     parser.add_argument("--fence", required=True, help="region of the root unit")
     parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
     parser.add_argument("--max-unlabelled", type=float, default=0.10, help="share of standard cells")
+    parser.add_argument("--lanes", type=int, required=True, help="correlation lanes, each a unit of the legend")
     args = parser.parse_args()
 
     try:
+        add_lanes(args.lanes)
         sizes = read_lef_sizes(args.lef)
         design = read_def(args.def_file)
     except (OSError, ValueError) as error:

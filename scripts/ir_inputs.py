@@ -14,11 +14,19 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl file to write")
     args = parser.parse_args()
 
+    # the sources stand in the configuration or in a file that it includes
     with open(args.config, "rb") as file:
         config = tomllib.load(file)
     with open(args.limits, "rb") as file:
         limits = tomllib.load(file)
-    sources = config.get("power", {}).get("sources", {})
+    included = config.get("include", [])
+    sources = dict(config.get("power", {}).get("sources", {}))
+    for name in [included] if isinstance(included, str) else included:
+        with open(name, "rb") as file:
+            for net, points in tomllib.load(file).get("power", {}).get("sources", {}).items():
+                if net in sources:
+                    sys.exit(f"{name}: sources of {net} given twice")
+                sources[net] = points
     ram_mw = limits.get("power", {}).get("macro_mw", {})
     drop_limit = limits.get("limits", {}).get("ir_drop_pct")
     if not sources or not ram_mw or drop_limit is None:

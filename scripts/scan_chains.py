@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import chain_bounds
+
 PASS_CELLS = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 CLOCK_GATES = re.compile(r"^ICG")
@@ -443,7 +445,7 @@ def main():
     parser.add_argument("--write-description", type=Path,
                         help="write the chain description of the DEF here, only if no fault is found")
     parser.add_argument("--chain-counts", default="", help="CLOCK:COUNT pairs in chain order, such as clk_core:28")
-    parser.add_argument("--max-length", type=int, default=0)
+    parser.add_argument("--max-length", default="", help="flops a chain: one number, or CLOCK:BOUND pairs")
     parser.add_argument("--sync-first", default="", help="pattern of flops on which no chain may end")
     args = parser.parse_args()
 
@@ -497,9 +499,12 @@ def main():
             for index, (clock, chain) in enumerate(zip(expected, chains)):
                 if chain.flops and chain.clock != clock:
                     faults.append(f"chain {index}: clock {chain.clock}, the settings give {clock}")
+        bounds = chain_bounds(args.max_length) if args.max_length else {}
         for index, chain in enumerate(chains):
-            if args.max_length and len(chain.flops) > args.max_length:
-                faults.append(f"chain {index}: {len(chain.flops)} flops, more than {args.max_length}")
+            if args.max_length and chain.flops and chain.clock not in bounds:
+                faults.append(f"chain {index}: no bound for clock {chain.clock} in '{args.max_length}'")
+            elif args.max_length and len(chain.flops) > bounds[chain.clock]:
+                faults.append(f"chain {index}: {len(chain.flops)} flops, more than {bounds[chain.clock]} ({chain.clock})")
             if chain.flops and args.sync_first and fnmatch.fnmatchcase(chain.flops[-1], args.sync_first):
                 faults.append(f"chain {index}: ends on synchronizer stage {chain.flops[-1]}")
         if args.description:

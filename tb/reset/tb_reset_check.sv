@@ -17,7 +17,7 @@ module tb_reset_check;
   localparam logic [15:0] ADDRESS_ERROR   = 16'h0003;
   localparam logic [15:0] ADDRESS_LENGTH  = 16'h0005;
 
-  localparam logic [31:0] ID_BASE      = 32'hD9DA_0002;  // two lanes, REVISION in bits 15:8
+  localparam logic [31:0] ID_BASE      = 32'hD9DA_0000;  // REVISION in bits 15:8, lanes in bits 7:0
   localparam logic [31:0] SAMPLE_RESET = 32'h10;
   localparam logic [31:0] CORE_RESET   = 32'h20;
   localparam logic [31:0] ERROR_ALL    = 32'h7F;
@@ -25,14 +25,20 @@ module tb_reset_check;
   localparam logic [31:0] CAPTURE      = 32'd1;
   localparam logic [31:0] PHASE_MASK   = 32'h7;
 
-  // REVISION
+  // REVISION AND LANES
   // The rounded revision reads REVISION = 1 in the ID register (+revision=1).
+  // The lane count comes from the flow (+lanes=N, which the Makefile sets
+  // from its lane count), so that the ID is checked against a value given
+  // apart from the design; a run without it fails.
   int          revision = 0;
+  int          lanes    = 0;
   logic [31:0] id_value;
 
   initial begin
     void'($value$plusargs("revision=%d", revision));
-    id_value = ID_BASE | (32'(revision) << 8);
+    if (!$value$plusargs("lanes=%d", lanes) || !(lanes inside {2, 4}))
+      $fatal(1, "RESET FAIL +lanes=2 or +lanes=4 must give the expected lane count");
+    id_value = ID_BASE | (32'(revision) << 8) | 32'(lanes);
   end
 
   // DUT
