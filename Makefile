@@ -442,7 +442,9 @@ ECO_TOP_LAYER    = M4
 # come closer to a clock trunk than the trunk's double-spacing rule. The
 # splice lists them in its log instead of failing.
 ECO_SPLICE_ARGS = --allow-rule-spacing
-export ECO_REVISION ECO_CELLS ECO_BOTTOM_LAYER ECO_TOP_LAYER
+# with 1, a gate may also take a spare of the same cell in another flavor
+ECO_ANY_FLAVOR ?= 1
+export ECO_REVISION ECO_CELLS ECO_BOTTOM_LAYER ECO_TOP_LAYER ECO_ANY_FLAVOR
 
 .PHONY: eco eco-synth
 eco: $(ECO_BUILD)/$(DESIGN).gds $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/design.json $(ECO_NETLIST)
@@ -491,7 +493,7 @@ ECO_INPUTS = $(BUILD)/final/$(DESIGN).odb $(ECO_ADDED) $(SDC_FILE) flow/setup.tc
 
 $(ECO_BUILD)/inputs.sha: $(ECO_ADDED) FORCE
 	test -s $(BUILD)/final/$(DESIGN).odb || { echo "no final database $(BUILD)/final/$(DESIGN).odb"; exit 1; }
-	$(call digest,$(ECO_INPUTS),$(FINAL_SETTINGS) ROOT_INSTANCE SPARE_CLUSTER_FLAVOR ECO_CELLS ECO_REVISION ECO_BOTTOM_LAYER ECO_TOP_LAYER ECO_SPLICE_ARGS)
+	$(call digest,$(ECO_INPUTS),$(FINAL_SETTINGS) ROOT_INSTANCE SPARE_CLUSTER_FLAVOR ECO_CELLS ECO_REVISION ECO_BOTTOM_LAYER ECO_TOP_LAYER ECO_SPLICE_ARGS ECO_ANY_FLAVOR)
 
 $(ECO_BUILD)/$(DESIGN).odb $(ECO_BUILD)/$(DESIGN).v $(ECO_BUILD)/eco.rpt &: $(ECO_BUILD)/inputs.sha
 	rm -f $(ECO_BUILD)/routed.def
@@ -762,8 +764,9 @@ ci:
 # The whole sign-off of both revisions, the base on the final layout and the
 # rounded one on the ECO's, then the project's own checks and the cycle-exact
 # compare on each. The two runs go one after the other: side by side on
-# 48 GB, the router's rule check of one run was killed for want of memory. Every run and check goes on when
-# an earlier one fails, and the target fails if any did.
+# 48 GB, the router's rule check of one run was killed for want of memory.
+# Every run and check goes on when an earlier one fails, and the target fails
+# if any did.
 SIGNOFF_DIR        = $(BUILD)/signoff/full
 SIGNOFF_FLAGS      = --record
 ECO_SIGNOFF_CONFIG = signoff/$(LEVEL)_eco.toml
@@ -779,9 +782,12 @@ ECO_CHECKS         = RESET_NETLIST=$(ECO_NETLIST) RESET_RTL='$(ECO_RTL_FILES)' R
 # change of the ECO stage that leaves the base as it is.
 SIGNOFF_REVISIONS ?= base rounded
 
-# the compare reads the base's routed netlist, which the hand-off rules write
-signoff: final layout_checks eco $(BUILD)/handoff/$(DESIGN).v
+# The compare reads the base's routed netlist, which the hand-off rules
+# write. The layout's own checks run first and, like every later check, do
+# not stop the sign-off runs when they fail.
+signoff: final eco $(BUILD)/handoff/$(DESIGN).v
 	status=0; \
+	$(MAKE) --no-print-directory layout_checks || status=1; \
 	$(if $(filter base,$(SIGNOFF_REVISIONS)),signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1;) \
 	$(if $(filter rounded,$(SIGNOFF_REVISIONS)),signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_CORES) \

@@ -221,11 +221,21 @@ SCAN_MAX_LENGTH = clk_core:1120 clk_sample:1000 clk_cfg:1000
 # 8 snapshot RAMs, 24 accumulator register files with two clock pins each, 2 coefficient RAMs
 RAM_CLOCK_PINS  = clk_core:58
 # Unseeded, the placer put lanes 2 and 3 each beside the other's RAMs. With
-# the lanes seeded alone, the solver went to the middle of the die. Each lane
-# now starts in front of its own RAMs, and the solver between the lanes and
-# the east edge, beside the coefficient RAMs (runs/derivative.rst).
+# the lanes seeded alone, the solver went to the middle of the die, and with
+# the solver seeded too, lane 0 filled the corridor between the snapshot
+# tiers. Each lane now starts in front of its own RAMs, the feature
+# generator in that corridor and the solver between the lanes and the east
+# edge, beside the coefficient RAMs (runs/derivative.rst).
 LANE_SEED       = 20
-UNIT_SEEDS      = u_solver.:272:100
+UNIT_SEEDS      = u_features.:70:100 u_solver.:272:100
+# Leaf clusters of 60 um gave 41 ps of skew and 372 ps of insertion on this
+# placement, 40 um gave 31 and 324 ps, and 30 um 29 and 351 ps.
+CTS_CLUSTER_DIAMETER = 40
+# The root unit's result registers are clocked up to 47 ps before its
+# partial result registers. With LVT grid spares on the rounding path the
+# rounded revision missed setup by 10 ps in the flow, so the change takes
+# only the cluster's SLVT spares (+24.5 ps).
+ECO_ANY_FLAVOR  = 0
 else
 $(error LANES is 2 for the block or 4 for the four-lane derivative, not $(LANES))
 endif

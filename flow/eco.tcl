@@ -334,11 +334,13 @@ for {set round 0} {$round < 20} {incr round} {
 set pairs {}
 foreach gate $gates {
   lassign $gate master name
-  # A spare of the same cell in another threshold flavor serves too.
+  # A spare of the same cell in another threshold flavor serves too, unless
+  # ECO_ANY_FLAVOR is 0.
   set candidates {}
   regexp {^(.*_ASAP7_75t_)} $master -> stem
+  set wanted [expr {$::env(ECO_ANY_FLAVOR) ? "$stem*" : $master}]
   dict for {spare_master spares} $free {
-    if {[string match $stem* $spare_master]} {
+    if {[string match $wanted $spare_master]} {
       lappend candidates {*}$spares
     }
   }

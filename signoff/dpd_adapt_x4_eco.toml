@@ -13,10 +13,10 @@ def = "$build/eco/dpd_adapt.def"
 gds = "$build/eco/dpd_adapt.gds"
 
 # FROZEN
-# A metal-only change: every cell of the base stays as and where it is,
-# spares included. New wires and vias stay on M1 to M4 and V1 to V3, but the
-# changed nets lose their old routes, and 29 of them had climbed to M5 or M6
-# in the base, so V4 to M6 change too. The layers from V6 up keep their masks.
+# A metal-only change, as in the block's rounded revision: every cell of the
+# base stays as and where it is, spares included. New wires and vias stay on
+# M2 to M4, the changed nets lose their old routes, and the layers from V6 up
+# keep their masks.
 [frozen]
 start = "$build/final/dpd_adapt.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
