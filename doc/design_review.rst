@@ -161,3 +161,54 @@ A second reading of the plan against the requirements gave three more cases.
        accepted (STATUS.PUSH_HELD), other phases may run, and PUSH is
        refused meanwhile.
      - ``test=abort``
+
+Four-lane derivative
+--------------------
+
+The plan of the four-lane derivative (``dpd_adapt_x4``) against the block's
+bounds gave four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The reset testbench holds the two-lane ID (0xD9DA_0002) as a
+       constant, so at four lanes it fails on a correct design, and a
+       bench that read the lane count from the ID itself would check
+       nothing.
+     - moderate
+     - The expected lane count comes from the flow (``+lanes=N``, set from
+       the flow's lane count). A run without it fails.
+     - ``make check-reset`` at both lane counts, and once with a wrong
+       lane count, where it must fail
+   * - 18
+     - The core domain holds about 31,000 flops at four lanes, and its 28
+       chains cannot keep the bound of 1,000 flops each.
+     - moderate
+     - A bound for each domain: 1,120 flops in a core chain, 1,000 in a
+       sample or configuration chain. Shift time grows by about 12%.
+     - ``make check-scan`` and the floorplan check's chain length, both
+       with the bound of each domain
+   * - 19
+     - Six lanes meet the throughput goal too (204 cycles per sample,
+       1,224 lane cycles), so a six-lane build could pass for the
+       derivative.
+     - minor
+     - The derivative's limits hold the lane count at exactly four.
+     - sign-off's goal ``bench_lanes`` (a six-lane bench run fails it)
+   * - 20
+     - The lane count record gives about 104,700 placed instances at four
+       lanes. The tree, hold buffers and spares come on top, and nothing
+       bounds the routed count below the cell ceiling of 160,000.
+     - moderate
+     - A routed budget of 118,000 instances, spares, clock buffers and
+       hold buffers included, with at most 6,000 hold buffers of which at
+       most 2,000 on scan links.
+     - the derivative's cell check and hold table on the final layout
+

@@ -24,24 +24,36 @@ count comes nearest 80,000. That is two lanes (78,201 placed instances,
 against 104,722 at four), so ``LANES = 2`` is the default. The first
 synthesis run record gives the counts at every lane count.
 
+The top's ``LANES`` default is the define ``DPD_LANES``, two unless a design
+description sets it. The four-lane derivative (``dpd_adapt_x4``) is the same
+RTL with ``DPD_LANES`` at 4, on an outline of its own, for a transceiver that
+must retrain its predistortion twice as fast.
+
 .. list-table::
    :header-rows: 1
 
    * - Quantity
-     - Value at two lanes
+     - Block, two lanes
+     - Derivative, four lanes
    * - snapshot
      - 64 to 4,096 samples, 8 RAMs of 256 x 128
+     - the same
    * - accumulators
      - 1,224 complex entries, E = 612 per lane in 5 banks, 10 RAMs of
        128 x 64 per lane, 20 in all
+     - E = 306 per lane in 3 banks, 6 RAMs per lane, 24 in all
    * - coefficients
      - 48, in 2 RAMs of 32 x 46
+     - the same
    * - RAM macros
      - 30
+     - 34
    * - accumulate throughput
      - one sample every E = 612 core cycles (1.79 ms at 4,096 samples)
+     - one sample every 306 core cycles (0.90 ms at 4,096 samples)
    * - solve
      - 28,844 core cycles when no pivot error stops it
+     - the same
 
 The RAM count follows the lane count: 24 accumulator RAMs at three, four or
 six lanes (34 macros in all), and 20 at two lanes, where 612 entries need five

@@ -413,6 +413,30 @@ worst hold slack.
      - 0
      - 0
      - 33,094.4 (0.690)
+   * - ``derivative.rst``, four lanes, lanes spread, no seeds
+     - repair stage; lanes 1 and 3 flush with the east edge
+     - 26.7
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - not read
+   * - ``derivative.rst``, four lanes packed, no seeds
+     - final layout; lanes 2 and 3 beside each other's RAMs, 4 slew limits over at sign-off; sign-off slack +35.1 ps, hold +7.1 ps
+     - 30.7
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+   * - ``derivative.rst``, lane, feature and solver seeds, 40 um leaf clusters, commit ``2777606``
+     - final layout, 3,658 hold buffers, 116,290 instances, tree skew 31.0 ps; rounded revision on SLVT spares
+     - 24.5
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - 40,528.5 (0.699)
 
 Areas marked synthesized include the macros (18,113.5 um2 at four and six
 lanes, 16,990.0 um2 at two). Placed areas are all cells and macros after

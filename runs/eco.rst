@@ -9,6 +9,70 @@ writes every product to ``build/eco``. The patch (``eco/rounding.patch``) and
 the patched RTL's synthesis, which is the reference of every check, are as
 in release 1.1.
 
+Release 1.3: the four-lane derivative
+-------------------------------------
+
+``make LANES=4 eco`` makes the derivative's rounded revision
+(``dpd_adapt_x4_eco``) from its final layout with the method of release 1.2
+below, on the derivative's own spares. Two changes to ``flow/eco.tcl`` came
+with it, neither of which moves the block's ECO (its DEF is unchanged byte
+for byte, ``make check-block-layout``):
+
+* The walk back from ``result[i]`` follows hold delay cells and clock
+  inverters between ``partial_result[i]`` and its reader, and a net that
+  one gate reads on two pins. On the derivative's first layouts the reader
+  of ``partial_result[14]`` sat behind an OR2 whose output fed both
+  ``A`` pins of an AO32, and the walk stopped there.
+* ``ECO_ANY_FLAVOR = 0`` keeps the change on the cluster's SLVT spares. On
+  the derivative the root unit's result registers are clocked up to 47 ps
+  before its partial result registers, and with two LVT grid spares on the
+  path from ``partial_result[1]`` to ``result[11]`` the revision missed
+  setup by 10.0 ps in the flow. The block keeps 1.
+
+Figures from ``make LANES=4 eco`` on commit ``2777606`` (``edit.rpt``,
+``eco.rpt``, ``eco_route.rpt``, ``slack.rpt``, and ``make LANES=4
+spare-report`` with ``SPARE_DEF`` set to the ECO's DEF):
+
+===================================  ==========================================
+item                                  value
+===================================  ==========================================
+cells added, removed, moved, resized  0, 0, 0, 0
+gates on spares                       173, all in the SLVT root cluster
+REVISION                              bit 0 on ``spare_revision0_high``
+nets routed                           284 with two pins or more (285 nets
+                                      whose wires changed)
+router violations                     0
+gate farthest from its wanted place   17.2 um
+shapes inside a trunk's spacing rule  8, at the default spacing (``splice.log``)
+===================================  ==========================================
+
+Spares used, by cell (all SLVT): INVx1 41, INVx2 4, NAND2x1 16, NAND2x2 2,
+NOR2x1 20, AND2x2 18, OR2x2 3, AOI21x1 11, OAI21x1 6, AO21x1 8, OA21x2 6,
+AOI22x1 14, OAI22x1 12, XOR2x1 5, XNOR2x1 6, MAJx2 1. Left for a second
+change: 187 cells of the root cluster, 7 revision cells, and all 1,000
+free cells of the 50 grid modules (``spare_report.rpt``, counted as
+``make spare-report`` counts them).
+
+Layers: of the 284 routed nets, 110 had wires in the base, on M1 to M4 and
+on M5 for two of them. The new wires lie on M2 to M4 with their V1 landings
+(a comparison of the two DEFs' wiring of those nets, by hand), so V1 to V4
+and M1 to M5 change and V6 to M9 do not. ``signoff/dpd_adapt_x4_eco.toml``
+holds V6 to M9 in ``layers``, as the block's does.
+
+Timing in the flow at the slow corner, before and after:
+
+=======================================  ==========  ==========
+path                                     base (ps)   rounded (ps)
+=======================================  ==========  ==========
+worst setup, every clock                 +24.5       +24.5
+worst hold, fast corner                  +11.1       +11.1
+root loop, remainder to remainder        +91.4       +57.2
+rounding path into ``result``            --          +105.0
+ID register read of REVISION             --          +71.3
+=======================================  ==========  ==========
+
+The whole sign-off of both revisions is in ``runs/signoff.rst``.
+
 Release 1.2: metal-only ECO on spares
 -------------------------------------
 

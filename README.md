@@ -9,6 +9,9 @@ correlation lanes, factors it in place by Cholesky with a digit-by-digit
 root-and-reciprocal unit, and pushes 48 complex coefficients to the actuator
 on its east edge. It is one flat block in ASAP7 with a core clock of 714 ps
 (1.4 GHz), and eight copies of its database are placed on the transceiver.
+A four-lane derivative, `dpd_adapt_x4`, is the same RTL with four lanes on
+an outline of its own, for a transceiver that must retrain twice as fast
+(see [Four-lane derivative](#four-lane-derivative)).
 
 ![Floorplan by unit](doc/floorplan.png)
 
@@ -229,6 +232,42 @@ sign-off and the testbench asked for. After freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
 message.
 
+## Four-lane derivative
+
+![Floorplan of the derivative by unit](doc/floorplan_x4.png)
+
+`dpd_adapt_x4` sets `DPD_LANES` to 4 in its design description
+(`designs/dpd_adapt_x4.json`), which the top's `LANES` default reads: 306
+cycles per sample, about 0.9 ms for a full snapshot, and 34 RAMs (8
+snapshot, 24 accumulator, 2 coefficient). Its rounded revision is
+`dpd_adapt_x4_eco`. `make LANES=4 TARGET` builds and checks it in
+`build/x4` with every target of the block; the settings that differ are at
+the end of `flow/config.mk`, and the plan and the runs that decided the
+layout are in `runs/derivative.rst`.
+
+- Outline: 299.16 x 200.88 um die (60,095 um2), core 294.84 x 196.56 um at
+  exactly 3:2, 0.6569 starting utilization of the four-lane netlist.
+- RAMs follow the data flow: snapshot RAMs west beside the capture input,
+  each lane's six accumulator RAMs as three facing pairs on the north
+  (lanes 0 and 1) or south edge (lanes 2 and 3), the coefficient RAMs east.
+  The pins are in the block's windows. Each lane's logic, the feature
+  generator and the solver are seeded where the plan puts them, and the
+  solver and the root fence stand between the lanes and the east edge.
+- Channels stay at the block's 8.64 um, sized from a congestion map of the
+  derivative's global route (`make LANES=4 congestion-map`).
+- Grid and bumps extend over the larger die at the block's pitch and
+  offsets (`signoff/dpd_adapt_x4_bumps.toml`).
+- Scan: 32 chains, core chains of at most 1,120 flops (1,108 used), sample
+  and configuration chains of at most 1,000.
+- Spare cells follow the block's plan: 1,430 (1.25%), every register
+  outside the RAM channels within 21.2 um of a module.
+- The rounded revision takes only the root cluster's SLVT spares.
+
+The block's layouts are unchanged by all of this: `make
+check-block-layout` compares the block's final and ECO layouts with release
+1.2's digests (`runs/release_1_2.sha`), the DEF byte for byte and the GDS
+without the writer's dates.
+
 ## Building and testing
 
 The project needs the machine's sign-off command `signoff`, the tools listed
@@ -242,18 +281,18 @@ The test command, which `.ci/run` runs, is:
 
     make ci
 
-It runs the reference model's checks and the root unit's testbench, the
-sign-off groups on the sources (lock, design, bench, coverage, mutants), the
-flow to the final layout with its own checks, sign-off's early check on the
-placed design, sign-off's slack check on the routed layout, equivalence of
-both netlists with the one-gate negative case, the reset and scan
-simulations, and the rounding ECO with its equivalence, changed registers and
-root unit testbench. The metal-only ECO of release 1.2 takes about 3 of
-those minutes, as the placed ECO did, and CI was not rerun on release 1.2's
-commits. From a clean checkout of commit `c5c3539` it took 30
-minutes on 15 cores, beside two DRC runs of three cores each, and rebuilt
-the final layout of release 1.1 byte for byte (26 minutes at `5a5430f`, the
-flow of release 1.0, under the same load). The
+For the block it runs the reference model's checks and the root unit's
+testbench, the sign-off groups on the sources (lock, design, bench,
+coverage, mutants), the flow to the final layout with its own checks,
+sign-off's early check on the placed design, sign-off's slack check on the
+routed layout, equivalence of both netlists with the one-gate negative case,
+the reset and scan simulations, and the rounding ECO with its equivalence,
+changed registers and root unit testbench. Beside it, the four-lane
+derivative runs sign-off's lock, design and bench groups and its flow at
+full size through detailed routing, with its log in
+`build/ci_derivative.log`. From a clean clone of commit `3f8118c` it took
+33 minutes on 15 cores, beside two layout runs of eight threads, and passed
+both parts. The
 cycle-exact compare (about ten minutes for both revisions) and the hand-off
 read-back run outside CI, in `make signoff` and `make check-handoff-sdc`.
 
@@ -261,7 +300,10 @@ Other targets:
 
 | Command | Result |
 | --- | --- |
-| `make final layout_checks` | routed, filled layout, GDS and picture in `build/final`, with the clock, cell and floorplan checks of each stage |
+| `make LANES=4 ...` | any target for the four-lane derivative, in `build/x4` |
+| `make final layout_checks` | routed, filled layout, GDS and picture in `build/final`, with the clock, cell and floorplan checks of each stage and the design rule limits of the final layout |
+| `make check-block-layout` | the block's final and ECO layouts, DEF and GDS, against release 1.2's digests |
+| `make congestion-map` | the global route's guides counted per gcell and layer against the free tracks, with a table of the channels between RAMs and a picture, in `build/grt/congestion_map.*` |
 | `make handoff` | database, DEF, GDS, LEF, Liberty at three corners, netlist, SPEF, stand-alone SDC per mode and corner, pin order and scan chain description of the base in `build/handoff` and of the rounded revision in `build/eco/handoff` |
 | `make check-handoff-sdc` | each hand-off SDC read back in a clean timing session, against the project constraints in the same session |
 | `make eco_trial` | the rounding ECO's logic timed on the placed database |
@@ -291,6 +333,7 @@ GDS and the pictures of the final layout follow the same rule.
 | `flow/` | layout scripts and settings (`config.mk`) |
 | `scripts/` | the project's own checks |
 | `eco/` | the rounding patch, the logic that the ECO adds, and the trial |
-| `signoff/` | sign-off configurations and locked limits |
+| `designs/` | design description of the four-lane derivative |
+| `signoff/` | sign-off configurations of both levels and revisions, their shared settings and bumps, and the locked limits |
 | `runs/` | records of the runs that decided something |
 | `tools/` | tool include, synthesis script and tool notes |
