@@ -69,16 +69,28 @@ and clocks, resets and scan north, each of the last two east of the lanes
 
 **Channels.** A facing pair of accumulator RAMs puts 420 signal pins into
 the channel between them, 33.6 um long, and a snapshot pair 534 into 84 um.
-We sized the channels from a congestion map of the first four-lane global
-route (``make LANES=4 congestion-map``: the router's guides counted per
-gcell and layer against the tracks that RAM obstructions and straps leave).
-At the block's 8.64 um every lane and snapshot channel ran below the die's
-mean on the layers that carry traffic along it (M5 and M7 means at most
-0.25), the pins escaped on M4 without a gcell over capacity (peak 1.00),
-and the few gcells over capacity were M2 and M3 cells at channel ends, at
-most 3.4% of a channel. Widening would buy nothing, and the two east-end
-lane channels (mean 0.21) were the only ones that might narrow, which we did
-not try without a detailed route. The channels stay at 8.64 um.
+We sized the channels from a congestion map of the four-lane global route
+(``make LANES=4 congestion-map``: the router's guides counted per gcell and
+layer against the tracks that RAM obstructions and straps leave), first on
+the unseeded layout and again on the final one. At the block's 8.64 um the
+layers that carry traffic along a channel stay lightly used (M5 and M7
+means at most 0.28 and 0.39 in the snapshot channels, 0.26 and 0.31 in the
+lane channels), the pins escape on M4 without a gcell over capacity (peak
+1.00), and the gcells over capacity are M2 and M3 cells at the channel
+ends, at most 26 of a lane channel's 885 and 27 of a snapshot channel's
+2,205. Widening would buy nothing. Narrowing was not tried without a
+detailed route, so the channels stay at 8.64 um. The router itself reports
+no overflow on any layer (``build/x4/grt/grt.log``). The map of the final
+layout, drawn by ``scripts/congestion_map.py``, is ``doc/congestion_x4.png``
+(worst layer per gcell: blue to red up to full, magenta above)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M2             1223388        186548           15.25%             0 /  0 /  0
+    M3             1859127        481463           25.90%             0 /  0 /  0
+    M4             1394845        413827           29.67%             0 /  0 /  0
+    M5             1762049        319641           18.14%             0 /  0 /  0
+    M6             1514761        413660           27.31%             0 /  0 /  0
+    M7             1599748        269604           16.85%             0 /  0 /  0
 
 **Power.** The grid and the bump array extend over the larger die at the
 block's pitches and offsets: M9 straps every 10 um, so each VDD bump at

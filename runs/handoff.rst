@@ -602,3 +602,32 @@ slow setup 25.96 ps, func fast hold 10.36 ps). Sign-off on the same base reads
 +25.8 ps of setup and +10.4 ps of hold (``signoff run --only
 slack,electrical``), so the hand-off SDC's fast-corner hold equals sign-off's.
 The largest kind difference left is shift-mode slow setup, 0.06 ps.
+
+Release 1.3: the four-lane derivative
+-------------------------------------
+
+``make LANES=4 handoff`` writes the same views of both revisions of the
+derivative into ``build/x4/handoff`` and ``build/x4/eco/handoff``, from
+layouts equal byte for byte to those of the release run (commit
+``2777606``). The Liberty views are about 1.25 MB a corner, the SPEF
+256 MB, the netlist 17.2 MB and the scan description 3.9 MB.
+``make LANES=4 check-handoff-sdc`` reads every stand-alone SDC back against
+the project constraints, within 0.66 ps on the base::
+
+    revision  mode   corner check    flow_ps  project_ps  handoff_ps  diff_ps
+    base      func   fast   hold        9.77        9.75        9.75     0.00
+    base      func   fast   setup     194.05      193.43      194.09     0.66
+    base      func   slow   hold       29.89       29.87       29.87     0.00
+    base      func   slow   setup      31.06       31.95       31.95     0.00
+    base      shift  fast   hold        9.77        9.75        9.75     0.00
+    base      shift  fast   setup    4529.37     4538.15     4538.14    -0.01
+    base      shift  slow   hold       29.89       29.87       29.87     0.00
+    base      shift  slow   setup    4380.57     4392.97     4392.95    -0.02
+    base: all 8 worst slacks within 1.0 ps
+
+The rounded revision reads the same hold figures and setup within 0.43 ps
+of its project constraints (``eco: all 8 worst slacks within 1.0 ps``, func
+slow setup 31.95 ps, func fast setup 193.00 ps against 192.57 ps). The
+fast-corner functional setup is the largest difference at both lane counts
+and in both revisions; we did not trace its cause, since it is far from
+critical and inside the tolerance.
