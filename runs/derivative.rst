@@ -160,6 +160,88 @@ of the final stage) unless sign-off is named.
   spares (``ECO_ANY_FLAVOR = 0``) gave +24.5 ps, the base's own worst
   slack. The block keeps its setting and its release 1.2 ECO.
 
+Result
+------
+
+The base revision from the release run (``make LANES=4 signoff`` on a clean
+clone of commit ``2777606``, ``build/x4/signoff/full/report.json``) and the
+flow's own checks on the same layout (``make LANES=4 layout_checks
+hold-table spare-report``, identical DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Base revision
+   * - sign-off verdict
+     - PASS
+     - OPEN, 27 passed, ir open (tool row)
+   * - setup, worst of every mode and corner
+     - at least +20 ps at SS
+     - +31.95 ps (func, SS)
+   * - hold, worst of every mode and corner
+     - at least +5.0 ps at FF
+     - +9.75 ps (func, FF)
+   * - routed instances (own count)
+     - at most 118,000
+     - 116,290
+   * - placed cells (sign-off's count)
+     - --
+     - 116,256
+   * - hold buffers, of them on scan links
+     - at most 6,000 and 2,000
+     - 3,658 and 842
+   * - core tree at SS, own script (skew, insertion)
+     - 30 ps, 340 ps
+     - 31.0 ps (missed by 1.0 ps), 323.8 ps
+   * - core tree, sign-off's figures (skew, latency)
+     - --
+     - 29.4 ps, 304.9 ps
+   * - SLVT share
+     - at most 32%
+     - 15.8%
+   * - signal layers
+     - M1 to M7
+     - M2 to M7
+   * - final utilization
+     - --
+     - 0.699
+   * - die
+     - at most 60,500 um2
+     - 60,095 um2
+   * - lanes, cycles per sample
+     - 4, 306
+     - 4, 306
+   * - scan chains
+     - 32, core chains at most 1,120
+     - 32; core 1,108, sample 777, configuration 139
+   * - spare cells
+     - about 1%
+     - 1,430 (1.25%)
+   * - power at TT
+     - --
+     - 329.0 mW, of which RAMs 284.0 mW
+
+Worst paths of each mode and corner (sign-off's ``slack`` check; shift mode
+has the same hold paths, and its setup paths start at the register port)::
+
+    setup/func/SS  0.031953 ns  u_lane[3].u_lane.value_j[9]/QN to u_lane[3].u_lane.u_product.ac[1][24]/D
+    hold/func/SS   0.029872 ns  u_lane[1].u_lane.value_j[28]/QN to u_lane[1].u_lane.value_i[18]/SI
+    setup/func/TT  0.15264 ns   coef_ready to u_coefficients.slot[97]/D
+    hold/func/TT   0.017853 ns  u_lane[1].u_lane.value_j[28]/QN to u_lane[1].u_lane.value_i[18]/SI
+    setup/func/FF  0.19415 ns   scan_in[14] to u_lane[3].u_lane.g_half[0].g_entry[3].value[31]/SI
+    hold/func/FF   0.009752 ns  u_lane[1].u_lane.read_address[4]/QN to u_lane[1].u_lane.g_bank[0].u_real.u_ram/raddr_in[4]
+    setup/shift/SS 4.4957 ns    reg_addr[14] to u_registers_cfg.address_q[14]/D
+    setup/shift/TT 4.5598 ns    reg_addr[14] to u_registers_cfg.address_q[14]/D
+    setup/shift/FF 4.5952 ns    reg_addr[14] to u_registers_cfg.address_q[14]/D
+
+The function group ran at four lanes in the same run: bench (12 runs),
+coverage (99.7% of lines, 99.5% of branches), mutants (29 of 30 caught, 20
+of 20 in control logic; the survivor is the block's, ``features_start``
+stuck at 0) and gate simulation (24 runs on the synthesized and final
+netlists from three random starts and all ones) pass.
+
 Block unchanged
 ---------------
 

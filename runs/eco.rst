@@ -33,18 +33,18 @@ Figures from ``make LANES=4 eco`` on commit ``2777606`` (``edit.rpt``,
 ``eco.rpt``, ``eco_route.rpt``, ``slack.rpt``, and ``make LANES=4
 spare-report`` with ``SPARE_DEF`` set to the ECO's DEF):
 
-===================================  ==========================================
-item                                  value
-===================================  ==========================================
-cells added, removed, moved, resized  0, 0, 0, 0
-gates on spares                       173, all in the SLVT root cluster
-REVISION                              bit 0 on ``spare_revision0_high``
-nets routed                           284 with two pins or more (285 nets
-                                      whose wires changed)
-router violations                     0
-gate farthest from its wanted place   17.2 um
-shapes inside a trunk's spacing rule  8, at the default spacing (``splice.log``)
-===================================  ==========================================
+======================================  ============================================
+item                                    value
+======================================  ============================================
+cells added, removed, moved, resized    0, 0, 0, 0
+gates on spares                         173, all in the SLVT root cluster
+REVISION                                bit 0 on ``spare_revision0_high``
+nets routed                             284 with two pins or more (285 nets
+                                        whose wires changed)
+router violations                       0
+gate farthest from its wanted place     17.2 um
+shapes inside a trunk's spacing rule    8, at the default spacing (``splice.log``)
+======================================  ============================================
 
 Spares used, by cell (all SLVT): INVx1 41, INVx2 4, NAND2x1 16, NAND2x2 2,
 NOR2x1 20, AND2x2 18, OR2x2 3, AOI21x1 11, OAI21x1 6, AO21x1 8, OA21x2 6,
@@ -119,9 +119,9 @@ From ``make eco`` on commit ``acb7708`` (``edit.rpt``, ``eco.rpt``,
 DEF). The assignment is the same as on commit ``a398980``, whose route used
 M1 too (see below):
 
-===================================  ==========================================
+====================================  ==========================================
 item                                  value
-===================================  ==========================================
+====================================  ==========================================
 cells added, removed, moved, resized  0, 0, 0, 0
 gates on spares                       173 (161 in the root cluster, 12 in the
                                       grid module south of the fence)
@@ -129,7 +129,7 @@ REVISION                              bit 0 on ``spare_revision0_high``
 nets rerouted                         286 (sign-off's ``nets_rerouted``)
 new wire pieces                       M2 1,859, M3 2,622, M4 1,473, none on M1
 router violations                     0, at about 10 s of detailed routing
-===================================  ==========================================
+====================================  ==========================================
 
 Spares used, by cell (SLVT unless marked): INVx1 38 and 3 LVT, INVx2 4,
 NAND2x1 14 and 2 LVT, NAND2x2 2, NOR2x1 18 and 2 LVT, AND2x2 17 and 1 LVT,
