@@ -32,3 +32,36 @@ dpd_adapt_eco,setup_slack_ns,0.025965
 dpd_adapt_eco,synth_cells,71406
 dpd_adapt_eco,timed_endpoints,103592
 dpd_adapt_eco,wire_length_um,741825
+dpd_adapt_x4,bench_cycles_per_sample,306
+dpd_adapt_x4,bench_lanes,4
+dpd_adapt_x4,cell_area_um2,22415
+dpd_adapt_x4,core_area_um2,57953.8
+dpd_adapt_x4,die_area_um2,60095.3
+dpd_adapt_x4,excepted_endpoints,908
+dpd_adapt_x4,exceptions,24
+dpd_adapt_x4,hold_slack_ns,0.009752
+dpd_adapt_x4,lane_cycles_per_sample,1224
+dpd_adapt_x4,max_delays_ns,14.714
+dpd_adapt_x4,period_ns,0.714
+dpd_adapt_x4,power_mw,328.99
+dpd_adapt_x4,setup_slack_ns,0.031953
+dpd_adapt_x4,synth_cells,97736
+dpd_adapt_x4,timed_endpoints,140512
+dpd_adapt_x4,wire_length_um,1.07064e+06
+dpd_adapt_x4_eco,bench_cycles_per_sample,306
+dpd_adapt_x4_eco,bench_lanes,4
+dpd_adapt_x4_eco,cell_area_um2,22415
+dpd_adapt_x4_eco,core_area_um2,57953.8
+dpd_adapt_x4_eco,die_area_um2,60095.3
+dpd_adapt_x4_eco,eco_cells,0
+dpd_adapt_x4_eco,excepted_endpoints,908
+dpd_adapt_x4_eco,exceptions,24
+dpd_adapt_x4_eco,hold_slack_ns,0.009752
+dpd_adapt_x4_eco,lane_cycles_per_sample,1224
+dpd_adapt_x4_eco,max_delays_ns,14.714
+dpd_adapt_x4_eco,period_ns,0.714
+dpd_adapt_x4_eco,power_mw,328.995
+dpd_adapt_x4_eco,setup_slack_ns,0.031953
+dpd_adapt_x4_eco,synth_cells,98252
+dpd_adapt_x4_eco,timed_endpoints,140512
+dpd_adapt_x4_eco,wire_length_um,1.07322e+06

@@ -259,7 +259,7 @@ on the north edge.
      - 1.35% / 1.48%
 
 Release 1.0: make signoff in one piece, commit ``1a92ea4``
----------------------------------------------------------
+----------------------------------------------------------
 
 ``make signoff`` ran end to end on a clean clone of commit ``1a92ea4``,
 with ``build/`` linked to an empty folder, an empty ``HOME`` and four
@@ -335,7 +335,7 @@ again on the final base layout with sign-off 1.6d (``--only ir``); it read
 3.67% and 5.43% again, at the same 281 mW, so the tool row stays.
 
 Release 1.1: make signoff in one piece, commit ``ba3d907``
----------------------------------------------------------
+----------------------------------------------------------
 
 The base layout of release 1.1 is new: the scan chains are ordered by the
 clock tree after it is built, hold repair may use the delay cells, and setup
@@ -571,3 +571,101 @@ What was not checked
 * The RAMs have no layout, so DRC and LVS take them as their LEF pins, and
   their timing and power views are typical only.
 * Mutant 3 of the draw survives and is equivalent (``tb/README.rst``).
+
+Release 1.3: the four-lane derivative beside the block
+------------------------------------------------------
+
+Release 1.3 adds the four-lane derivative (``runs/derivative.rst``). All
+four levels ran from one clean clone of commit ``2777606``, inside the
+workspace, with ``build/`` linked to an empty folder: ``make signoff`` and
+``make LANES=4 signoff`` side by side, each with its two revisions one after
+the other and ``-j 4``. The first start stopped after 23 minutes, when the
+session's shell was restarted for want of disk space (the working folders of
+earlier runs had filled the disk). Both were started again in the same clone
+at 01:53, and went on from the stages and views that they had built; the
+sign-off runs began anew, since each empties its folder. The block's layouts
+equal release 1.2's byte for byte (``make check-block-layout`` in the clone:
+``PASS 4 layouts equal their expected digests``), and so do its sign-off
+figures. ``runs/signoff.csv`` holds the figures of all four levels.
+
+Verdicts::
+
+   SIGNOFF OPEN dpd_adapt (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dpd_adapt_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dpd_adapt_x4 (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dpd_adapt_x4_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+The lock group passed on all four (3 of 3 on the bases, 2 of 2 on the
+rounded revisions). The ir rows fail as the tool rows in ``tb/pending``
+say, with sign-off 1.6d, which was tried again in this run:
+
+=================  =========  =========  =====================  ======================
+level              VDD drop   VSS drop   power (sign-off, TT)   own check, VDD / VSS
+=================  =========  =========  =====================  ======================
+dpd_adapt          3.68%      5.54%      281.8 mW               1.34% / 1.55%
+dpd_adapt_eco      3.68%      5.54%      281.9 mW               1.34% / 1.55%
+dpd_adapt_x4       6.25%      5.65%      329.0 mW               1.92% / 1.58%
+dpd_adapt_x4_eco   6.25%      5.65%      329.0 mW               1.92% / 1.58%
+=================  =========  =========  =====================  ======================
+
+Derivative, base, excerpt of the report::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 353 s
+   PASS  lvs          7 of 7 items passed, 900 s
+   PASS  coverage     3 of 3 items passed, 1002 s
+   PASS  electrical   13 of 13 items passed, 1325 s
+   PASS  slack        36 of 36 items passed, 1332 s
+   PASS  rtl          7 of 7 items passed, 1372 s
+   PASS  bench        17 of 17 items passed, 1817 s
+   PASS  clocks       22 of 22 items passed, 2675 s
+   OPEN  ir           0 of 2 items passed, 2691 s
+           fail drop/VDD: 6.2547 % (at most 2), 43.8 mV at clkbuf_leaf_210_clk_core (161.298, 196.83)
+           fail drop/VSS: 5.6531 % (at most 2), 39.6 mV at u_lane[2].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72)
+   PASS  routing      6 of 6 items passed, 3642 s
+   PASS  gatesim      24 of 24 items passed, 3693 s
+   PASS  drc          3 of 3 items passed, 4208 s
+   PASS  mutants      2 of 2 items passed, 4461 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: bench_cycles_per_sample=306 bench_lanes=4 synth_cells=97736 die_area_um2=60095 core_area_um2=57954 cell_area_um2=22415 wire_length_um=1.0706e+06 power_mw=328.99 period_ns=0.714 setup_slack_ns=0.031953 hold_slack_ns=0.009752 ...
+
+Derivative, rounded revision: the same groups pass, and ``frozen`` passes
+13 of 13 items (base_layers, placement, clock_tree, ports, pins, pin_order,
+outline and V6 to M9 at 0 changes), with ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0,
+``nets_rerouted`` at 285 and goal ``eco_cells`` at 0. Its worst slacks are
+those of the base: setup +32.0 ps (SS), +152.8 ps (TT), +193.1 ps (FF), and
+hold +9.8 ps (FF).
+
+Worst slack of the derivative's base at each corner, the same in both modes
+for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +32.0 ps
+     - +152.6 ps
+     - +194.2 ps
+   * - hold
+     - +29.9 ps
+     - +17.9 ps
+     - +9.8 ps
+
+The make targets' own checks in the same run:
+
+* Block, both revisions (``make signoff`` took 2 hours 53 minutes from the
+  restart, beside the derivative's run, and exited 0): ``RESET PASS 2904 output samples`` (RTL and
+  synthesized netlist, with ``+lanes=2``, and ``+revision=1`` on the
+  rounded one), ``SCAN PASS chains 32 cycles 2358 longest 786``, own drop
+  1.34% and 1.55%, and the cycle-exact compare of each revision (``compare: base passed, 18 runs``, ``compare: rounded passed, 18 runs``: 7,682 unit operations and 1,000 top operations on RTL and routed netlist, 0 mismatches, controls failing with 1,904 and 53 mismatches as they must).
+* Derivative: ``RESET PASS 2904 output samples`` on both revisions (RTL and synthesized netlist, ``+lanes=4``, and ``+revision=1`` on the rounded one), ``SCAN PASS chains 32 cycles 3324 longest 1108`` on both, own drop ``IR VDD worst drop 13.5 mV, 1.92 %`` and ``IR VSS worst drop 11.1 mV, 1.58 %`` on both, and the cycle-exact compare of each revision with the block's counts (``compare: base passed, 18 runs``, ``compare: rounded passed, 18 runs``, 0 mismatches, controls 1,904 and 53). ``make LANES=4 signoff`` took 2 hours 42 minutes from the restart and exited 2, for the skew check below.
+* The derivative's ``layout_checks`` failed on the core tree's skew (31.0 ps
+  against the 30 ps target at route, repair and final), and stopped there,
+  so its later layout checks ran only in the working build on the same
+  layout (identical DEF): every other cell, clock, floorplan, scan chain,
+  limits and spare check passes.

@@ -36,51 +36,55 @@ removed, moved or resized (`runs/spare_cells.rst`, `runs/eco.rst`).
 
 ## Targets and results
 
-The figures come from release 1.2: `make signoff` from a clean clone of
-commit `a398980`, which rebuilt both revisions and signed off the base, and
-`make signoff SIGNOFF_REVISIONS=rounded` from a clean clone of commit
-`acb7708`, whose only change routes the ECO on M2 to M4 after the first run
-found a DRC fault in it (`runs/signoff.rst`). `runs/signoff.csv` holds the
-figures that these runs wrote. Earlier releases' figures stay in
-`runs/signoff.rst` and `runs/hold_recovery.rst`.
+The figures come from the release 1.3 run: `make signoff` and `make LANES=4
+signoff` side by side from one clean clone of commit `2777606`, each with
+its two revisions one after the other (`runs/signoff.rst`). The block's
+layouts are those of release 1.2 byte for byte, and so are its sign-off
+figures. `runs/signoff.csv` holds the figures that the run wrote for all
+four levels. Earlier releases' figures stay in `runs/signoff.rst` and
+`runs/hold_recovery.rst`. Where a target differs between the block and the
+derivative, the derivative's is given after a slash.
 
-| Item | Target | Base | Rounded | Run |
-| --- | --- | --- | --- | --- |
-| Core clock, setup | 714 ps, 3% uncertainty, 5% derates, SS | +25.8 ps | +26.0 ps | whole sign-off, worst over every clock, mode and corner |
-| Hold | 8 ps uncertainty, FF | +10.4 ps | +10.4 ps | whole sign-off |
-| Sample and configuration clocks | 2.0345 ns and 4.0 ns | met | met | whole sign-off |
-| Root loop at SS | inside the core period | +66.1 ps | +30.3 ps | `build/eco/base_root.rpt`, `build/eco/root.rpt`, `doc/root_loop.rst` |
-| Rounding path at SS | inside the core period | -- | +67.6 ps | `build/eco/new_path.rpt` |
-| ECO cells | added, removed, moved and resized 0 (own goal) | -- | 0 (goal `eco_cells` 0); 286 nets rerouted | whole sign-off goal `eco_cells`, `[frozen]` items |
-| ECO layers | only M1 to M4 and V1 to V3 change (own aim) | -- | missed: V1 to V3, M2 to M4, and V4 to M6 where 21 nets lost pieces; V6 to M9 unchanged | `[frozen]` layers, `runs/eco.rst` |
-| Spare cells | about 1% of the placed cells, a module within 25 um of every register | 1,094 (1.32%), every register outside the RAM channels within 21.3 um | 173 gates and one constant cell used | `make spare-report`, `runs/spare_cells.rst` |
-| Placed instances | about 80,000, at most 85,000 routed | 84,487 routed, spares included | 84,487 | flow, `cells_check.rpt` |
-| Hold buffers | at most 5,000, at most 2,000 on scan links | 3,143, 545 on scan links | the same | `make hold-table` |
-| RAM macros | 34 at four lanes | 30 at two lanes (8 snapshot, 20 accumulator, 2 coefficient) | the same | `runs/lanes.rst` |
-| Throughput | 1,224 / lanes cycles per sample | 612 at two lanes | 612 | bench `test=workload`, goal `lane_cycles_per_sample` |
-| Outline | die at most 49,900 um2, fixed | 271.782 x 183.600 um, 49,899 um2, fixed in `flow/config.mk` | the same | goal `die_area_um2`, `runs/outline.rst` |
-| Utilization | 66% at the start | 0.6566 at the start (0.655 to 0.665 allowed), 0.690 final | 0.690 | flow, `floorplan.rpt`, `cells_check.rpt` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, M8 and M9 power only | the same | whole sign-off, routing |
-| Vt mix | SLVT at most 32% of instances | 13.8% | 13.8% | flow, `cells_check.rpt` |
-| Core clock tree at SS | skew 30 ps, insertion 340 ps (own target) | 21.3 ps, 289.9 ps over registers and RAM pins | frozen, the same | flow, `clock_check.rpt` |
-| Static IR drop | 2% per rail at the stated RAM powers | 1.34% VDD, 1.55% VSS (own check); sign-off reads 3.68% and 5.54% | 1.34% VDD, 1.55% VSS (own check); sign-off reads 3.68% and 5.54% | `make ir-check`, whole sign-off |
-| Cycle-exact compare | zero mismatches | 7,682 unit operations and 1,000 in seven top runs on RTL and routed netlist, 0 mismatches | the same counts, 0 mismatches | `make compare`, `runs/compare.rst` |
-| Equivalence | netlists equal to the RTL | synthesized = RTL, routed = synthesized | the same, against the patched RTL | `make equiv`, `make equiv-eco`, whole sign-off |
-| Scan | chains inside one domain, at most 1,000 flops | 32 chains, longest 786, spare flops included, shift simulation passes | the same chains | `make check-scan` |
+| Item | Target | Block base | Block rounded | Derivative base | Derivative rounded | Run |
+| --- | --- | --- | --- | --- | --- | --- |
+| Sign-off verdict | SIGNOFF PASS | OPEN: 27 passed, ir open | OPEN: 28 passed, ir open | OPEN: 27 passed, ir open | OPEN: 28 passed, ir open | whole sign-off |
+| Core clock, setup | 714 ps, 3% uncertainty, 5% derates, SS; at least +20 ps | +25.8 ps | +26.0 ps | +32.0 ps | +32.0 ps | whole sign-off, worst over every clock, mode and corner |
+| Hold | 8 ps uncertainty, FF; at least +5.0 ps | +10.4 ps | +10.4 ps | +9.8 ps | +9.8 ps | whole sign-off |
+| Sample and configuration clocks | 2.0345 ns and 4.0 ns | met | met | met | met | whole sign-off |
+| Root loop at SS | inside the core period | +66.1 ps | +30.3 ps | +91.4 ps | +57.2 ps | `build/eco/base_root.rpt`, `build/eco/root.rpt` (flow) |
+| Rounding path at SS | inside the core period | -- | +67.6 ps | -- | +105.0 ps | `build/eco/new_path.rpt` (flow) |
+| ECO cells | added, removed, moved and resized 0 (own goal) | -- | 0; 286 nets rerouted | -- | 0; 285 nets rerouted | goal `eco_cells`, `[frozen]` items |
+| ECO layers | only M1 to M4 and V1 to V3 change (own aim) | -- | missed: V4 to M6 too, where 21 nets lost pieces; V6 to M9 unchanged | -- | missed: V4 and M5 too, where 2 nets lost pieces; V6 to M9 unchanged | `[frozen]` layers, `runs/eco.rst` |
+| Spare cells | about 1% of the placed cells, a module within 25 um of every register outside the RAM channels | 1,094 (1.32%), within 21.3 um | 173 gates and one constant cell used | 1,430 (1.25%), within 21.2 um | 173 SLVT gates and one constant cell used | `make spare-report`, `runs/spare_cells.rst`, `runs/derivative.rst` |
+| Routed instances | at most 85,000 / 118,000 | 84,487 | 84,487 | 116,290 | 116,290 | flow, `cells_check.rpt` |
+| Hold buffers | at most 5,000 / 6,000, at most 2,000 on scan links | 3,143, 545 on scan links | the same | 3,658, 842 on scan links | the same | `make hold-table` |
+| RAM macros | 34 at four lanes | 30 (two lanes) | 30 | 34 | 34 | `runs/lanes.rst`, `runs/derivative.rst` |
+| Throughput | 1,224 / lanes cycles per sample; 306 at four lanes | 612 | 612 | 306 | 306 | bench `test=workload`, goals |
+| Outline | die at most 49,900 / 60,500 um2, fixed | 271.782 x 183.600 um, 49,899 um2 | the same | 299.160 x 200.880 um, 60,095 um2 | the same | goal `die_area_um2`, `flow/config.mk` |
+| Utilization | 66% at the start, 0.655 to 0.665 | 0.6566 at the start, 0.690 final | 0.690 | 0.6569 at the start, 0.699 final | 0.699 | flow, `floorplan.rpt`, `cells_check.rpt` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | the same | signals M2 to M7 | the same | whole sign-off, routing |
+| Vt mix | SLVT at most 32% of instances | 13.8% | 13.8% | 15.8% | 15.8% | flow, `cells_check.rpt` |
+| Core clock tree at SS | skew 30 ps, insertion 340 ps, own script | 21.3 ps, 289.9 ps | frozen, the same | 31.0 ps (missed by 1.0 ps; sign-off's own figure 29.4 ps), 323.8 ps | frozen, the same | flow, `clock_check.rpt` |
+| Static IR drop | 2% per rail at the stated RAM powers | 1.34% VDD, 1.55% VSS (own check); sign-off reads 3.68% and 5.54% | the same | 1.92% VDD, 1.58% VSS (own check); sign-off reads 6.25% and 5.65% | 1.92% VDD, 1.58% VSS (own check); sign-off reads 6.25% and 5.65% | `make ir-check`, whole sign-off |
+| Cycle-exact compare | zero mismatches | 7,682 unit operations and 1,000 in seven top runs on RTL and routed netlist, 0 mismatches | the same counts, 0 mismatches | the same counts at four lanes, 0 mismatches | the same counts, 0 mismatches | `make compare`, `runs/compare.rst` |
+| Equivalence | netlists equal to the RTL | synthesized = RTL, routed = synthesized | the same, against the patched RTL | the same at four lanes | the same, against the patched RTL | `make equiv`, whole sign-off |
+| Scan | 32 chains inside one domain; at most 1,000 flops / core 1,120 | longest 786, shift simulation passes | the same | core 1,108, sample 777, configuration 139, shift simulation passes (3,324 shift cycles) | the same chains, passes | `make check-scan` |
+| Reset check | ID against the flow's lane count | passes | passes (REVISION = 1) | passes (ID 0xD9DA_0004) | passes (REVISION = 1) | `make check-reset` |
 
 ## Status
 
-Closed: the RTL, its testbench and reference model; constraints for the
-functional and shift modes; the flow from synthesis to a routed, filled
-layout with GDS at full size, spare cells included; the rounding ECO in
-metal on that layout; every sign-off group of both revisions except the one
-listed below; scan, reset, equivalence, the cycle-exact compare and the
-hand-off views of both revisions.
+Closed, for the block and the four-lane derivative alike: the RTL, its
+testbench and reference model; constraints for the functional and shift
+modes; the flow from synthesis to a routed, filled layout with GDS at full
+size, spare cells included; the rounding ECO in metal on that layout; every
+sign-off group of all four levels except the one listed below; scan, reset,
+equivalence, the cycle-exact compare and the hand-off views of every
+revision.
 
 Open:
 
 - Static IR drop as sign-off reports it (`tb/pending`, one row for each
-  revision). Sign-off adds the RAM powers of the requirements to the power
+  of the four levels). Sign-off adds the RAM powers of the requirements to the power
   that the kit's RAM views state themselves, so it computes the drop at
   about three times the RAM power that the 2% limit assumes, and has no
   setting to change that. The project's own check (`make ir-check`) stands
@@ -98,7 +102,18 @@ Open:
   spare module within 25 um (at most 52.7 um), since spares stay out of
   the channels (`runs/spare_cells.rst`).
 - The block holds 30 RAM macros, not 34: the lane count was set to the value
-  whose placed instance count comes nearest 80,000, which is two lanes.
+  whose placed instance count comes nearest 80,000, which is two lanes. The
+  four-lane derivative holds 34.
+- The derivative's core tree misses the project's own skew target by 1.0 ps
+  (31.0 ps against 30 ps at SS over registers and RAM pins; sign-off's own
+  skew figure is 29.4 ps), and `make LANES=4 layout_checks` fails on it.
+  The leaf cluster size was the one setting that moved the skew without
+  breaking the insertion target (`runs/derivative.rst`).
+- The derivative's own drop check passes with little room on VDD (1.92%
+  against 2%).
+- The reset testbench (`tb/reset/tb_reset_check.sv`) now takes the expected
+  lane count from the flow (`+lanes`); the locked copy of the testbench
+  must follow it before it goes back under the lock.
 - The root unit's fence takes its members by name, so it holds the unit's
   registers and not its logic (`doc/root_loop.rst`).
 - The RAM inputs keep 685 hold buffers, which clocking the RAMs early
@@ -106,6 +121,65 @@ Open:
   path into the RAMs (`runs/hold_recovery.rst`).
 
 The block is one flat level, so there is no hierarchy to time flat.
+
+## Release 1.3
+
+Release 1.3 adds the four-lane derivative `dpd_adapt_x4` and its rounded
+revision `dpd_adapt_x4_eco` beside the block, which stays as it is. All four
+levels were signed off by `make signoff` and `make LANES=4 signoff` from one
+clean clone of commit `2777606` (`runs/signoff.rst`):
+
+- block base: SIGNOFF OPEN, 27 checks passed, open: ir (the tool row) only;
+- block rounded: SIGNOFF OPEN, 28 checks passed, open: ir only, every
+  [frozen] item at 0 changes and goal `eco_cells` at 0;
+- derivative base: SIGNOFF OPEN, 27 checks passed, open: ir only;
+- derivative rounded: SIGNOFF OPEN, 28 checks passed, open: ir only, every [frozen] item at 0 changes and goal `eco_cells` at 0;
+- reset, scan and own drop checks and the cycle-exact compare: all pass at both lane counts, except the derivative's own skew target (31.0 ps against 30 ps), which fails `make LANES=4 layout_checks` and so makes `make LANES=4 signoff` exit 2.
+
+The block's final and ECO layouts equal release 1.2's, the DEF byte for byte
+and the GDS without the writer's dates (`make check-block-layout` in the
+release clone). Every shared script that changed was run on the block, and
+none moved its layouts.
+
+What changed:
+
+- The top's `LANES` default reads the define `DPD_LANES` (two unless a
+  design description sets it), and synthesis, the equivalence reference and
+  the simulations take the define in place of a parameter override.
+- `make LANES=4` chooses the derivative: its level names, design
+  description, build folder, outline, scan bounds, bumps, placement seeds,
+  leaf cluster size and ECO flavor rule (`flow/config.mk`). The sign-off
+  settings shared by all four levels are in `signoff/dpd_adapt_common.toml`,
+  and each level's bumps in a file of its own.
+- The floorplan packs the lanes of an edge back to back from the snapshot
+  RAMs and leaves the rest of the edge to the pins, as at two lanes.
+- The reset testbench checks the ID against the lane count that the flow
+  gives it (`+lanes`), and fails without it or on a wrong one.
+- Scan chain bounds may differ by clock domain (`SCAN_MAX_LENGTH`).
+- The routed repair stage repairs design rules after hold repair, and
+  `make layout_checks` fails on any slew, capacitance or fanout violation
+  of the final layout.
+- The ECO's walk from `result` follows hold delay cells, clock inverters
+  and gates that read a net on two pins; the scan order follows clock
+  inverters.
+- `make signoff` runs the layout checks inside its recipe, so that a
+  failing check no longer stops the sign-off runs.
+- CI runs the derivative's lock, design and bench groups and its flow
+  through detailed routing beside the block.
+- New records: `runs/derivative.rst`, the derivative's sections in
+  `runs/eco.rst` and `runs/handoff.rst`, the review table rows 17 to 20.
+
+| Figure | Block (1.2 and 1.3) | Derivative |
+| --- | --- | --- |
+| Lanes, cycles per sample, RAMs | 2, 612, 30 | 4, 306, 34 |
+| Die | 49,899 um2 | 60,095 um2 |
+| Routed instances | 84,487 | 116,290 |
+| Spare cells | 1,094 (1.32%) | 1,430 (1.25%) |
+| Hold buffers, on scan links | 3,143, 545 | 3,658, 842 |
+| Setup at SS (sign-off) | +25.8 ps base, +26.0 ps rounded | +32.0 ps base, +32.0 ps rounded |
+| Hold at FF (sign-off) | +10.4 ps both | +9.8 ps base, +9.8 ps rounded |
+| Power, total (sign-off, TT) | 281.8 mW | 329.0 mW |
+| Longest scan chain | 786 | 1,108 (core) |
 
 ## Release 1.2
 
