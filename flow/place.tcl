@@ -15,7 +15,9 @@ set_false_path -from [get_ports scan_en]
 # The lanes are alike, so the placer may put a lane beside another lane's
 # RAMs, which then reach it across the die. With LANE_SEED set, each lane's
 # cells start in front of its own accumulator RAMs, LANE_SEED um from their
-# pin row, and placement goes on from there.
+# inner edge; UNIT_SEEDS start other units at a point. Placement then goes
+# on from there.
+set seeded 0
 if {$::env(LANE_SEED) > 0} {
   set core [$block getCoreArea]
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -36,7 +38,6 @@ if {$::env(LANE_SEED) > 0} {
     set y [expr {$low > $middle ? $low - $offset : $high + $offset}]
     dict set seeds $lane [list $x $y]
   }
-  set seeded 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isFixed] ||
@@ -50,19 +51,22 @@ if {$::env(LANE_SEED) > 0} {
     incr seeded
   }
   puts "lane seeds: $seeded cells of [dict size $seeds] lanes"
-  foreach {prefix x y} [string map {: " "} $::env(UNIT_SEEDS)] {
-    set count 0
-    foreach inst [$block getInsts] {
-      if {[$inst isFixed] || [[$inst getMaster] isBlock] ||
-          ![string equal -length [string length $prefix] $prefix [string map {\\ ""} [$inst getName]]]} {
-        continue
-      }
-      $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
-      $inst setPlacementStatus PLACED
-      incr count
+}
+foreach {prefix x y} [string map {: " "} $::env(UNIT_SEEDS)] {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] ||
+        ![string equal -length [string length $prefix] $prefix [string map {\\ ""} [$inst getName]]]} {
+      continue
     }
-    puts "unit seed $prefix: $count cells at ($x, $y)"
+    $inst setLocation [expr {round($x * $dbu) - [[$inst getMaster] getWidth] / 2}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr count
   }
+  puts "unit seed $prefix: $count cells at ($x, $y)"
+  incr seeded $count
+}
+if {$seeded > 0} {
   global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 } else {
   global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)

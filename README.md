@@ -32,7 +32,10 @@ rounded revision rounds it to nearest and reads REVISION = 1 in the ID
 register. It is built by a metal-only ECO on the base's routed database
 (`make eco`): the rounding logic goes onto 173 of the base's 1,094 spare
 cells, REVISION bit 0 moves to a spare constant cell, and no cell is added,
-removed, moved or resized (`runs/spare_cells.rst`, `runs/eco.rst`).
+removed, moved or resized (`runs/spare_cells.rst`, `runs/eco.rst`). The
+derivative has the same two revisions, `dpd_adapt_x4` and
+`dpd_adapt_x4_eco`, made the same way on its own 1,430 spares, which makes
+four sign-off levels in all.
 
 ## Targets and results
 
