@@ -16,3 +16,6 @@ layout = $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1
 # slack unless -max_skew bounds it.
 export CTS_TOOL_ARGS   = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 export ROUTE_TOOL_ARGS = -droute_time_limit $(ROUTE_TIME_LIMIT)
+# The detailed router's rule check alone, which routes nothing: the ECO's
+# check of the whole spliced layout.
+export ROUTE_CHECK_ARGS = -check_only
