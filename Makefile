@@ -438,10 +438,6 @@ ECO_CELLS     = $(sort $(foreach entry,$(SPARE_CLUSTER),$(firstword $(subst :, ,
 # deck's V0.M1.AUX.3 at sign-off, which the router does not check.
 ECO_BOTTOM_LAYER = M2
 ECO_TOP_LAYER    = M4
-# The router keeps only default spacing to held metal, so a few new shapes
-# come closer to a clock trunk than the trunk's double-spacing rule. The
-# splice lists them in its log instead of failing.
-ECO_SPLICE_ARGS = --allow-rule-spacing
 # with 1, a gate may also take a spare of the same cell in another flavor
 ECO_ANY_FLAVOR ?= 1
 export ECO_REVISION ECO_CELLS ECO_BOTTOM_LAYER ECO_TOP_LAYER ECO_ANY_FLAVOR
@@ -484,33 +480,72 @@ $(ECO_BUILD)/added/%.v: eco/%.sv eco/%.sdc tools/synth_eco.tcl
 
 # LAYOUT
 # The edit rewires spares in the signed-off database and writes it as DEF
-# with the changed nets unrouted. The router then sees every other net as
-# fixed metal, and only the changed nets' new wires are spliced back. The
-# signed-off database enters by its digest alone, so that no call of this
-# target can remake a base stage.
+# with the changed nets unrouted. Each changed net then takes back the base
+# wiring that still joins the pins that it keeps (scripts/eco_trim.py trim);
+# a net that gains pins gets a join net from them to a pin drawn on one of
+# its kept wires. The router sees every other net as fixed metal, with
+# blockages that keep new wires at a held net's rule spacing, and routes the
+# new and join nets on ECO_BOTTOM_LAYER to ECO_TOP_LAYER. Where it leaves a
+# violation on a routed net, the changed nets whose kept wiring lies beside
+# it are routed whole in the next round (ECO_ROUNDS at most). The splice
+# takes the routed nets back, the merge gives each joined net its join
+# wiring and fails on any change of a changed net on V4 and above but for a
+# net routed whole, and the whole layout goes through the router's own rule
+# check. The signed-off database enters by its digest alone, so that no call
+# of this target can remake a base stage.
+ECO_ROUNDS = 8
 ECO_INPUTS = $(BUILD)/final/$(DESIGN).odb $(ECO_ADDED) $(SDC_FILE) flow/setup.tcl flow/worst_slack.tcl flow/eco.tcl \
-             flow/eco_route.tcl flow/eco_finish.tcl scripts/def_hold.py scripts/def_nets_diff.py
+             flow/eco_route.tcl flow/eco_check.tcl flow/eco_finish.tcl scripts/def_hold.py scripts/def_nets_diff.py \
+             scripts/eco_trim.py
 
 $(ECO_BUILD)/inputs.sha: $(ECO_ADDED) FORCE
 	test -s $(BUILD)/final/$(DESIGN).odb || { echo "no final database $(BUILD)/final/$(DESIGN).odb"; exit 1; }
-	$(call digest,$(ECO_INPUTS),$(FINAL_SETTINGS) ROOT_INSTANCE SPARE_CLUSTER_FLAVOR ECO_CELLS ECO_REVISION ECO_BOTTOM_LAYER ECO_TOP_LAYER ECO_SPLICE_ARGS ECO_ANY_FLAVOR)
+	$(call digest,$(ECO_INPUTS),$(FINAL_SETTINGS) ROOT_INSTANCE SPARE_CLUSTER_FLAVOR ECO_CELLS ECO_REVISION ECO_BOTTOM_LAYER ECO_TOP_LAYER ECO_ANY_FLAVOR ECO_ROUNDS ROUTE_CHECK_ARGS)
 
+ECO_TRIM = python3 scripts/eco_trim.py
 $(ECO_BUILD)/$(DESIGN).odb $(ECO_BUILD)/$(DESIGN).v $(ECO_BUILD)/eco.rpt &: $(ECO_BUILD)/inputs.sha
-	rm -f $(ECO_BUILD)/routed.def
+	rm -f $(ECO_BUILD)/routed.def $(ECO_BUILD)/routed.ok
 	ECO_ROUNDING=$(ECO_BUILD)/added/root_rounding.v \
 	  $(call layout,flow/eco.tcl,$(ECO_BUILD)/eco.log) || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
-	python3 scripts/def_hold.py hold $(ECO_BUILD)/patched.def --route $(ECO_BUILD)/route_nets.txt \
-	  -o $(ECO_BUILD)/scratch.def > $(ECO_BUILD)/hold.log 2>&1 || { cat $(ECO_BUILD)/hold.log; exit 1; }
-	ECO_SCRATCH_DEF=$(ECO_BUILD)/scratch.def ECO_ROUTED_DEF=$(ECO_BUILD)/scratch_routed.def \
-	  ECO_ROUTE_NETS=$(ECO_BUILD)/route_nets.txt ECO_ROUTE_DIR=$(ECO_BUILD) \
-	  $(call layout,flow/eco_route.tcl,$(ECO_BUILD)/route.log) || { tail -20 $(ECO_BUILD)/route.log; exit 1; }
-	python3 scripts/def_hold.py splice $(ECO_BUILD)/patched.def $(ECO_BUILD)/scratch_routed.def \
-	  --route $(ECO_BUILD)/route_nets.txt --top-layer $(ECO_TOP_LAYER) $(ECO_SPLICE_ARGS) \
-	  -o $(ECO_BUILD)/routed.def > $(ECO_BUILD)/splice.log 2>&1 || { tail -20 $(ECO_BUILD)/splice.log; exit 1; }
-	python3 scripts/def_nets_diff.py $(ECO_BUILD)/patched.def $(ECO_BUILD)/routed.def $(ECO_BUILD)/route_nets.txt \
-	  > $(ECO_BUILD)/nets_diff.rpt || { cat $(ECO_BUILD)/nets_diff.rpt; exit 1; }
+	: > $(ECO_BUILD)/released.txt
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(ECO_TRIM) trim $(BUILD)/final/$(DESIGN).def $(ECO_BUILD)/patched.def --route $(ECO_BUILD)/route_nets.txt \
+	    --release $(ECO_BUILD)/released.txt -o $(ECO_BUILD)/trimmed.def --scratch $(ECO_BUILD)/scratch_in.def \
+	    --route-out $(ECO_BUILD)/scratch_nets.txt --joins $(ECO_BUILD)/joins.txt --report $(ECO_BUILD)/trim.rpt \
+	    > $(ECO_BUILD)/trim.log 2>&1 || { cat $(ECO_BUILD)/trim.log; exit 1; }; \
+	  python3 scripts/def_hold.py hold $(ECO_BUILD)/scratch_in.def --route $(ECO_BUILD)/scratch_nets.txt --rule-keepouts \
+	    -o $(ECO_BUILD)/scratch.def > $(ECO_BUILD)/hold.log 2>&1 || { cat $(ECO_BUILD)/hold.log; exit 1; }; \
+	  if ! ECO_SCRATCH_DEF=$(ECO_BUILD)/scratch.def ECO_ROUTED_DEF=$(ECO_BUILD)/scratch_routed.def \
+	       ECO_ROUTE_NETS=$(ECO_BUILD)/scratch_nets.txt ECO_ROUTE_DIR=$(ECO_BUILD) \
+	       $(call layout,flow/eco_route.tcl,$(ECO_BUILD)/route.log); then \
+	    cp $(ECO_BUILD)/eco_route.rpt $(ECO_BUILD)/eco_route_round$$round.rpt; \
+	    $(ECO_TRIM) release $(ECO_BUILD)/trimmed.def $(ECO_BUILD)/markers.txt --route $(ECO_BUILD)/route_nets.txt \
+	      --release $(ECO_BUILD)/released.txt || { tail -5 $(ECO_BUILD)/route.log; exit 1; }; \
+	    continue; \
+	  fi; \
+	  python3 scripts/def_hold.py splice $(ECO_BUILD)/scratch_in.def $(ECO_BUILD)/scratch_routed.def \
+	    --route $(ECO_BUILD)/scratch_nets.txt --top-layer $(ECO_TOP_LAYER) \
+	    -o $(ECO_BUILD)/spliced.def > $(ECO_BUILD)/splice.log 2>&1 || { tail -20 $(ECO_BUILD)/splice.log; exit 1; }; \
+	  $(ECO_TRIM) merge $(ECO_BUILD)/spliced.def $(ECO_BUILD)/trimmed.def $(BUILD)/final/$(DESIGN).def \
+	    --joins $(ECO_BUILD)/joins.txt --route $(ECO_BUILD)/route_nets.txt --release $(ECO_BUILD)/released.txt \
+	    --report $(ECO_BUILD)/layers.rpt -o $(ECO_BUILD)/routed.def > $(ECO_BUILD)/merge.log 2>&1 \
+	    || { cat $(ECO_BUILD)/merge.log; exit 1; }; \
+	  $(ECO_TRIM) connected $(ECO_BUILD)/routed.def --nets $(ECO_BUILD)/route_nets.txt > $(ECO_BUILD)/connected.rpt \
+	    || { tail -20 $(ECO_BUILD)/connected.rpt; exit 1; }; \
+	  python3 scripts/def_nets_diff.py $(ECO_BUILD)/patched.def $(ECO_BUILD)/routed.def $(ECO_BUILD)/route_nets.txt \
+	    > $(ECO_BUILD)/nets_diff.rpt || { cat $(ECO_BUILD)/nets_diff.rpt; exit 1; }; \
+	  $(call layout,flow/eco_check.tcl,$(ECO_BUILD)/check.log) || { tail -20 $(ECO_BUILD)/check.log; exit 1; }; \
+	  if $(ECO_TRIM) final-check $(ECO_BUILD)/final_check.rpt --stubs $(ECO_BUILD)/trim.rpt -o $(ECO_BUILD)/drc.rpt \
+	       --markers $(ECO_BUILD)/final_markers.txt > $(ECO_BUILD)/final_check.log; then \
+	    touch $(ECO_BUILD)/routed.ok; break; \
+	  fi; \
+	  cp $(ECO_BUILD)/final_check.log $(ECO_BUILD)/final_check_round$$round.log; \
+	  $(ECO_TRIM) release $(ECO_BUILD)/trimmed.def $(ECO_BUILD)/final_markers.txt --route $(ECO_BUILD)/route_nets.txt \
+	    --release $(ECO_BUILD)/released.txt || { cat $(ECO_BUILD)/final_check.log; exit 1; }; \
+	done
+	test -f $(ECO_BUILD)/routed.ok || { echo "the ECO left violations after $(ECO_ROUNDS) rounds"; exit 1; }
 	$(call layout,flow/eco_finish.tcl,$(ECO_BUILD)/finish.log) || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
-	cat $(ECO_BUILD)/edit.rpt $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/base_slack.rpt $(ECO_BUILD)/slack.rpt
+	cat $(ECO_BUILD)/edit.rpt $(ECO_BUILD)/eco.rpt $(ECO_BUILD)/layers.rpt $(ECO_BUILD)/base_slack.rpt $(ECO_BUILD)/slack.rpt
 
 $(ECO_BUILD)/gds.sha: $(ECO_BUILD)/$(DESIGN).odb FORCE
 	$(call digest,$(ECO_BUILD)/$(DESIGN).def flow/gds.py,$(GDS_SETTINGS))
@@ -799,30 +834,54 @@ signoff: final eco $(BUILD)/handoff/$(DESIGN).v
 	for revision in $(SIGNOFF_REVISIONS); do $(MAKE) --no-print-directory compare REVISION=$$revision || status=1; done; \
 	exit $$status
 
-# THE BLOCK'S LAYOUTS AGAINST RELEASE 1.2
-# The block's final and ECO layouts, DEF and GDS, against the digests of
-# release 1.2's (runs/release_1_2.sha). A GDS digest leaves out the dates
-# that the writer stamps. Only the block has release 1.2 layouts.
-BLOCK_REFERENCE ?= runs/release_1_2.sha
+# THE BASE LAYOUTS AGAINST THEIR RELEASES
+# The final layout, DEF and GDS, against the digests of the release that
+# made it: the block's of release 1.2 (runs/release_1_2.sha), the
+# derivative's of release 1.3 (runs/release_1_3_x4.sha, from a clean build of
+# commit 2777606). A GDS digest leaves out the dates that the writer stamps.
+BASE_REFERENCE    ?= $(if $(filter 4,$(LANES)),runs/release_1_3_x4.sha,runs/release_1_2.sha)
+ROUNDED_REFERENCE ?= runs/release_1_4.sha
 
-.PHONY: check-block-layout
-check-block-layout: $(BUILD)/final/$(DESIGN).gds $(ECO_BUILD)/$(DESIGN).gds scripts/layout_digest.py
-	test '$(LANES)' = 2 || { echo "check-block-layout: release 1.2 has two lanes only"; exit 1; }
+.PHONY: check-block-layout check-rounded-layout
+check-block-layout: $(BUILD)/final/$(DESIGN).gds scripts/layout_digest.py
 	python3 scripts/layout_digest.py base_def=$(BUILD)/final/$(DESIGN).def base_gds=$(BUILD)/final/$(DESIGN).gds \
-	  rounded_def=$(ECO_BUILD)/$(DESIGN).def rounded_gds=$(ECO_BUILD)/$(DESIGN).gds --expect $(BLOCK_REFERENCE)
+	  --expect $(BASE_REFERENCE)
+
+# The rounded revision against the digests of the release that last changed
+# it, with labels by lane count.
+check-rounded-layout: $(ECO_BUILD)/$(DESIGN).gds scripts/layout_digest.py
+	test -f $(ROUNDED_REFERENCE) || { echo "no digests of a rounded release in $(ROUNDED_REFERENCE)"; exit 1; }
+	python3 scripts/layout_digest.py rounded_def_$(LANES)=$(ECO_BUILD)/$(DESIGN).def \
+	  rounded_gds_$(LANES)=$(ECO_BUILD)/$(DESIGN).gds --expect $(ROUNDED_REFERENCE)
 
 # DRC WINDOWS
 # Sign-off's DRC runs on a draw of the die's 10 um windows; this counts the
 # windows that the runs in DRC_RUNS drew, alone and together. DRC_DEF names
 # the layout, and DRC_CELLS a report whose 'added NAME' lines name cells
-# (the ECO's instances.rpt) whose windows are counted too.
+# (the ECO's instances.rpt) whose windows are counted too. DRC_WINDOWS names
+# the list of windows that the ECO changed (make eco-windows), which are
+# then counted and listed where no run drew them; runs on the base layout in
+# DRC_BASE_RUNS count only outside those windows.
 DRC_RUNS  ?= $(SIGNOFF_DIR)
 DRC_DEF   ?= $(BUILD)/final/$(DESIGN).def
 DRC_CELLS ?=
+DRC_WINDOWS ?=
+DRC_BASE_RUNS ?=
 
 .PHONY: drc-windows
 drc-windows: $(DRC_DEF) scripts/drc_windows.py
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(DRC_DEF) $(if $(DRC_CELLS),--cells $(DRC_CELLS))
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(DRC_DEF) $(if $(DRC_CELLS),--cells $(DRC_CELLS)) \
+	  $(if $(DRC_WINDOWS),--windows $(DRC_WINDOWS)) $(if $(DRC_BASE_RUNS),--base-runs $(DRC_BASE_RUNS))
+
+# The windows that hold a shape that the ECO added or removed, from the base
+# and rounded DEFs, for DRC_WINDOWS; runs on the base (DRC_BASE_RUNS) then
+# count only outside them.
+.PHONY: eco-windows
+eco-windows: $(ECO_BUILD)/windows.txt
+$(ECO_BUILD)/windows.txt: $(BUILD)/final/$(DESIGN).def $(ECO_BUILD)/$(DESIGN).odb scripts/eco_windows.py
+	python3 scripts/eco_windows.py $(BUILD)/final/$(DESIGN).def $(ECO_BUILD)/$(DESIGN).def \
+	  --nets $(ECO_BUILD)/route_nets.txt -o $@.tmp
+	mv $@.tmp $@
 
 # STATIC DROP AT THE STATED RAM POWERS
 # Each RAM draws the power that the requirements state, in place of its

@@ -35,13 +35,45 @@ set top [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M4"
 set_routing_layers -signal $bottom-$top
 global_route -congestion_report_file $out/congestion.rpt
 set route_args [expr {[info exists ::env(ROUTE_TOOL_ARGS)] ? $::env(ROUTE_TOOL_ARGS) : {}}]
-detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top {*}$route_args
+detailed_route -output_drc $out/scratch_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top {*}$route_args
 
-# The report holds one "violation type:" line for each violation, opens
-# included.
-set channel [open $out/drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+# The report holds one "violation type:" entry for each violation, opens
+# included, with the nets and obstructions that it involves on its "srcs:"
+# line. An entry that names a routed net counts. The others lie between held
+# metal and the blockages that keep new wires at a held net's rule spacing,
+# or between pieces of held metal cut for the join pins; both exist in this
+# scratch design alone. The spliced layout is checked whole afterwards.
+set listed [dict create]
+foreach name $names {
+  dict set listed [string map {\\ ""} $name] 1
+}
+set channel [open $out/scratch_drc.rpt]
+set text [read $channel]
 close $channel
+set violations 0
+set scratch_only 0
+set markers {}
+foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+  if {![regexp {srcs:([^\n]*)} $entry -> sources]} {
+    error "a violation without sources in $out/scratch_drc.rpt"
+  }
+  set counted 0
+  foreach {match net} [regexp -all -inline {net:(\S+)} $sources] {
+    if {[dict exists $listed [string map {\\ ""} $net]]} {
+      set counted 1
+    }
+  }
+  if {$counted} {
+    incr violations
+    if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+            $entry -> x1 y1 x2 y2 layer]} {
+      error "a violation without a box in $out/scratch_drc.rpt"
+    }
+    lappend markers "$x1 $y1 $x2 $y2 $layer"
+  } else {
+    incr scratch_only
+  }
+}
 
 # CHECKS
 set unrouted {}
@@ -60,17 +92,21 @@ foreach name $names {
 }
 
 write_def $::env(ECO_ROUTED_DEF)
+set channel [open $out/markers.txt w]
+puts -nonewline $channel [join $markers "\n"]
+close $channel
 
 set channel [open $out/eco_route.rpt w]
 puts $channel [format "%-24s %8d" "nets to route" [llength $names]]
 puts $channel [format "%-24s %8d" "nets without wires" [llength $unrouted]]
 puts $channel [format "%-24s %8d" "router violations" $violations]
+puts $channel [format "%-24s %8d" "scratch-only markers" $scratch_only]
 puts $channel [format "%-24s %8d" "wiring faults, reported" $faults]
 puts $channel [format "%-24s %8d" "antenna violations" $antennas]
 close $channel
 
 if {$violations > 0} {
-  error "$violations routing violations left in $out/drc.rpt"
+  error "$violations routing violations on routed nets left in $out/scratch_drc.rpt"
 }
 if {[llength $unrouted] > 0} {
   error "[llength $unrouted] listed nets without wires, such as [lrange $unrouted 0 4]"

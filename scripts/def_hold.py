@@ -24,6 +24,7 @@ class Tech:
         self.width = {}                # microns
         self.spacing = {}
         self.extension = {}
+        self.area = {}                 # square microns
         self.vias = {}                 # name -> {layer: [rects in microns]}
 
     def index(self, layer):
@@ -67,6 +68,8 @@ def read_lef(paths):
                     tech.spacing[name] = float(value)
                 elif tokens[0] == "WIREEXTENSION" and number:
                     tech.extension[name] = float(value)
+                elif tokens[0] == "AREA" and number and name not in tech.area:
+                    tech.area[name] = float(value)
             elif kind == "VIA":
                 if tokens[0] == "LAYER":
                     shape_layer = tokens[1]
@@ -351,7 +354,10 @@ def rectangle_piece(layer, box, mask, taper, where, inner=False):
     return ("wire", layer, across_x, ((x1 + x2) // 2, y1, (x1 + x2) // 2, y2), mask, taper)
 
 
-def regular_pieces(net, context, counts, inner=False):
+def regular_pieces(net, context, counts, inner=False, sources=None):
+    """Pieces of a net's regular wiring. With a list as sources, the text of
+    each piece as a regular path of its own is appended to it, in step with
+    the pieces."""
     rule_name = net.option("NONDEFAULTRULE")
     rule = None
     if rule_name is not None:
@@ -368,11 +374,11 @@ def regular_pieces(net, context, counts, inner=False):
             else:
                 paths[-1].append(token)
         for path in paths:
-            pieces.extend(regular_path(net, path, rule, context, counts, inner))
+            pieces.extend(regular_path(net, path, rule, context, counts, inner, sources))
     return pieces
 
 
-def regular_path(net, path, rule, context, counts, inner=False):
+def regular_path(net, path, rule, context, counts, inner=False, sources=None):
     where = f"net {net.name}"
     layer = path[0]
     position = 1
@@ -413,6 +419,10 @@ def regular_path(net, path, rule, context, counts, inner=False):
             if previous is not None:
                 box = segment(layer, width, previous, previous_extension, here, extension, where)
                 pieces.append(("wire", layer, width, box, mask, taper))
+                if sources is not None:
+                    sources.append(f"{layer}{' TAPER' if taper else ''} ( {previous[0]} {previous[1]} "
+                                   f"{previous_extension} ) {'MASK ' + mask + ' ' if mask else ''}"
+                                   f"( {here[0]} {here[1]} {extension} )")
                 counts["segments"] += 1
                 mask = None
             previous, previous_extension = here, extension
@@ -431,6 +441,9 @@ def regular_path(net, path, rule, context, counts, inner=False):
             dx1, dy1, dx2, dy2 = (int(value) for value in path[position + 2 : position + 6])
             box = (previous[0] + dx1, previous[1] + dy1, previous[0] + dx2, previous[1] + dy2)
             pieces.append(rectangle_piece(layer, box, mask, taper, where, inner))
+            if sources is not None:
+                sources.append(f"{layer}{' TAPER' if taper else ''} ( {previous[0]} {previous[1]} ) "
+                               f"{'MASK ' + mask + ' ' if mask else ''}RECT ( {dx1} {dy1} {dx2} {dy2} )")
             counts["rects"] += 1
             mask = None
             position += 7
@@ -443,6 +456,9 @@ def regular_path(net, path, rule, context, counts, inner=False):
             if layer not in layers or len(layers) != 2:
                 raise DefError(f"{where}: via {token} does not land on {layer}")
             pieces.append(("via", layer, token, previous, mask, taper))
+            if sources is not None:
+                sources.append(f"{layer}{' TAPER' if taper else ''} ( {previous[0]} {previous[1]} ) "
+                               f"{'MASK ' + mask + ' ' if mask else ''}{token}")
             counts["vias"] += 1
             mask = None
             layer = layers[1] if layer == layers[0] else layers[0]
@@ -599,9 +615,13 @@ def hold(args):
     for first, last, tokens in nets:
         net = Net(tokens)
         if net.name in route_set:
-            if net.wiring:
-                counts["listed nets stripped of wiring"] += 1
-            kept.append(net_statement(net) + " ;\n")
+            if net.wiring and args.keep_wiring:
+                kept.append("".join(patched.lines[first : last + 1]))
+                counts["listed nets with their wiring kept"] += 1
+            else:
+                if net.wiring:
+                    counts["listed nets stripped of wiring"] += 1
+                kept.append(net_statement(net) + " ;\n")
             counts["nets to route"] += 1
             continue
         if not net.wiring:
@@ -811,7 +831,7 @@ def splice(args):
     counts["new shapes inside a rule's spacing"] = len(close)
     for line in close[:10]:
         print("splice: " + line, file=sys.stderr)
-    if close and not args.allow_rule_spacing:
+    if close:
         failures.append(f"{len(close)} new shapes lie closer to a net with a rule than its spacing")
 
     # vias that the router generated
@@ -893,6 +913,8 @@ def main():
     hold_parser.add_argument("--lef", nargs="+", default=lef_default, help="technology LEF (default $TECH_LEF)")
     hold_parser.add_argument("--rule-keepouts", action="store_true",
                              help="add layer blockages that keep new wires at a held net's rule spacing")
+    hold_parser.add_argument("--keep-wiring", action="store_true",
+                             help="listed nets keep their wiring as regular wiring, for the router to join")
     hold_parser.add_argument("-o", "--output", required=True)
 
     splice_parser = commands.add_parser("splice", help="take the listed nets' wiring from the routed scratch DEF")
@@ -903,8 +925,6 @@ def main():
     splice_parser.add_argument("--top-layer", default="M4", help="highest layer for new wiring (default M4)")
     splice_parser.add_argument("--fast", action="store_true",
                                help="skip the shape-by-shape comparison of held and special nets")
-    splice_parser.add_argument("--allow-rule-spacing", action="store_true",
-                               help="report new shapes inside a held net's rule spacing without failing")
     splice_parser.add_argument("-o", "--output", required=True)
 
     args = parser.parse_args()

@@ -75,7 +75,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die size")
     parser.add_argument("--window", type=float, default=10.0, help="nominal window size in um")
     parser.add_argument("--cells", help="a file whose lines 'added NAME' name cells whose windows are counted")
+    parser.add_argument("--windows", help="scripts/eco_windows.py's list of the windows that an ECO changed")
+    parser.add_argument("--base-runs", nargs="+", default=[],
+                        help="runs on the base layout, which count only in windows that the ECO left unchanged")
     args = parser.parse_args()
+    if args.base_runs and not args.windows:
+        parser.error("--base-runs needs --windows")
 
     width, height = die_size(args.def_file)
     columns = math.ceil(width / args.window)
@@ -84,8 +89,18 @@ def main():
     tile_y = height / rows
     total = columns * rows
 
-    union = set()
-    for run in args.runs:
+    eco = set()
+    if args.windows:
+        for line in Path(args.windows).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["window"]:
+                eco.add((int(words[1]), int(words[2])))
+        if not eco:
+            sys.exit(f"{args.windows}: no 'window' line")
+        if any(column >= columns or row >= rows for column, row in eco):
+            sys.exit(f"{args.windows}: a window lies off the {columns} x {rows} grid of {args.def_file}")
+
+    def drawn_by(run):
         windows = sorted(Path(run, "drc").glob("window*.gds"))
         if not windows:
             sys.exit(f"{run}: no drc/window*.gds")
@@ -95,9 +110,25 @@ def main():
             drawn.add((min(int(x // tile_x), columns - 1), min(int(y // tile_y), rows - 1)))
         if len(drawn) != len(windows):
             sys.exit(f"{run}: {len(windows)} window files map to {len(drawn)} windows")
+        return drawn
+
+    union = set()
+    for run in args.runs:
+        drawn = drawn_by(run)
         union |= drawn
-        print(f"{run}: {len(drawn)} windows, {len(union)} of {total} together ({100 * len(union) / total:.1f}%)")
+        note = f", ECO windows {len(drawn & eco)}" if eco else ""
+        print(f"{run}: {len(drawn)} windows{note}, {len(union)} of {total} together ({100 * len(union) / total:.1f}%)")
+    for run in args.base_runs:
+        drawn = drawn_by(run) - eco
+        union |= drawn
+        print(f"{run} (base, outside the ECO windows): {len(drawn)} windows, {len(union)} of {total} together "
+              f"({100 * len(union) / total:.1f}%)")
     print(f"covered {len(union)} of {total} windows, {100 * len(union) / total:.1f}% of the die")
+    if eco:
+        judged = eco & union
+        print(f"ECO windows judged: {len(judged)} of {len(eco)}")
+        for column, row in sorted(eco - union):
+            print(f"ECO window not judged: {column} {row}")
     if args.cells:
         names = [line.split()[1] for line in Path(args.cells).read_text().splitlines()
                  if line.startswith("added ")]

@@ -14,13 +14,13 @@ gds = "$build/eco/dpd_adapt.gds"
 
 # FROZEN
 # A metal-only change: every cell of the base stays as and where it is,
-# spares included. New wires and vias stay on M1 to M4 and V1 to V3, but the
-# changed nets lose their old routes, and 29 of them had climbed to M5 or M6
-# in the base, so V4 to M6 change too. The layers from V6 up keep their masks.
+# spares included. The changed nets keep their base wiring where it still
+# joins the pins that they keep, and new wires and vias stay on M2 to M4 and
+# V1 to V3, so V4 and every layer above keep their masks.
 [frozen]
 start = "$build/final/dpd_adapt.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the rounding ECO on the signed-off layout, made on its spare cells in the lower metal alone"
 
 [[goal]]
