@@ -873,6 +873,15 @@ drc-windows: $(DRC_DEF) scripts/drc_windows.py
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(DRC_DEF) $(if $(DRC_CELLS),--cells $(DRC_CELLS)) \
 	  $(if $(DRC_WINDOWS),--windows $(DRC_WINDOWS)) $(if $(DRC_BASE_RUNS),--base-runs $(DRC_BASE_RUNS))
 
+# The ECO's changes by layer against the base: shapes and wire added and
+# removed by the changed nets, and the layers that change.
+.PHONY: eco-layers
+eco-layers: $(ECO_BUILD)/layers_base.rpt
+$(ECO_BUILD)/layers_base.rpt: $(BUILD)/final/$(DESIGN).def $(ECO_BUILD)/$(DESIGN).odb scripts/eco_trim.py
+	python3 scripts/eco_trim.py layers $(BUILD)/final/$(DESIGN).def $(ECO_BUILD)/$(DESIGN).def \
+	  --nets $(ECO_BUILD)/route_nets.txt > $@.tmp
+	mv $@.tmp $@
+
 # The windows that hold a shape that the ECO added or removed, from the base
 # and rounded DEFs, for DRC_WINDOWS; runs on the base (DRC_BASE_RUNS) then
 # count only outside them.

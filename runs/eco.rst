@@ -9,6 +9,333 @@ writes every product to ``build/eco``. The patch (``eco/rounding.patch``) and
 the patched RTL's synthesis, which is the reference of every check, are as
 in release 1.1.
 
+Release 1.4: the base wiring kept, the rule spacing held
+--------------------------------------------------------
+
+Release 1.4 makes the same change (the same patch, the same 173 gates on
+spares, REVISION = 1) in a way that is fit for a mask order: no new shape
+inside a held net's rule spacing, and no layer from V4 up changed. The base
+revisions do not change (``make check-block-layout`` at both lane counts).
+
+Method
+~~~~~~
+
+``flow/eco.tcl`` edits the database as in release 1.2 and writes it as DEF
+with every changed net unrouted. The rest of the stage is new:
+
+* ``scripts/eco_trim.py trim`` gives each changed net back the base wiring
+  that still joins the pins that it keeps. It reads the net's base wiring as
+  a graph of pieces and of the points where they join (a wire's ends and
+  any point on its centre line, a via's centre on both of its layers, a pin
+  through the points on its shape; patches conduct nothing). The pieces on
+  a path between two kept pins are the core, found from the block-cut tree
+  of that graph. A piece that hangs from the core and reaches a lost pin
+  belongs to that pin's branch and is cut out, from the pin up to the
+  first piece on V4 or above: the M4 wire that such a V4 lands on stays
+  (at least M4's minimum area), and the upper part stays on the net as a
+  stub joined to its wiring. A removed via leaves its metal as a patch
+  where a kept piece holds its point and that metal is not already covered,
+  so that kept wires keep their outline; metal on M2 to M4 that the cut
+  left under its layer's minimum area, and that was not that small in the
+  base, grows back along a removed wire of that layer. Whatever no longer
+  reaches a kept pin is removed and listed.
+* A net that keeps wiring and gains pins gets a join net in the router's
+  design: its new pins and a pin drawn on the middle of one of its kept
+  wires on M2 to M4 (the wire nearest the new pins, at least 0.3 um long,
+  with nothing else of the net on its middle). The wire's ends stay with
+  the net, 0.05 um away from the pin, so that no other wire can pass
+  between them. Nets without base wiring are routed whole as before.
+* ``scripts/def_hold.py hold --rule-keepouts`` turns every other wired net
+  into special wiring and adds, for each net with a non-default rule (the
+  clock trunks), layer blockages that keep new wires at that rule's
+  spacing. ``flow/eco_route.tcl`` routes the new and join nets on M2 to M4.
+  Its report counts the router's markers that name a routed net; the
+  markers between held metal and the keep-out blockages, which cover their
+  own net, exist in that design alone and are counted apart.
+* Where the route leaves a marker on a routed net, or the check of the
+  whole layout below finds one, the changed net with kept wiring nearest to
+  it (within 0.5 um) is routed whole in the next round, a net whose wiring
+  climbs to V4 or above only when no other lies there (``ECO_ROUNDS``, 8 at
+  most). Such a net keeps none of its base wiring; each is listed.
+* ``scripts/def_hold.py splice`` takes the routed nets back and now fails
+  on any new shape inside a held net's rule spacing (the option that only
+  listed them is gone). ``scripts/eco_trim.py merge`` gives each joined net
+  its join wiring, leaving out what the router laid along the join pin on
+  top of the kept wire, and fails where a changed net's shapes on V4 and
+  above differ from its base shapes piece for piece, but for a net routed
+  whole, which it lists.
+* ``scripts/eco_trim.py connected`` checks that the wiring of each changed
+  net is one connected piece of metal that reaches each of its pins:
+  sign-off's opens item reads pins only, and the antenna item does not
+  apply on this kit, so neither sees metal that is joined to nothing.
+* ``flow/eco_check.tcl`` runs the detailed router's rule check over the
+  whole spliced layout, and ``scripts/eco_trim.py final-check`` fails on
+  any marker but the dead ends of the stubs that the trim leaves on
+  purpose.
+
+The frozen layers of both rounded configurations now hold V4 to M9.
+
+Results
+~~~~~~~
+
+From ``make eco`` and ``make LANES=4 eco`` on commit ``d3d5df2`` in the
+working build (``trim.rpt``, ``eco_route.rpt`` and its rounds,
+``splice.log``, ``layers.rpt``, ``connected.rpt``, ``final_check.log``,
+``slack.rpt``, ``root.rpt``, ``new_path.rpt``). The release run rebuilt both
+rounded layouts from a clean clone of that commit, and their DEF and GDS
+equal these byte for byte (GDS without the writer's dates;
+``runs/release_1_4.sha``).
+
+==============================================  ======================  ======================
+item                                            block                   derivative
+==============================================  ======================  ======================
+cells added, removed, moved, resized            0, 0, 0, 0              0, 0, 0, 0
+gates on spares, REVISION                       173, bit 0 on a spare   173, bit 0 on a spare
+changed nets (wiring changed)                   286                     285
+changed nets with base wiring                   111                     110
+  base wiring kept whole, joined to new pins    76                      71
+  branches to lost pins cut                     34                      32
+  routed whole                                  1 (``_030966_``)        7
+nets routed anew (new nets, no base wiring)     174                     174
+stubs left on V4 and above                      6 (M5, 7.1 to 14.9 um)  0
+rounds of route and check                       2                       3
+router violations on routed nets                0                       0
+new shapes inside a rule's spacing              0                       0
+one connected piece per changed net             285 of 285              284 of 284
+rule check of the whole layout                  0 (47 dead ends of      0
+                                                the stubs let pass)
+layers that change                              M1 to M4, V1 to V3      M1 to M4, V1 to V3
+==============================================  ======================  ======================
+
+The block's six stubs are the branches of ``partial_result`` nets that
+climbed to M5 on their way to the result register's gates (``trim.rpt``):
+
+=============  =========  ========  ======
+net            layers     wire um   pieces
+=============  =========  ========  ======
+``_030951_``   M3 to M5   14.733    11
+``_030952_``   M3 to M5   14.919    7
+``_030953_``   M3 to M5   14.292    10
+``_030954_``   M4 to M5   7.956     5
+``_030955_``   M2 to M5   10.809    9
+``_030957_``   M4 to M5   7.104     5
+=============  =========  ========  ======
+
+Each keeps the M4 wire that its lowest V4 lands on; the trim checks that
+wire against M4's minimum area, and none fell short.
+
+The nets routed whole, and why: in the block, ``_030966_``: its kept wire on
+M2 runs over both input pins of the result register's gate ``_114698_``
+that ``rounded[11]`` now drives, and the router left three end-of-line
+markers there in the first round. In the derivative, six nets beside the
+fifteen markers of the first round (``_008250_``, ``_008253_``,
+``_032531_``, ``_032536_``, ``_047801_``, ``spare_root02_low``), and
+``_008244_`` beside a corner-spacing marker that the check of the whole
+layout found in the second round, where ``_047794_``'s cut branch left a
+line end across from its pin. None of the seven climbs above M4, so the
+layer aim holds; each gives up base wiring that this release sets out to
+keep.
+
+Layers, before (release 1.3, from its release build) and after (this
+release), from ``scripts/eco_trim.py layers`` (``make eco-layers``) over the
+changed nets and the REVISION tie-low net, which the edit leaves with one pin
+and no wire. Shapes count a via's metal on each of its layers; wire is the
+length of the wire pieces:
+
+.. list-table:: Block
+   :header-rows: 1
+
+   * - layer
+     - 1.3 shapes added / removed
+     - 1.3 wire added / removed (um)
+     - 1.4 shapes added / removed
+     - 1.4 wire added / removed (um)
+   * - M1
+     - 829 / 652
+     - 0 / 0
+     - 597 / 432
+     - 0 / 0
+   * - V1
+     - 829 / 652
+     - --
+     - 597 / 432
+     - --
+   * - M2
+     - 4,215 / 2,370
+     - 191.9 / 267.1
+     - 2,872 / 902
+     - 135.0 / 50.2
+   * - V2
+     - 1,768 / 660
+     - --
+     - 1,244 / 128
+     - --
+   * - M3
+     - 6,977 / 1,458
+     - 1,968.8 / 400.3
+     - 5,227 / 199
+     - 1,579.1 / 24.2
+   * - V3
+     - 2,642 / 163
+     - --
+     - 2,166 / 15
+     - --
+   * - M4
+     - 4,114 / 347
+     - 1,687.2 / 262.0
+     - 3,333 / 14
+     - 1,422.1 / 28.7
+   * - V4
+     - 0 / 50
+     - --
+     - 0 / 0
+     - --
+   * - M5
+     - 0 / 81
+     - 0 / 55.4
+     - 0 / 0
+     - 0 / 0
+   * - V5
+     - 0 / 2
+     - --
+     - 0 / 0
+     - --
+   * - M6
+     - 0 / 3
+     - 0 / 0.1
+     - 0 / 0
+     - 0 / 0
+
+Block, nets whose wiring changed: 286 in both (1.3: 20 of them on V4 and
+above; 1.4: none). Masks that change: 1.3 M1 to M6 and V1 to V5; 1.4 M1 to
+M4 and V1 to V3.
+
+.. list-table:: Derivative
+   :header-rows: 1
+
+   * - layer
+     - 1.3 shapes added / removed
+     - 1.3 wire added / removed (um)
+     - 1.4 shapes added / removed
+     - 1.4 wire added / removed (um)
+   * - M1
+     - 801 / 633
+     - 0 / 0
+     - 605 / 440
+     - 0 / 0
+   * - V1
+     - 801 / 633
+     - --
+     - 605 / 440
+     - --
+   * - M2
+     - 3,511 / 2,184
+     - 125.4 / 251.9
+     - 2,479 / 1,017
+     - 91.2 / 69.7
+   * - V2
+     - 1,359 / 561
+     - --
+     - 996 / 173
+     - --
+   * - M3
+     - 5,733 / 1,207
+     - 1,793.3 / 414.7
+     - 4,324 / 301
+     - 1,458.3 / 76.7
+   * - V3
+     - 2,247 / 111
+     - --
+     - 1,819 / 12
+     - --
+   * - M4
+     - 3,495 / 180
+     - 1,492.0 / 94.5
+     - 2,787 / 19
+     - 1,314.1 / 8.1
+   * - V4
+     - 0 / 4
+     - --
+     - 0 / 0
+     - --
+   * - M5
+     - 0 / 6
+     - 0 / 0.3
+     - 0 / 0
+     - 0 / 0
+
+Derivative, nets whose wiring changed: 285 in both (1.3: 2 of them on V4
+and above; 1.4: none). Masks that change: 1.3 M1 to M5 and V1 to V4; 1.4 M1
+to M4 and V1 to V3.
+
+The aim is met at both lane counts, so ``signoff/dpd_adapt_eco.toml`` and
+``signoff/dpd_adapt_x4_eco.toml`` hold V4 to M9 in ``[frozen] layers``.
+On the block's layout, ``signoff run signoff/dpd_adapt_eco.toml --only
+slack,frozen,routing`` read frozen 17 of 17 items, routing 6 of 6 (the
+stubs' dead ends are no fault to it), setup +25.9 ps and hold +10.4 ps.
+
+Timing in the flow at the slow corner (hold at the fast one), before (the
+base) and after:
+
+=======================================  ==========  ==========  ==========  ==========
+path                                     block base  block 1.4   deriv. base deriv. 1.4
+=======================================  ==========  ==========  ==========  ==========
+worst setup, every clock                 +20.8       +8.9        +24.5       +24.5
+worst hold                               +12.3       +12.3       +11.1       +11.1
+root loop, remainder to remainder        +66.1       +23.0       +91.4       +60.5
+rounding path into ``result``            --          +64.9       --          +101.4
+=======================================  ==========  ==========  ==========  ==========
+
+The block's worst setup in the flow, +8.9 ps, is the rounding path from
+``partial_result[3]`` through eleven spares to ``result[18]``. Sign-off reads
+that endpoint at +41.9 ps, and the block's worst at +25.9 ps. Release 1.3's
+flow and sign-off agreed within 5 ps; why the flow's extraction of the
+spliced layout reads this path 33 ps worse than sign-off was not found. The
+targets are sign-off's, and the release's figures are in
+``runs/signoff.rst``.
+
+The checks fail as they should
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each was run once by hand on the layouts above, in a scratch folder, and not
+kept:
+
+* The splice on release 1.3's route (its release build's ``patched.def``,
+  ``scratch_routed.def`` and ``route_nets.txt``), without the old option::
+
+     splice: u_solver.u_root.eco_rounding065 on M4 at (231441, 54384, 232149, 54408) is 24 from clknet_6_10__f_clk_core, rule 48
+     splice: u_solver.u_root.eco_rounding066 on M3 at (237636, 46832, 237654, 46844) is 18 from clknet_6_13__f_clk_core, rule 36
+     splice: 17 new shapes lie closer to a net with a rule than its spacing
+     def_hold splice: 1 failures, nothing written
+
+* The merge, with an M5 wire added to the wiring of the join net of
+  ``_007951_`` in a copy of ``spliced.def``::
+
+     eco_trim merge: net _007951_: shapes on V4 and above differ from the base
+     eco_trim merge: 1 failures
+
+* The connection check, with one via taken out of ``_007951_``'s wiring in
+  a copy of ``routed.def``::
+
+     connected: net _007951_: 2 separate pieces of metal; apart from the largest, 6 wiring pieces and 1 pins, such as M4 (221001, 45468, 221745, 45468)
+     FAIL 1 of 1 nets are not one connected piece
+
+* The final check, with the stub line of ``_030951_`` taken out of a copy of
+  the trim report: ``DeadEnd 11 ... FAIL 11 violations count``.
+
+Not done
+~~~~~~~~
+
+* Eight nets (one in the block, seven in the derivative) are routed whole
+  and so do not keep their base wiring; the layer aim holds without them.
+* The join takes the new pins to one kept wire of the net; 45 of the
+  block's 76 joins and 30 of the derivative's 71 run more than 5 um from
+  that wire to the new pins' centre. A join on several kept wires was not
+  tried.
+* The rule keep-outs are blockages in the router's design; the splice
+  checks their spacing again on the new shapes, against the held nets with
+  a rule.
+
 Release 1.3: the four-lane derivative
 -------------------------------------
 

@@ -1255,6 +1255,54 @@ def final_check(args):
     print(f"PASS no violation counts among {len(entries)} in {args.report}")
 
 
+# LAYERS
+
+def layers(args):
+    """Shapes and wire added and removed on each layer by the listed nets and
+    any other net whose statement differs, from a base DEF to a rounded one,
+    and the layers that change."""
+    tech = dh.read_lef(args.lef)
+    base = dh.DefFile(args.base)
+    rounded = dh.DefFile(args.rounded)
+    base_context = dh.Context(base, tech)
+    rounded_context = dh.Context(rounded, tech)
+    route = dh.read_names(args.nets)
+    # a net that the edit touched but left with one pin is not listed, and
+    # lost its wiring: it counts too
+    base_tokens = {tokens[1]: tokens for first, last, tokens in base.statements("NETS")}
+    rounded_tokens = {tokens[1]: tokens for first, last, tokens in rounded.statements("NETS")}
+    route += sorted(name for name in base_tokens if name not in set(route) and name in rounded_tokens
+                    and base_tokens[name] != rounded_tokens[name])
+    listed = set(route)
+    before = {name: dh.Net(base_tokens[name]) for name in listed if name in base_tokens}
+    after = {name: dh.Net(rounded_tokens[name]) for name in listed if name in rounded_tokens}
+    added, removed, added_length, removed_length = Counter(), Counter(), Counter(), Counter()
+    changed = 0
+    upper_nets = []
+    for name in route:
+        new_pieces = dh.regular_pieces(after[name], rounded_context, Counter(), inner=True) if name in after else []
+        old_pieces = dh.regular_pieces(before[name], base_context, Counter()) if name in before else []
+        new_shapes, new_lengths = layer_shapes(new_pieces, rounded_context)
+        old_shapes, old_lengths = layer_shapes(old_pieces, base_context)
+        plus, minus = new_shapes - old_shapes, old_shapes - new_shapes
+        changed += bool(plus or minus)
+        if upper_shapes(new_pieces, rounded_context) != upper_shapes(old_pieces, base_context):
+            upper_nets.append(name)
+        for (layer, box), number in plus.items():
+            added[layer] += number
+            added_length[layer] += new_lengths.get((layer, box), 0) * number
+        for (layer, box), number in minus.items():
+            removed[layer] += number
+            removed_length[layer] += old_lengths.get((layer, box), 0) * number
+    print(f"# {args.base} against {args.rounded} (scripts/eco_trim.py layers)")
+    print(f"nets {len(route)}, of which wiring changed {changed}, on V4 and above {len(upper_nets)}")
+    print(f"{'layer':<6} {'shapes added':>12} {'removed':>8} {'wire added um':>14} {'removed um':>11}")
+    for layer in sorted(set(added) | set(removed), key=tech.index):
+        print(f"{layer:<6} {added[layer]:>12} {removed[layer]:>8} "
+              f"{added_length[layer] / rounded.units:>14.3f} {removed_length[layer] / rounded.units:>11.3f}")
+    print("layers that change: " + " ".join(sorted(set(added) | set(removed), key=tech.index)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1310,12 +1358,19 @@ def main():
     final_parser.add_argument("--lef", nargs="+", default=lef_default)
     final_parser.add_argument("--cell-lef", nargs="+", default=cell_default)
 
+    layers_parser = commands.add_parser("layers", help="shapes and wire added and removed by layer, base to rounded")
+    layers_parser.add_argument("base")
+    layers_parser.add_argument("rounded")
+    layers_parser.add_argument("--nets", required=True)
+    layers_parser.add_argument("--lef", nargs="+", default=lef_default)
+    layers_parser.add_argument("--cell-lef", nargs="+", default=cell_default)
+
     args = parser.parse_args()
     if not args.lef or not args.cell_lef:
         parser.error("give --lef and --cell-lef, or set TECH_LEF, CELL_LEFS and MACRO_LEFS")
     try:
         {"trim": trim, "merge": merge, "connected": connected, "release": release,
-         "final-check": final_check}[args.command](args)
+         "final-check": final_check, "layers": layers}[args.command](args)
     except dh.DefError as error:
         print(f"eco_trim {args.command}: {error}", file=sys.stderr)
         sys.exit(1)
