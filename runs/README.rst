@@ -285,6 +285,22 @@ worst hold slack.
      - --
      - 0
      - --
+   * - ``drc_windows.rst``, release 1.4, block: seeds 1, 2, 3, 7, 14 on the rounded revision, seed 3 on the base
+     - drc group; rounded 304 of 532 windows with all 10 ECO windows, base 302 of 532
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+   * - ``drc_windows.rst``, release 1.4, derivative: seeds 1, 2, 3, 5, 8 on the rounded revision, seed 3 on the base
+     - drc group; rounded 363 of 630 windows with all 12 ECO windows, base 355 of 630
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
    * - ``checks.rst``
      - own checks on bad inputs
      - --
@@ -431,6 +447,22 @@ worst hold slack.
      - not read
    * - ``derivative.rst``, lane, feature and solver seeds, 40 um leaf clusters, commit ``2777606``
      - final layout, 3,658 hold buffers, 116,290 instances, tree skew 31.0 ps; rounded revision on SLVT spares
+     - 24.5
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - 40,528.5 (0.699)
+   * - ``eco.rst``, ECO keeping the base wiring, rule keep-outs, block, commit ``d3d5df2``
+     - rounded revision, 0 cells added, 110 of 111 changed nets with base wiring kept, 1 routed whole, layers M1 to M4 and V1 to V3 only; sign-off slack +25.9 ps, hold +10.4 ps (partial run)
+     - 8.9
+     - 0
+     - 12.3
+     - 0
+     - 0 (47 dead ends of six stubs let pass)
+     - 33,094.4 (0.690)
+   * - ``eco.rst``, the same on the derivative, commit ``d3d5df2``
+     - rounded revision, 0 cells added, 103 of 110 changed nets with base wiring kept, 7 routed whole, layers M1 to M4 and V1 to V3 only
      - 24.5
      - 0
      - 11.1

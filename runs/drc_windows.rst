@@ -1,3 +1,265 @@
+DRC windows of release 1.4
+==========================
+
+Sign-off's drc group runs the kit's deck on a draw of the die's 10 um
+windows, 107 of 532 on the block and 126 of 630 on the derivative, and the
+default draw takes the same windows on every run. A seed draws nearly the
+same windows on every layout of a die, since the draw is weighted by
+wiring. This section records which windows the deck judged on each of
+release 1.4's four layouts and, on the rounded revisions, whether it judged
+every window that the ECO changed.
+
+The sections after this one read earlier layouts, not those of release
+1.4: the base of commit ``ac5d178`` and the rounded revision of commit
+``1a92ea4`` (release 1.0), and both layouts of commit ``d5d41e0`` (release
+1.1). Releases 1.2 and 1.3 were judged only in the default draw of each
+whole sign-off, and this file held no record of them.
+
+The ECO's windows
+-----------------
+
+``make eco-windows`` (``scripts/eco_windows.py``) compares each base DEF
+with its rounded DEF shape by shape over the changed nets (and the REVISION
+tie-low net, which the edit leaves without wiring) and lists each window, on
+sign-off's grid, that holds an added or removed shape or lies within 0.2 um
+of one. The margin is the least distance from a changed shape inside the
+window to its edge (0 where a shape crosses the edge); "outside" is the
+least distance to a changed shape beyond the edge, within the guard.
+
+Block (28 x 19 windows of 9.707 x 9.663 um), 10 windows:
+
+======  =====================  =====================  ======  =======  ======  =======  ========================
+window  x (um)                 y (um)                 added   removed  margin  outside  layers
+======  =====================  =====================  ======  =======  ======  =======  ========================
+16 5    155.304 to 165.011     48.316 to 57.979       23      7        3.157   --       M1 to M4, V1 to V3
+22 3    213.543 to 223.250     28.989 to 38.653       66      0        0.000   0.083    M2 to M4, V2 and V3
+22 4    213.543 to 223.250     38.653 to 48.316       849     108      0.000   0.047    M1 to M4, V1 to V3
+22 5    213.543 to 223.250     48.316 to 57.979       180     25       0.000   0.095    M1 to M4, V1 to V3
+23 3    223.250 to 232.956     28.989 to 38.653       2,014   266      0.000   0.024    M1 to M4, V1 to V3
+23 4    223.250 to 232.956     38.653 to 48.316       1,378   5        0.000   0.020    M1 to M4, V1 to V3
+23 5    223.250 to 232.956     48.316 to 57.979       1,269   126      0.000   0.061    M1 to M4, V1 to V3
+24 3    232.956 to 242.662     28.989 to 38.653       1,718   210      0.000   0.007    M1 to M4, V1 to V3
+24 4    232.956 to 242.662     38.653 to 48.316       7,714   1,135    0.000   0.007    M1 to M4, V1 to V3
+24 5    232.956 to 242.662     48.316 to 57.979       1,971   356      0.000   0.004    M1 to M4, V1 to V3
+======  =====================  =====================  ======  =======  ======  =======  ========================
+
+Derivative (30 x 21 windows of 9.972 x 9.566 um), 12 windows:
+
+======  =====================  =====================  ======  =======  ======  =======  ========================
+window  x (um)                 y (um)                 added   removed  margin  outside  layers
+======  =====================  =====================  ======  =======  ======  =======  ========================
+12 9    119.664 to 129.636     86.091 to 95.657       14      7        2.443   --       M1 to M3, V1 and V2
+24 5    239.328 to 249.300     47.829 to 57.394       657     131      0.000   0.025    M1 to M4, V1 to V3
+24 6    239.328 to 249.300     57.394 to 66.960       39      0        0.000   0.025    M2 to M4, V2 and V3
+25 5    249.300 to 259.272     47.829 to 57.394       3,322   588      0.000   0.000    M1 to M4, V1 to V3
+25 6    249.300 to 259.272     57.394 to 66.960       859     148      0.000   0.003    M1 to M4, V1 to V3
+25 7    249.300 to 259.272     66.960 to 76.526       1,217   210      0.000   0.133    M1 to M4, V1 to V3
+26 5    259.272 to 269.244     47.829 to 57.394       3,417   540      0.000   0.007    M1 to M4, V1 to V3
+26 6    259.272 to 269.244     57.394 to 66.960       3,956   686      0.000   0.000    M1 to M4, V1 to V3
+26 7    259.272 to 269.244     66.960 to 76.526       509     79       0.000   0.031    M1 to M4, V1 to V3
+27 5    269.244 to 279.216     47.829 to 57.394       201     43       0.000   0.004    M1 to M4, V1 to V3
+27 6    269.244 to 279.216     57.394 to 66.960       506     111      0.000   0.004    M1 to M4, V1 to V3
+27 7    269.244 to 279.216     66.960 to 76.526       5       0        --      0.187    M3 and M4, V3
+======  =====================  =====================  ======  =======  ======  =======  ========================
+
+The first window of each list holds the REVISION bit's tie nets alone;
+the others lie round the root unit's fence and the spare modules that the
+change uses.
+
+Draws
+-----
+
+Every draw beyond the default one ran with the drc group alone::
+
+   signoff run signoff/<level>.toml -D build=<build> --only drc --seed N -j 3 --out <own folder>
+
+on the working build of commit ``d3d5df2``, whose four layouts equal the
+release run's byte for byte (DEF, and GDS without the writer's dates:
+``runs/release_1_2.sha``, ``runs/release_1_3_x4.sha``,
+``runs/release_1_4.sha``). The default draw of each layout is that of its
+whole sign-off in the release run (``runs/signoff.rst``). Seeds for the
+rounded layouts were chosen by the windows that they take: each draw was
+started, its window clips read as soon as they were all written (three to
+five minutes), and the draw stopped unless it took an ECO window that no
+kept draw had yet judged. Stopped that way: block seeds 4, 5, 6, 8 to 13
+and 15 to 18 (180 to 234 s each), derivative seeds 4, 6, 7, 9 and 15 to 17
+(79 to 305 s each). Block seed 19 and derivative seeds 10 and 18 were
+stopped before their clips were read, when the disk filled (below). The
+windows are counted by ``make drc-windows`` (``scripts/drc_windows.py``)::
+
+   make drc-windows DRC_DEF=build/eco/dpd_adapt.def DRC_WINDOWS=build/eco/windows.txt \
+        DRC_RUNS="<default> <seeds>" DRC_BASE_RUNS="<base default> <base seeds>"
+
+A draw on the base counts for the rounded revision only in windows that the
+ECO left unchanged (``DRC_BASE_RUNS``). By the same rule, since those
+windows hold the same shapes in both layouts, a draw on the rounded
+revision counts for the base outside the ECO's windows.
+
+Runs went two or three at a time with three cores each, beside other runs,
+so their times vary. The stock markers are those of the rules that the
+kit's own blocks break, which sign-off does not judge (``signoff help
+decks``); every run's judged rules had no marker.
+
+Block, rounded revision (``dpd_adapt_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result, time
+     - Stock markers, not judged
+     - Windows together
+     - ECO windows judged (of 10)
+   * - default, whole sign-off
+     - PASS, 3 of 3 items (in the release's whole run)
+     - 102,591 (13 rules)
+     - 107 (20.1%)
+     - 5
+   * - seed 1
+     - PASS, 1,391 s
+     - 103,002 (14 rules)
+     - 173 (32.5%)
+     - 5
+   * - seed 2
+     - PASS, 1,298 s
+     - 100,767 (13 rules)
+     - 225 (42.3%)
+     - 6
+   * - seed 3
+     - PASS, 1,416 s
+     - 103,377 (13 rules)
+     - 265 (49.8%)
+     - 8
+   * - seed 7
+     - PASS, 1,284 s
+     - 101,209 (13 rules)
+     - 290 (54.5%)
+     - 9
+   * - seed 14
+     - PASS, 1,887 s (run again; see below)
+     - 101,423 (13 rules)
+     - 304 (57.1%)
+     - 10
+   * - base draws (default, seed 3), outside the ECO's windows
+     - see the base
+     - --
+     - 304 (57.1%)
+     - --
+
+Block, base (``dpd_adapt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result, time
+     - Stock markers, not judged
+     - Windows together
+   * - default, whole sign-off
+     - PASS, 3 of 3 items (in the release's whole run)
+     - 102,465 (13 rules)
+     - 107 (20.1%)
+   * - seed 3
+     - PASS, 1,208 s
+     - 103,359 (13 rules)
+     - 185 (34.8%)
+   * - the rounded draws above, outside the ECO's windows
+     - --
+     - --
+     - 302 (56.8%)
+
+Derivative, rounded revision (``dpd_adapt_x4_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result, time
+     - Stock markers, not judged
+     - Windows together
+     - ECO windows judged (of 12)
+   * - default, whole sign-off
+     - PASS, 3 of 3 items (in the release's whole run)
+     - 131,311 (12 rules)
+     - 126 (20.0%)
+     - 5
+   * - seed 1
+     - PASS, 1,710 s
+     - 131,624 (13 rules)
+     - 213 (33.8%)
+     - 8
+   * - seed 2
+     - PASS, 1,656 s
+     - 129,595 (12 rules)
+     - 273 (43.3%)
+     - 11
+   * - seed 3
+     - PASS, 1,792 s
+     - 134,225 (13 rules)
+     - 314 (49.8%)
+     - 11
+   * - seed 5
+     - PASS, 1,737 s
+     - 135,692 (13 rules)
+     - 341 (54.1%)
+     - 11
+   * - seed 8
+     - PASS, 2,527 s (run again; see below)
+     - 131,341 (13 rules)
+     - 362 (57.5%)
+     - 12
+   * - base draws (default, seed 3), outside the ECO's windows
+     - see the base
+     - --
+     - 363 (57.6%)
+     - --
+
+Derivative, base (``dpd_adapt_x4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Result, time
+     - Stock markers, not judged
+     - Windows together
+   * - default, whole sign-off
+     - PASS, 3 of 3 items (in the release's whole run)
+     - 131,318 (12 rules)
+     - 126 (20.0%)
+   * - seed 3
+     - PASS, 1,722 s
+     - 134,223 (13 rules)
+     - 219 (34.8%)
+   * - the rounded draws above, outside the ECO's windows
+     - --
+     - --
+     - 355 (56.3%)
+
+In short, the deck has judged 302 of the block base's 532 windows (56.8%),
+304 of its rounded revision's (57.1%), 355 of the derivative base's 630
+(56.3%) and 363 of its rounded revision's (57.6%). Every window that the
+ECO changed was judged on the rounded layout itself, 10 of 10 in the block
+and 12 of 12 in the derivative, and no judged rule had a marker in any run.
+The windows never drawn are 230, 228, 275 and 267; which they are is not
+listed.
+
+What went wrong
+~~~~~~~~~~~~~~~
+
+* The folders of the stopped draws (about 1.2 GB each, with a copy of the
+  layout) filled the disk at about 09:55. Block seed 14 and derivative seed
+  8, the draws that took the last ECO window of each layout, ended in ERROR
+  then, and both ran again from the start. The release's sign-off runs were
+  hit as well (``runs/signoff.rst``).
+* While the disk was cleared, the folders of five finished base draws were
+  deleted by mistake: block seeds 1, 2 and 5 and derivative seeds 1 and 2.
+  They had passed (their logs are kept: PASS, 3 of 3 items, 1,199 to
+  1,594 s, 100,709 to 131,831 stock markers). Counted before the deletion,
+  with the default draw and seed 3, they had brought the bases to 287
+  (53.9%) and 314 (49.8%) windows. Their windows are not in the counts
+  above, which any reader can repeat from the folders that remain.
+
 DRC windows on the final base layout
 ====================================
 

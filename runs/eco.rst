@@ -136,10 +136,10 @@ line end across from its pin. None of the seven climbs above M4, so the
 layer aim holds; each gives up base wiring that this release sets out to
 keep.
 
-Layers, before (release 1.3, from its release build) and after (this
-release), from ``scripts/eco_trim.py layers`` (``make eco-layers``) over the
-changed nets and the REVISION tie-low net, which the edit leaves with one pin
-and no wire. Shapes count a via's metal on each of its layers; wire is the
+Layers, before (release 1.3, on its release build) and after (this
+release), from ``scripts/eco_trim.py layers`` (what ``make eco-layers``
+runs) over the changed nets and the REVISION tie-low net, which the edit
+leaves with one pin and no wire. Shapes count a via's metal on each of its layers; wire is the
 length of the wire pieces:
 
 .. list-table:: Block
@@ -151,18 +151,18 @@ length of the wire pieces:
      - 1.4 shapes added / removed
      - 1.4 wire added / removed (um)
    * - M1
-     - 829 / 652
+     - 829 / 654
      - 0 / 0
      - 597 / 432
      - 0 / 0
    * - V1
-     - 829 / 652
+     - 829 / 654
      - --
      - 597 / 432
      - --
    * - M2
-     - 4,215 / 2,370
-     - 191.9 / 267.1
+     - 4,215 / 2,373
+     - 191.9 / 267.4
      - 2,872 / 902
      - 135.0 / 50.2
    * - V2
@@ -219,18 +219,18 @@ M4 and V1 to V3.
      - 1.4 shapes added / removed
      - 1.4 wire added / removed (um)
    * - M1
-     - 801 / 633
+     - 801 / 635
      - 0 / 0
      - 605 / 440
      - 0 / 0
    * - V1
-     - 801 / 633
+     - 801 / 635
      - --
      - 605 / 440
      - --
    * - M2
-     - 3,511 / 2,184
-     - 125.4 / 251.9
+     - 3,511 / 2,187
+     - 125.4 / 252.1
      - 2,479 / 1,017
      - 91.2 / 69.7
    * - V2

@@ -28,10 +28,10 @@ dpd_adapt_eco,lane_cycles_per_sample,1224
 dpd_adapt_eco,max_delays_ns,14.714
 dpd_adapt_eco,period_ns,0.714
 dpd_adapt_eco,power_mw,281.856
-dpd_adapt_eco,setup_slack_ns,0.025965
+dpd_adapt_eco,setup_slack_ns,0.025886
 dpd_adapt_eco,synth_cells,71406
 dpd_adapt_eco,timed_endpoints,103592
-dpd_adapt_eco,wire_length_um,741825
+dpd_adapt_eco,wire_length_um,742000
 dpd_adapt_x4,bench_cycles_per_sample,306
 dpd_adapt_x4,bench_lanes,4
 dpd_adapt_x4,cell_area_um2,22415
@@ -64,4 +64,4 @@ dpd_adapt_x4_eco,power_mw,328.995
 dpd_adapt_x4_eco,setup_slack_ns,0.031953
 dpd_adapt_x4_eco,synth_cells,98252
 dpd_adapt_x4_eco,timed_endpoints,140512
-dpd_adapt_x4_eco,wire_length_um,1.07322e+06
+dpd_adapt_x4_eco,wire_length_um,1.07329e+06

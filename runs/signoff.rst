@@ -669,3 +669,85 @@ The make targets' own checks in the same run:
   so its later layout checks ran only in the working build on the same
   layout (identical DEF): every other cell, clock, floorplan, scan chain,
   limits and spare check passes.
+
+Release 1.4: the ECO fit for a mask order
+-----------------------------------------
+
+All four levels ran from one clean clone of commit ``d3d5df2``, inside the
+workspace, with ``build/`` linked to an empty folder: ``make signoff`` and
+``make LANES=4 signoff`` side by side from 07:43, each with ``--record``.
+The flow, both ECOs and the block's base sign-off ran through; the other
+three sign-off runs did not. At about 09:25 the machine ran out of memory
+and the kernel stopped the derivative's runs (``Killed``); at about 09:55
+the disk filled with the folders of the extra DRC draws of
+``runs/drc_windows.rst``, which ran beside the release, and the block's
+rounded run stopped on ``OSError: [Errno 28]``. The draws were stopped and the
+disk cleared, and the three runs started again at 10:03 in the same clone
+on the same layouts, side by side with ``-j 2`` to keep within memory: the
+block's rounded revision by ``make signoff SIGNOFF_REVISIONS=rounded
+SIGNOFF_CORES=2``, the derivative's two revisions by ``signoff run ... -j 2
+--record``. Swap files of 28 GB were added at 10:12 and 10:48. With two
+jobs a run the derivative's rounded run would not have ended in the
+session, so it was stopped at 11:36 and started once more with ``-j 5``.
+The own checks that the first ``make`` runs had not reached (the block's
+base checks, the derivative base's drop check) ran by ``make`` in the
+clone after them.
+
+The base layouts equal their releases' (``make check-block-layout`` at both
+lane counts in the clone: block against release 1.2, derivative against
+the clean build of ``2777606``), and the rounded layouts equal those of the
+working build that the records of ``runs/eco.rst`` read (digests in
+``runs/release_1_4.sha``). ``runs/signoff.csv`` holds the figures that the
+runs wrote.
+
+Verdicts::
+
+   SIGNOFF OPEN dpd_adapt (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dpd_adapt_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dpd_adapt_x4 (not signed off): 27 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN dpd_adapt_x4_eco (not signed off): 28 passed; open: ir; not applicable: antenna, rebuilt, levels, faults, record
+
+The lock group passed on every level that ran it (3 of 3 on the bases, 2
+of 2 on the rounded revisions), with the reset testbench under the lock in
+release 1.3's form. The ir rows fail as the tool rows in ``tb/pending``
+say, with the same figures as in release 1.3 (block 3.68% VDD and 5.54% VSS
+at 281.9 mW; derivative 6.25% and 5.65% at 329.0 mW); the project's own
+drop check passes on all four (block 1.34% / 1.55%, derivative 1.92% /
+1.58%).
+
+Block, rounded revision, excerpt of the report::
+
+   PASS  frozen       17 of 17 items passed, 1380 s
+   PASS  slack        36 of 36 items passed, 1587 s
+   PASS  equiv        6 of 6 items passed, 2310 s
+   OPEN  ir           0 of 2 items passed, 2507 s
+           fail drop/VDD: 3.6843 % (at most 2), 25.8 mV at clkbuf_leaf_332_clk_core (189.594, 179.55) [open: tool: ...]
+           fail drop/VSS: 5.5376 % (at most 2), 38.8 mV at u_lane[1].u_lane.g_bank[2].u_imaginary.u_ram (154.18, 18.72) [open: tool: ...]
+   PASS  routing      6 of 6 items passed, 4847 s
+   PASS  gatesim      24 of 24 items passed, 6200 s
+   PASS  drc          3 of 3 items passed, 7233 s
+           note: 102591 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 7586 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... power_mw=281.86 period_ns=0.714 setup_slack_ns=0.025886 hold_slack_ns=0.010359 ... eco_cells=0
+
+Its frozen items hold base_layers, placement, clock_tree, ports, pins,
+pin_order, outline and V4 to M9 at 0 changes, with ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and
+``nets_rerouted`` at 286. Setup +25.9 ps and hold +10.4 ps (release 1.3:
++26.0 ps and +10.4 ps).
+
+Derivative, rounded revision (the run of 11:36 with ``-j 5``): frozen 17 of
+17 items (V4 to M9 among them) at 0 changes, ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0,
+``nets_rerouted`` at 285, goal ``eco_cells`` at 0; drc 3 of 3 items (131,311
+stock markers in 12 rules, not judged); setup +32.0 ps and hold +9.8 ps, as
+in release 1.3. Derivative, base: the same groups as in release 1.3 pass,
+setup +32.0 ps and hold +9.8 ps, drc 3 of 3 items (131,318 stock markers).
+
+Own checks in the clone: reset (RTL and routed netlist, 2,904 samples),
+scan shift (block 32 chains, 2,358 cycles, longest 786; derivative 3,324
+cycles, longest 1,108), drop and the cycle-exact compare (18 runs, 0
+mismatches) pass on both revisions of both levels. ``make LANES=4
+layout_checks`` fails on the derivative's own skew target as in release
+1.3, so ``make LANES=4 signoff`` exits 2.

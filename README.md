@@ -33,17 +33,20 @@ register. It is built by a metal-only ECO on the base's routed database
 (`make eco`): the rounding logic goes onto 173 of the base's 1,094 spare
 cells, REVISION bit 0 moves to a spare constant cell, and no cell is added,
 removed, moved or resized (`runs/spare_cells.rst`, `runs/eco.rst`). The
+changed nets keep their base wiring, new wires lie on M2 to M4 outside
+every held net's rule spacing, and no mask from V4 up changes. The
 derivative has the same two revisions, `dpd_adapt_x4` and
 `dpd_adapt_x4_eco`, made the same way on its own 1,430 spares, which makes
 four sign-off levels in all.
 
 ## Targets and results
 
-The figures come from the release 1.3 run: `make signoff` and `make LANES=4
-signoff` side by side from one clean clone of commit `2777606`, each with
-its two revisions one after the other (`runs/signoff.rst`). The block's
-layouts are those of release 1.2 byte for byte, and so are its sign-off
-figures. `runs/signoff.csv` holds the figures that the run wrote for all
+The figures come from the release 1.4 run: `make signoff` and `make LANES=4
+signoff` from one clean clone of commit `d3d5df2`, with three of its four
+sign-off runs started again in the same clone after the machine ran out of
+memory and disk (`runs/signoff.rst`). The base layouts are those of release
+1.2 (block) and 1.3 (derivative) byte for byte, and so are their sign-off
+figures. `runs/signoff.csv` holds the figures that the runs wrote for all
 four levels. Earlier releases' figures stay in `runs/signoff.rst` and
 `runs/hold_recovery.rst`. Where a target differs between the block and the
 derivative, the derivative's is given after a slash.
@@ -51,13 +54,15 @@ derivative, the derivative's is given after a slash.
 | Item | Target | Block base | Block rounded | Derivative base | Derivative rounded | Run |
 | --- | --- | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | OPEN: 27 passed, ir open | OPEN: 28 passed, ir open | OPEN: 27 passed, ir open | OPEN: 28 passed, ir open | whole sign-off |
-| Core clock, setup | 714 ps, 3% uncertainty, 5% derates, SS; at least +20 ps | +25.8 ps | +26.0 ps | +32.0 ps | +32.0 ps | whole sign-off, worst over every clock, mode and corner |
+| Core clock, setup | 714 ps, 3% uncertainty, 5% derates, SS; at least +20 ps | +25.8 ps | +25.9 ps | +32.0 ps | +32.0 ps | whole sign-off, worst over every clock, mode and corner |
 | Hold | 8 ps uncertainty, FF; at least +5.0 ps | +10.4 ps | +10.4 ps | +9.8 ps | +9.8 ps | whole sign-off |
 | Sample and configuration clocks | 2.0345 ns and 4.0 ns | met | met | met | met | whole sign-off |
-| Root loop at SS | inside the core period | +66.1 ps | +30.3 ps | +91.4 ps | +57.2 ps | `build/eco/base_root.rpt`, `build/eco/root.rpt` (flow) |
-| Rounding path at SS | inside the core period | -- | +67.6 ps | -- | +105.0 ps | `build/eco/new_path.rpt` (flow) |
-| ECO cells | added, removed, moved and resized 0 (own goal) | -- | 0; 286 nets rerouted | -- | 0; 285 nets rerouted | goal `eco_cells`, `[frozen]` items |
-| ECO layers | only M1 to M4 and V1 to V3 change (own aim) | -- | missed: V4 to M6 too, where 21 nets lost pieces; V6 to M9 unchanged | -- | missed: V4 and M5 too, where 2 nets lost pieces; V6 to M9 unchanged | `[frozen]` layers, `runs/eco.rst` |
+| Root loop at SS | inside the core period | +66.1 ps | +23.0 ps | +91.4 ps | +60.5 ps | `build/eco/base_root.rpt`, `build/eco/root.rpt` (flow) |
+| Rounding path at SS | inside the core period | -- | +64.9 ps | -- | +101.4 ps | `build/eco/new_path.rpt` (flow; the block's worst rounding path reads +8.9 ps in the flow and +41.9 ps at sign-off, `runs/eco.rst`) |
+| ECO cells | added, removed, moved and resized 0 (own goal) | -- | 0; 286 nets changed, 110 of the 111 with base wiring keep it | -- | 0; 285 nets changed, 103 of the 110 with base wiring keep it | goal `eco_cells`, `[frozen]` items, `runs/eco.rst` |
+| ECO layers | no layer from V4 up changes | -- | met: M1 to M4 and V1 to V3 change, V4 to M9 held | -- | met: M1 to M4 and V1 to V3 change, V4 to M9 held | `[frozen]` layers, `make eco-layers`, `runs/eco.rst` |
+| ECO rule spacing | no new shape inside a held net's rule spacing | -- | 0 (splice fails on any) | -- | 0 | `splice.log`, `runs/eco.rst` |
+| DRC windows judged | every window that the ECO changed | 302 of 532 (56.8%) | 304 of 532 (57.1%), ECO windows 10 of 10 | 355 of 630 (56.3%) | 363 of 630 (57.6%), ECO windows 12 of 12 | `make drc-windows`, `runs/drc_windows.rst` |
 | Spare cells | about 1% of the placed cells, a module within 25 um of every register outside the RAM channels | 1,094 (1.32%), within 21.3 um | 173 gates and one constant cell used | 1,430 (1.25%), within 21.2 um | 173 SLVT gates and one constant cell used | `make spare-report`, `runs/spare_cells.rst`, `runs/derivative.rst` |
 | Routed instances | at most 85,000 / 118,000 | 84,487 | 84,487 | 116,290 | 116,290 | flow, `cells_check.rpt` |
 | Hold buffers | at most 5,000 / 6,000, at most 2,000 on scan links | 3,143, 545 on scan links | the same | 3,658, 842 on scan links | the same | `make hold-table` |
@@ -94,13 +99,22 @@ Open:
   in for it, at the stated RAM powers, and passes. The design is therefore
   not signed off: both revisions end SIGNOFF OPEN on this item alone. See
   `runs/signoff.rst` and the integration notes.
-- The ECO's layer aim is missed. The change's new wires lie on M2 to M4,
-  but 21 of the changed nets had climbed to M5 or M6 in the base, and
-  rerouting them removes those pieces, so V4 to M6 change too. Three ways
-  were tried (`runs/eco.rst`). Keeping those routes needs the stub to each
-  net's lost reader cut out of the old route, which was not tried.
-- 17 new ECO shapes lie closer to a clock trunk than the trunk's
-  double-spacing rule, at the default spacing (`runs/eco.rst`).
+- The ECO keeps the base wiring of every changed net but eight: one in the
+  block and seven in the derivative are routed whole, since their kept
+  wiring stood in the way of a new connection or of the rules beside it.
+  None of them climbs above M4, so no layer from V4 up changes
+  (`runs/eco.rst`).
+- Each net that gains pins joins its kept wiring at one kept wire, and 45
+  of the block's 76 joins (30 of the derivative's 71) run more than 5 um to
+  the new pins. The block keeps six stubs on M5 where a cut branch had
+  climbed there (`runs/eco.rst`).
+- The flow's extraction of the block's spliced layout reads its worst
+  setup at +8.9 ps, on a rounding path that sign-off reads at +41.9 ps; the
+  cause of the difference was not found. Sign-off's figures are the ones
+  that count (`runs/eco.rst`).
+- Sign-off's DRC has judged 56.3% to 57.6% of each layout's 10 um windows,
+  every window that the ECO changed among them; 228 to 275 windows of each
+  layout were never drawn (`runs/drc_windows.rst`).
 - The 2,654 registers that placement puts inside the RAM channels have no
   spare module within 25 um (at most 52.7 um), since spares stay out of
   the channels (`runs/spare_cells.rst`).
@@ -114,9 +128,6 @@ Open:
   breaking the insertion target (`runs/derivative.rst`).
 - The derivative's own drop check passes with little room on VDD (1.92%
   against 2%).
-- The reset testbench (`tb/reset/tb_reset_check.sv`) now takes the expected
-  lane count from the flow (`+lanes`); the locked copy of the testbench
-  must follow it before it goes back under the lock.
 - The root unit's fence takes its members by name, so it holds the unit's
   registers and not its logic (`doc/root_loop.rst`).
 - The RAM inputs keep 685 hold buffers, which clocking the RAMs early
@@ -124,6 +135,78 @@ Open:
   path into the RAMs (`runs/hold_recovery.rst`).
 
 The block is one flat level, so there is no hierarchy to time flat.
+
+## Release 1.4
+
+Release 1.4 makes the metal-only ECO of both rounded revisions fit for a
+mask order. The function is the same (the same rounding patch, the same 173
+gates on spares, REVISION = 1), and the base revisions are those of release
+1.3 byte for byte. All four levels were signed off from one clean clone of
+commit `d3d5df2` (`runs/signoff.rst`):
+
+- block base: SIGNOFF OPEN, 27 checks passed, open: ir (the tool row) only;
+- block rounded: SIGNOFF OPEN, 28 checks passed, open: ir only, every
+  [frozen] item at 0 changes (V4 to M9 among them) and goal `eco_cells` at 0;
+- derivative base: SIGNOFF OPEN, 27 checks passed, open: ir only;
+- derivative rounded: SIGNOFF OPEN, 28 checks passed, open: ir only, every
+  [frozen] item at 0 changes (V4 to M9 among them) and goal `eco_cells` at 0;
+- share of each layout that sign-off's DRC deck has judged, over the default
+  draw and further seeds (`runs/drc_windows.rst`): block base 56.8%, block
+  rounded 57.1%, derivative base 56.3%, derivative rounded 57.6% of the 10 um
+  windows, with every window that the ECO changed judged on the rounded
+  layouts (10 of 10 and 12 of 12), and no judged rule with a marker;
+- reset, scan and own drop checks and the cycle-exact compare: all pass at
+  both lane counts; the derivative's own skew target fails as in release
+  1.3, so `make LANES=4 signoff` exits 2.
+
+The release run ran out of memory and then disk beside the extra DRC draws,
+and three of its four sign-off runs were started again in the same clone
+(`runs/signoff.rst`).
+
+What changed, in the ECO alone (`runs/eco.rst`):
+
+- Each changed net keeps the base wiring that still joins the pins that it
+  keeps; only the branch to a pin that it lost is cut out, from the pin up
+  to its lowest V4, and an upper part stays as a stub joined to the net
+  (six in the block, all on M5). A net that gains pins joins its kept
+  wiring at one kept wire through a pin of the router's own design. Eight
+  nets are routed whole where their kept wiring stood in the way (one in
+  the block, seven in the derivative, none above M4).
+- New wires keep every held net's rule spacing: the route runs with
+  blockages round each net that has a non-default rule (the clock trunks),
+  and the splice fails on any new shape inside such a spacing; the option
+  that only listed them is gone. Release 1.3's route fails it on its 17
+  shapes.
+- The merge fails on any change on V4 and above of a changed net that kept
+  its wiring; a check of our own fails unless each changed net's wiring is
+  one connected piece that reaches each of its pins; the router's rule check
+  runs over the whole spliced layout. Each was seen to fail on a bad input.
+- No layer from V4 up changes at either lane count, so both rounded
+  configurations hold V4 to M9 in `[frozen] layers`, and sign-off's frozen
+  group passes 17 of 17 items on both.
+- The deck's judgement of the ECO's windows is recorded: `make eco-windows`
+  lists the windows that the ECO changed, `make drc-windows` counts which
+  of them sign-off's draws judged, and `runs/drc_windows.rst` records the
+  draws of all four layouts.
+- `make check-block-layout` compares both lane counts' bases with their
+  releases (the derivative's digests of release 1.3 from a clean build of
+  `2777606`, `runs/release_1_3_x4.sha`), and `make check-rounded-layout` the
+  rounded revisions with this release's digests (`runs/release_1_4.sha`).
+
+Closed at both lane counts: the ECO's layer aim (only M1 to M4 and V1 to V3
+change), its rule spacing (no new shape inside a held net's rule spacing),
+and the reset testbench's lock (the locked copy is release 1.3's form).
+Open: see [Status](#status).
+
+| Figure | Block 1.3 | Block 1.4 | Derivative 1.3 | Derivative 1.4 |
+| --- | --- | --- | --- | --- |
+| Changed nets with base wiring: kept or cut, routed whole | 0, 111 | 110, 1 | 0, 110 | 103, 7 |
+| Layers that change | M1 to M6, V1 to V5 | M1 to M4, V1 to V3 | M1 to M5, V1 to V4 | M1 to M4, V1 to V3 |
+| New shapes inside a rule's spacing | 17 | 0 | 8 | 0 |
+| Wire removed on M2 to M5 (um) | 985.1 | 103.1 | 761.6 | 154.5 |
+| Root loop, rounding path at SS (flow) | +30.3, +67.6 ps | +23.0, +64.9 ps | +57.2, +105.0 ps | +60.5, +101.4 ps |
+| Sign-off setup, hold of the rounded revision | +26.0, +10.4 ps | +25.9, +10.4 ps | +32.0, +9.8 ps | +32.0, +9.8 ps |
+| ECO windows judged by the deck | -- | 10 of 10 | -- | 12 of 12 |
 
 ## Release 1.3
 
@@ -340,10 +423,13 @@ layout are in `runs/derivative.rst`.
   outside the RAM channels within 21.2 um of a module.
 - The rounded revision takes only the root cluster's SLVT spares.
 
-The block's layouts are unchanged by all of this: `make
-check-block-layout` compares the block's final and ECO layouts with release
-1.2's digests (`runs/release_1_2.sha`), the DEF byte for byte and the GDS
-without the writer's dates.
+The base layouts stay as released: `make check-block-layout` compares the
+final layout with the digests of the release that made it (the block's of
+release 1.2 in `runs/release_1_2.sha`, the derivative's of release 1.3 in
+`runs/release_1_3_x4.sha`, taken from a clean build of commit `2777606`),
+the DEF byte for byte and the GDS without the writer's dates. `make
+check-rounded-layout` does the same for the rounded revision against
+release 1.4's digests (`runs/release_1_4.sha`).
 
 ## Building and testing
 
@@ -379,12 +465,16 @@ Other targets:
 | --- | --- |
 | `make LANES=4 ...` | any target for the four-lane derivative, in `build/x4` |
 | `make final layout_checks` | routed, filled layout, GDS and picture in `build/final`, with the clock, cell and floorplan checks of each stage and the design rule limits of the final layout |
-| `make check-block-layout` | the block's final and ECO layouts, DEF and GDS, against release 1.2's digests |
+| `make check-block-layout` | the final layout, DEF and GDS, against the digests of its release (1.2 for the block, 1.3 for the derivative) |
+| `make check-rounded-layout` | the ECO's layout, DEF and GDS, against release 1.4's digests |
+| `make eco-layers` | shapes and wire that the ECO added and removed on each layer, and the layers that change, in `build/eco/layers_base.rpt` |
+| `make eco-windows` | the 10 um windows that hold a shape that the ECO added or removed, with their margins, in `build/eco/windows.txt` |
+| `make drc-windows DRC_RUNS=... [DRC_WINDOWS=... DRC_BASE_RUNS=...]` | the windows that sign-off's DRC runs drew, alone and together, and which of the ECO's windows they judged (`runs/drc_windows.rst`) |
 | `make congestion-map` | the global route's guides counted per gcell and layer against the free tracks, with a table of the channels between RAMs and a picture, in `build/grt/congestion_map.*` |
 | `make handoff` | database, DEF, GDS, LEF, Liberty at three corners, netlist, SPEF, stand-alone SDC per mode and corner, pin order and scan chain description of the base in `build/handoff` and of the rounded revision in `build/eco/handoff` |
 | `make check-handoff-sdc` | each hand-off SDC read back in a clean timing session, against the project constraints in the same session |
 | `make eco_trial` | the rounding ECO's logic timed on the placed database |
-| `make eco` | the rounded revision in `build/eco`: patched RTL and its synthesis, and the metal-only ECO on the final database's spare cells with its GDS, netlist and reports (`ECO_NEW_CELL=1` makes the variant with a new cell that the frozen check refuses) |
+| `make eco` | the rounded revision in `build/eco`: patched RTL and its synthesis, and the metal-only ECO on the final database's spare cells, which keeps the changed nets' base wiring and new wires on M2 to M4, with its GDS, netlist and reports (`ECO_NEW_CELL=1` makes the variant with a new cell that the frozen check refuses) |
 | `make equiv-eco eco-changes eco-bench` | equivalence of the rounded revision, the registers that the patch changes, and the root unit testbench on the patched RTL |
 | `make compare REVISION=base` (or `rounded`) | the cycle-exact compare of the root unit's operations on the revision's RTL and routed netlist, with controls against the other revision's expectations, in `build/compare` |
 | `make ir-check` | static drop at the stated RAM powers, with the power table of the last `make signoff` (or `IR_POWER_TABLE`) |
