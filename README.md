@@ -141,8 +141,9 @@ The block is one flat level, so there is no hierarchy to time flat.
 Release 1.4 makes the metal-only ECO of both rounded revisions fit for a
 mask order. The function is the same (the same rounding patch, the same 173
 gates on spares, REVISION = 1), and the base revisions are those of release
-1.3 byte for byte. All four levels were signed off from one clean clone of
-commit `d3d5df2` (`runs/signoff.rst`):
+1.3 byte for byte. All four levels ran the whole sign-off from one clean
+clone of commit `d3d5df2` (`runs/signoff.rst`); none is signed off, since
+each ends OPEN on the ir tool row:
 
 - block base: SIGNOFF OPEN, 27 checks passed, open: ir (the tool row) only;
 - block rounded: SIGNOFF OPEN, 28 checks passed, open: ir only, every
