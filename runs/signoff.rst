@@ -686,9 +686,9 @@ disk cleared, and the three runs started again at 10:03 in the same clone
 on the same layouts, side by side with ``-j 2`` to keep within memory: the
 block's rounded revision by ``make signoff SIGNOFF_REVISIONS=rounded
 SIGNOFF_CORES=2``, the derivative's two revisions by ``signoff run ... -j 2
---record``. Swap files of 28 GB were added at 10:12 and 10:48. With two
-jobs a run the derivative's rounded run would not have ended in the
-session, so it was stopped at 11:36 and started once more with ``-j 5``.
+--record``. Swap files, 28 GB in all, were added at 10:12 and 10:48. With two
+jobs a run the derivative's rounded run would not have ended in the time
+left, so it was stopped at 11:36 and started once more with ``-j 5``.
 The own checks that the first ``make`` runs had not reached (the block's
 base checks, the derivative base's drop check) ran by ``make`` in the
 clone after them.
