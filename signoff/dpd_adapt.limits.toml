@@ -79,7 +79,7 @@ value = "bench_cycles_per_sample * bench_lanes"
 max = 1224
 
 # OUTLINE
-# 3:2 at 66% starting utilization, fixed at RTL freeze (271.728 x 183.6 um core)
+# 3:2 at 66% starting utilization, fixed at RTL freeze (die 271.782 x 183.600 um)
 [[goal]]
 figure = "die_area_um2"
 max = 49900
