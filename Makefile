@@ -766,6 +766,15 @@ model-check:
 bench-root:
 	scripts/bench_root.sh $(BUILD)/bench_root
 
+# FIT PRECISION
+.PHONY: fit-precision
+fit-precision:
+	mkdir -p $(BUILD)
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 scripts/fit_precision.py > $(BUILD)/fit_precision.txt
+	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 scripts/fit_precision.py --counts 512 --diag-load 256 \
+	  >> $(BUILD)/fit_precision.txt
+	cat $(BUILD)/fit_precision.txt
+
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only $(SIGNOFF_SOURCES) -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff/function
