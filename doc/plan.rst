@@ -84,7 +84,9 @@ is full, the beat is dropped and the sample side raises its overflow level,
 which stays up until the writer is next armed. The core domain sees the
 level through a synchronizer and sets ERROR.OVERFLOW. At the rates of the
 two clocks this cannot happen, since the core drains one 128-bit word in
-every core cycle, 1.42 times the fill rate.
+every core cycle, 1.42 times the fill rate. A capture that overflows still
+completes, with the dropped beats missing from the snapshot, so software
+discards a snapshot when OVERFLOW is set.
 
 The arm level comes from the core domain through a two-flop synchronizer.
 The write pointer is cleared by the sample domain's reset and by the core
@@ -209,8 +211,8 @@ cycles. Each cycle it reads ``f_i`` and ``f_j`` from the current half of its
 buffer, forms the product, reads the entry, adds and writes it back. For the
 first sample of a job the write does not add the old content. An entry is
 visited once per sample, so the read-modify-write pipeline needs no
-forwarding. ACCUM_CYCLES is ``N * E`` plus a constant that depends only on
-``LANES``.
+forwarding. ACCUM_CYCLES is ``(N + 1) * E + 10``, which is 2,507,374 at
+N = 4,096 and two lanes.
 
 Each lane keeps its own double buffer (2 x 49 x 36 flip-flops, one clock gate
 per entry). The copies are equal in every lane and are kept apart on purpose,
@@ -255,8 +257,9 @@ Number formats
      - 22-bit signed, 18 fraction bits
 
 ``sat25`` and ``sat22`` clamp a value to the range of a 25-bit or 22-bit
-signed integer, each part on its own. Every clamp that changes a value during
-a solve sets ERROR.SATURATED.
+signed integer, each part on its own. Every sat25 or sat22 that changes a
+value during a solve sets ERROR.SATURATED. The pivot clamp and the
+reciprocal's saturation set nothing.
 
 Factorization
 ~~~~~~~~~~~~~
@@ -282,6 +285,18 @@ every column. For each column ``k = 0 .. 47``:
 Since ``u_kk = D * 2^-s_k`` and ``q_k`` is about ``2^47 / D``, step 5 gives
 ``num / u_kk`` within about two units. Column 48 is ``b``, so the forward
 substitution ``U^H z = b`` comes with the factorization, as ``z_k = u_k,48``.
+
+The coefficients are those of this arithmetic bit for bit, not the
+least-squares solution to the precision of the 22-bit coefficient. The
+factor entries have no fraction bits, so their precision falls with the
+signal level and the snapshot length. On random observation samples at
+OBS_GAIN 0x8000, with a target that is an exact combination of their
+features, the reference model's coefficients fit to -34 to -45 dB at an
+observation rms of 2,000 and to -53 to -60 dB at 10,000, where float64 least
+squares reaches -82 dB (``make fit-precision``, N = 512 and 4,096, four
+seeds each, recorded in ``runs/fit_precision.rst``). One of the eight
+snapshots at the small level stops with a pivot error at DIAG_LOAD 0. A diagonal load that dominates the small
+pivots brings the fit within 0.3 dB of least squares of the loaded system.
 
 Back substitution
 ~~~~~~~~~~~~~~~~~
