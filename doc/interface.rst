@@ -232,7 +232,8 @@ at the next phase.
    * - 0x0000
      - ID
      - RO
-     - 0xD9DA0002
+     - 0xD9DA0000 + 256 * REVISION + LANES (0xD9DA0002 for the base
+       revision at two lanes)
      - 31:16 block code 0xD9DA; 15:8 REVISION (0: truncated reciprocal,
        1: rounded reciprocal); 7:0 LANES
    * - 0x0001
@@ -250,9 +251,12 @@ at the next phase.
    * - 0x0003
      - ERROR
      - RW1C
-     - 0x20
+     - 0x20 (0x30 where the sample reset ends after the core's)
      - 0 REFUSED; 1 PIVOT; 2 OVERFLOW; 3 SATURATED; 4 SAMPLE_RESET;
-       5 CORE_RESET; 6 ABORTED. A write of 1 clears a bit.
+       5 CORE_RESET; 6 ABORTED. A write of 1 clears a bit. SAMPLE_RESET
+       is set in every cycle in which the core sees ``rst_sample_n`` low,
+       and OVERFLOW once when the overflow level rises. A bit set in the
+       cycle of a clearing write stays set.
    * - 0x0004
      - PIVOT_COLUMN
      - RO
@@ -316,7 +320,9 @@ at the next phase.
      - 15:0 observation sample s, real part; 31:16 imaginary part
 
 ACCUM_CYCLES and SOLVE_CYCLES count the core cycles in which STATUS.PHASE
-shows that phase, and are cleared when the phase starts. A coefficient read
+shows that phase, and are cleared when the phase starts. Their values follow
+from N and LANES as the specification gives them (Accumulation and
+Schedule). A coefficient read
 returns the content of the coefficient RAM. It is defined only while
 COEF_VALID is 1 or a solve is running. During a solve it returns the old or
 the new value of that coefficient; the order is free. A snapshot read
@@ -379,8 +385,8 @@ pivot error. A push leaves COEF_VALID set.
 With CHAIN set, each phase that completes starts the next one (capture,
 accumulate, solve, push) as if its command had been written, and STATUS
 shows CHAINING until the chain ends. A chain ends after its push, at ABORT, at
-a pivot error, or when the next command would be refused, which then sets
-ERROR.REFUSED.
+a pivot error, when a sample reset ends its capture, or when the next command
+would be refused, which then sets ERROR.REFUSED.
 
 A solve that meets a pivot that is not positive stops, sets ERROR.PIVOT and
 PIVOT_COLUMN, and leaves MATRIX_VALID and COEF_VALID clear, because the matrix
@@ -415,8 +421,13 @@ within the port budget. A three-entry buffer behind the outputs keeps the RAM
 read out of this path. With ``coef_ready`` held high the push takes 48
 consecutive transfers.
 
-Resets
-------
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other. A clock may be stopped, and
+started again without a reset, while its domain has no transfer under way:
+``clk_cfg`` with no register access, ``clk_sample`` with no capture running,
+and ``clk_core`` with no phase running and no register access.
 
 Each of ``rst_core_n``, ``rst_sample_n`` and ``rst_cfg_n`` may be asserted at
 any time, asynchronously, and alone or together. Each must be held low for
@@ -442,14 +453,17 @@ No port accepts a transfer while the logic behind it is in reset.
      - The capture input registers, the FIFO write pointer and the writer are
        cleared. The core domain clears its FIFO read pointer, sets
        ERROR.SAMPLE_RESET and, if a capture runs, ends it with
-       SNAPSHOT_VALID clear. A snapshot that is already valid stays valid,
-       and no other phase is affected.
+       SNAPSHOT_VALID clear. A CAPTURE accepted while the core still sees
+       this reset ends at once in the same way. A snapshot that is already
+       valid stays valid, and no other phase is affected.
    * - ``rst_cfg_n``
      - The configuration side drops any request that it has made and lowers
        ``reg_ack``. The core side completes an access that it has already
        started and discards its acknowledge. A write whose request was up
        when ``rst_cfg_n`` fell may or may not have been performed, and
-       software repeats it. Nothing else is affected.
+       software repeats it. A request that stays up through the reset is
+       taken as a new request when the reset ends and answered once, so a
+       write may then be performed twice. Nothing else is affected.
 
 After a core reset alone, a register request on the configuration side that
 was in progress gets exactly one acknowledge: either the access completed
