@@ -18,11 +18,9 @@ Sizes
 
 The parameter ``LANES`` sets the number of correlation lanes. It may be 2, 3,
 4 or 6 (the divisors of 24 in the accepted range), and each lane owns
-``E = 1224 / LANES`` entries of the matrix. The plan was four lanes. The
-count was set after the first synthesis to the value whose placed instance
-count comes nearest 80,000. That is two lanes (78,201 placed instances,
-against 104,722 at four), so ``LANES = 2`` is the default. The first
-synthesis run record gives the counts at every lane count.
+``E = 1224 / LANES`` entries of the matrix. The default is ``LANES = 2``,
+the lane count whose placed instance count comes nearest 80,000 (78,201
+placed instances, against 104,722 at four lanes, ``runs/lanes.rst``).
 
 The top's ``LANES`` default is the define ``DPD_LANES``, two unless a design
 description sets it. The four-lane derivative (``dpd_adapt_x4``) is the same

@@ -325,6 +325,22 @@ worst hold slack.
      - --
      - --
      - --
+   * - ``handoff.rst``, release 1.4, views of all four levels, commit ``ed59e48``
+     - views and SDC read-back, every worst slack within 0.66 ps; trees, reference arrivals and chains of the released layouts
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - ``fit_precision.rst``, reference model against float64 least squares, commit ``fff2a2f``
+     - model only; fit error -34 to -45 dB at observation rms 2,000, -53 to -60 dB at 10,000
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - ``outline.rst``, release 1.0 netlist in the fixed outline
      - floorplan and scan flop swap, equal to release 1.0 byte for byte
      - --

@@ -631,3 +631,143 @@ slow setup 31.95 ps, func fast setup 193.00 ps against 192.57 ps). The
 fast-corner functional setup is the largest difference at both lane counts
 and in both revisions; we did not trace its cause, since it is far from
 critical and inside the tolerance.
+
+Release 1.4: the views of all four levels
+-----------------------------------------
+
+``make handoff`` and ``make LANES=4 handoff`` ran side by side at commit
+``ed59e48`` with ``build/`` linked to an empty folder, so every stage,
+both ECOs and every view were rebuilt from the repository (13 minutes for
+the block, 20 for the derivative). The layouts are the released ones:
+``make check-block-layout`` and ``make check-rounded-layout`` pass at both
+lane counts (``PASS 2 layouts equal their expected digests`` each), the
+bases against releases 1.2 and 1.3 and the rounded revisions against
+release 1.4. ``make layout_checks`` and ``make LANES=4 layout_checks``
+then read the trees of the final layouts. The block passes. The derivative
+fails on its core skew as before (``func slow clk_core ... 31.0 FAIL skew
+over 30``), and its other checks pass with ``make -k``.
+
+Lines of ``final/clock_check.rpt`` (block, then derivative)::
+
+   mode   corner clock        sinks  rams   min_ps insertion_ps  skew_ps  ram_min  ram_max  verdict
+   func   slow   clk_core     22042    50    268.6        289.9     21.3    272.1    280.9  pass (limits 30 and 340)
+   func   slow   clk_sample    2329     0    226.2        236.2      9.9        -        -  note
+   func   slow   clk_cfg        139     0    154.4        156.6      2.3        -        -  note
+   func   fast   clk_core     22042    50    171.9        193.9     22.0    176.1    187.8  note
+   func   fast   clk_sample    2329     0    145.8        154.3      8.6        -        -  note
+   func   fast   clk_cfg        139     0     97.2        101.9      4.7        -        -  note
+
+   func   slow   clk_core     31063    58    292.8        323.8     31.0    297.6    308.9  FAIL skew over 30
+   func   slow   clk_sample    2329     0    199.5        211.7     12.2        -        -  note
+   func   slow   clk_cfg        139     0    201.1        205.5      4.5        -        -  note
+   func   fast   clk_core     31063    58    192.3        222.3     30.0    194.5    207.0  note
+   func   fast   clk_sample    2329     0    123.9        135.5     11.6        -        -  note
+   func   fast   clk_cfg        139     0    133.1        136.6      3.5        -        -  note
+
+The shift mode reads the same. The derivative's check stops before it
+writes the report, so its lines are taken from the log of the run.
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+The reference register of each clock, chosen per corner, and the arrival
+at it (ps, early and late), from ``work/func_CORNER_port_delays.tsv`` of
+each hand-off folder, where each port delay less its budget is the
+arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Slow corner
+     - Fast corner
+   * - block
+     - ``clk_core``
+     - 254.71, 296.73 (``u_lane[1].u_lane.g_half[1].g_entry[35].value[35]``)
+     - 168.10, 194.93 (``u_solver.u_scratch.g_entry[39].value[10]``)
+   * - block
+     - ``clk_sample``
+     - 212.07, 248.89
+     - 139.00, 159.83
+   * - block
+     - ``clk_cfg``
+     - 143.36, 164.92
+     - 91.23, 104.76
+   * - block, rounded
+     - ``clk_core``
+     - 255.43, 296.04
+     - 168.32, 194.73
+   * - derivative
+     - ``clk_core``
+     - 281.33, 328.37 (``u_lane[0].u_lane.g_half[1].g_entry[28].value[15]``)
+     - 188.04, 216.85 (``u_solver.u_mac.u_multiplier.slice_high[1][8]``)
+   * - derivative
+     - ``clk_sample``
+     - 186.97, 219.31
+     - 118.15, 137.90
+   * - derivative
+     - ``clk_cfg``
+     - 189.43, 215.83
+     - 125.84, 143.28
+   * - derivative, rounded
+     - ``clk_core``
+     - 280.91, 328.80
+     - 187.98, 216.91
+
+The rounded revisions' core reference register is not the base's; we did
+not trace why. Their sample and configuration arrivals are the base's
+within 0.25 ps. The core clock's late arrival is therefore
+no longer the 314 ps and 207 ps of release 1.1.
+
+Scan chains
+~~~~~~~~~~~
+
+``scan_chains.rpt`` of each hand-off folder (``PASS``): the block has 24,460
+flops on 28 core chains of 785 and 786 flops, 3 sample chains of 776 and 777
+and one configuration chain of 139; the derivative 33,473 flops on 28 core
+chains of 1,107 and 1,108, and the same sample and configuration chains.
+The files of the two revisions of a level are identical (``cmp``). An awk
+count over the ``link_inversion`` column of all four files, not a
+committed check, found no link from a flop that does not invert and no
+link from ``scan_in`` that does.
+
+Read-back and hold
+~~~~~~~~~~~~~~~~~~
+
+``make check-handoff-sdc`` and ``make LANES=4 check-handoff-sdc`` read
+every stand-alone SDC back against the project constraints (lines of the
+four ``compare.rpt`` files, block then derivative)::
+
+    revision  mode   corner check    flow_ps  project_ps  handoff_ps  diff_ps
+    base      func   fast   hold       10.40       10.36       10.36     0.00
+    base      func   fast   setup     218.13      220.89      220.81    -0.08
+    base      func   slow   setup      23.16       25.84       25.84     0.00
+    eco       func   fast   setup     220.81      221.17      221.03    -0.14
+    eco       func   slow   setup      23.13       25.89       25.89     0.00
+    base: all 8 worst slacks within 1.0 ps
+    eco: all 8 worst slacks within 1.0 ps
+
+    base      func   fast   hold        9.77        9.75        9.75     0.00
+    base      func   fast   setup     194.05      193.43      194.09     0.66
+    base      func   slow   setup      31.06       31.95       31.95     0.00
+    eco       func   fast   hold        9.77        9.75        9.75     0.00
+    eco       func   fast   setup     193.56      192.99      193.60     0.61
+    eco       func   slow   setup      31.06       31.95       31.95     0.00
+    base: all 8 worst slacks within 1.0 ps
+    eco: all 8 worst slacks within 1.0 ps
+
+The largest difference is the derivative's fast-corner functional setup,
+0.66 ps on the base and 0.61 ps on the rounded revision, as in release 1.3.
+The block reads within 0.14 ps.
+
+Sign-off's slack group on both rebuilt bases (``signoff run ... --only
+slack``, sign-off 1.6d) gives the release run's figures and names the worst
+hold paths at FF, the same in both modes::
+
+   dpd_adapt     hold/func/FF 0.010359 ns, u_capture.wr_data[0]$_DFF_P_/QN to u_snapshot.g_ram[3].u_sram.u_ram/wd_in[0]
+   dpd_adapt_x4  hold/func/FF 0.009752 ns, u_lane[1].u_lane.read_address[4]$_DFF_P_/QN to u_lane[1].u_lane.g_bank[0].u_real.u_ram/raddr_in[4]
+
+Not run here: sign-off's slack group on the rounded revisions (their hold
+figures are those of the release run, +10.4 ps and +9.8 ps), and the
+typical corner's read-back, which has no hand-off SDC.

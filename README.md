@@ -478,6 +478,7 @@ Other targets:
 | `make eco` | the rounded revision in `build/eco`: patched RTL and its synthesis, and the metal-only ECO on the final database's spare cells, which keeps the changed nets' base wiring and new wires on M2 to M4, with its GDS, netlist and reports (`ECO_NEW_CELL=1` makes the variant with a new cell that the frozen check refuses) |
 | `make equiv-eco eco-changes eco-bench` | equivalence of the rounded revision, the registers that the patch changes, and the root unit testbench on the patched RTL |
 | `make compare REVISION=base` (or `rounded`) | the cycle-exact compare of the root unit's operations on the revision's RTL and routed netlist, with controls against the other revision's expectations, in `build/compare` |
+| `make fit-precision` | fit error of the reference model's coefficients against float64 least squares at a small and a full-scale observation level (`runs/fit_precision.rst`), in `build/fit_precision.txt` |
 | `make ir-check` | static drop at the stated RAM powers, with the power table of the last `make signoff` (or `IR_POWER_TABLE`) |
 | `make signoff` | both revisions rebuilt as needed, the whole sign-off of the base and then of the rounded revision (about an hour each with `-j 4`), then the reset, scan and drop checks and the cycle-exact compare of each; 2 hours 20 minutes from a clean clone for release 1.1; `SIGNOFF_REVISIONS=rounded` (or `base`) takes one revision |
 | `make spare-report` | spare cells by cell and region, area, leakage and reach, in `build/final/spare_report.rpt` (`SPARE_DEF` and `SPARE_OUT` for the rounded revision) |
