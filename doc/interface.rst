@@ -322,8 +322,8 @@ at the next phase.
 ACCUM_CYCLES and SOLVE_CYCLES count the core cycles in which STATUS.PHASE
 shows that phase, and are cleared when the phase starts. Their values follow
 from N and LANES as the specification gives them (Accumulation and
-Schedule). A coefficient read
-returns the content of the coefficient RAM. It is defined only while
+Schedule). A coefficient read returns the content of the coefficient RAM.
+It is defined only while
 COEF_VALID is 1 or a solve is running. During a solve it returns the old or
 the new value of that coefficient; the order is free. A snapshot read
 returns the content of the snapshot RAM, which is defined for samples below

@@ -289,12 +289,14 @@ least-squares solution to the precision of the 22-bit coefficient. The
 factor entries have no fraction bits, so their precision falls with the
 signal level and the snapshot length. On random observation samples at
 OBS_GAIN 0x8000, with a target that is an exact combination of their
-features, the reference model's coefficients fit to -34 to -45 dB at an
-observation rms of 2,000 and to -53 to -60 dB at 10,000, where float64 least
-squares reaches -82 dB (``make fit-precision``, N = 512 and 4,096, four
-seeds each, recorded in ``runs/fit_precision.rst``). One of the eight
-snapshots at the small level stops with a pivot error at DIAG_LOAD 0. A diagonal load that dominates the small
-pivots brings the fit within 0.3 dB of least squares of the loaded system.
+features, the reference model's coefficients leave a residual of
+-34 to -45 dB of the target power at an observation rms of 2,000 and
+-53 to -60 dB at 10,000, where float64 least squares reaches -82 dB (``make
+fit-precision``, N = 512 and 4,096, four seeds each, recorded in
+``runs/fit_precision.rst``). One of the eight snapshots at the small level
+stops with a pivot error at DIAG_LOAD 0. A diagonal load that dominates the
+small pivots brings the fit within 0.3 dB of least squares of the loaded
+system.
 
 Back substitution
 ~~~~~~~~~~~~~~~~~
