@@ -454,9 +454,8 @@ the reset and scan simulations, and the rounding ECO with its equivalence,
 changed registers and root unit testbench. Beside it, the four-lane
 derivative runs sign-off's lock, design and bench groups and its flow at
 full size through detailed routing, with its log in
-`build/ci_derivative.log`. From a clean clone of commit `a7d7874` it took
-34 minutes on 15 cores and passed both parts (33 minutes at `3f8118c`,
-beside two layout runs of eight threads). The
+`build/ci_derivative.log`. From a clean clone of commit `fceaa90` it took
+36 minutes on 15 cores and passed both parts. The
 cycle-exact compare (about ten minutes for both revisions) and the hand-off
 read-back run outside CI, in `make signoff` and `make check-handoff-sdc`.
 
