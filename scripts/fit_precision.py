@@ -51,8 +51,7 @@ def make_case(seed, count, rms):
 
 # RUN
 
-def run(samples, thresholds, diag_load, rounded):
-    matrix = model.accumulate(samples, UNITY_GAIN, thresholds)
+def run(samples, thresholds, matrix, diag_load, rounded):
     solution = model.solve(matrix, diag_load, rounded)
     row = {"pivot": solution.pivot, "pivot_column": solution.pivot_column,
            "clamped": solution.pivot_clamped, "saturated": solution.saturated}
@@ -82,8 +81,9 @@ def main(argv=None):
         for rms in args.levels:
             for seed in args.seeds:
                 samples, thresholds = make_case(seed, count, rms)
-                base = run(samples, thresholds, args.diag_load, False)
-                rounded = run(samples, thresholds, args.diag_load, True)
+                matrix = model.accumulate(samples, UNITY_GAIN, thresholds)
+                base = run(samples, thresholds, matrix, args.diag_load, False)
+                rounded = run(samples, thresholds, matrix, args.diag_load, True)
                 head = f"{count:5d} {rms:6.0f} {seed:4d}"
                 if base["pivot"] or rounded["pivot"]:
                     print(f"{head} pivot error at column {base['pivot_column']} (base), "
