@@ -167,7 +167,9 @@ every port against the block's Liberty view, which includes that latency.
 
 The trees of the released layouts, from the clock pin to the registers and
 RAM clock pins of each domain, as ``make layout_checks`` reads them
-(``final/clock_check.rpt``; ``runs/handoff.rst``, release 1.4). The rounded
+(the block's ``final/clock_check.rpt``, and the derivative's check log,
+since that check fails on skew before it writes the report;
+``runs/handoff.rst``, release 1.4). The rounded
 revisions have the same trees, which their sign-off holds frozen.
 
 .. list-table::
